@@ -66,6 +66,11 @@ module stx_axi_slave (
   logic        aw_full_next;
   logic        w_full_next;
   logic        ar_full_next;
+  logic        aw_cancel;
+  logic        w_cancel;
+  logic        ar_cancel;
+  logic        read_cancel;
+  logic        write_cancel;
 
   // The readies drop asynchronously with the clk-domain reset, so nothing
   // is accepted while the registers are in reset.
@@ -77,9 +82,9 @@ module stx_axi_slave (
   assign w_take  = s_axi_wvalid & s_axi_wready;
   assign ar_take = s_axi_arvalid & s_axi_arready;
 
-  assign aw_full_next = aw_take | (aw_full & !write_issue);
-  assign w_full_next  = w_take | (w_full & !write_issue);
-  assign ar_full_next = ar_take | (ar_full & !read_issue);
+  assign aw_full_next = aw_take | (aw_full & !write_issue & !write_cancel);
+  assign w_full_next  = w_take | (w_full & !write_issue & !write_cancel);
+  assign ar_full_next = ar_take | (ar_full & !read_issue & !read_cancel);
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -120,8 +125,39 @@ module stx_axi_slave (
   // After an axi_clk reset ack can still be high from a request that the
   // registers are finishing, and this keeps that answer from being taken.
   assign can_issue   = !req & !ack & !s_axi_bvalid & !s_axi_rvalid & clk_ready_sync;
-  assign read_issue  = can_issue & ar_full;
-  assign write_issue = can_issue & !ar_full & aw_full & w_full;
+  assign read_issue  = can_issue & ar_full & !ar_cancel;
+  assign write_issue = can_issue & !ar_full & aw_full & w_full & !aw_cancel & !w_cancel;
+
+  // Cancelled requests
+  // A request held here when the clk domain falls into reset is outstanding
+  // too, so it is answered SLVERR and never passed on, even after release.
+  assign read_cancel  = ar_full & (ar_cancel | !clk_ready_sync) & !req & !s_axi_rvalid;
+  assign write_cancel = aw_full & w_full & (aw_cancel | w_cancel | !clk_ready_sync) & !req & !s_axi_bvalid & !read_cancel;
+
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      aw_cancel <= 1'b0;
+      w_cancel  <= 1'b0;
+      ar_cancel <= 1'b0;
+    end else begin
+      if (write_cancel) begin
+        aw_cancel <= 1'b0;
+        w_cancel  <= 1'b0;
+      end else begin
+        if (aw_full & !clk_ready_sync) begin
+          aw_cancel <= 1'b1;
+        end
+        if (w_full & !clk_ready_sync) begin
+          w_cancel <= 1'b1;
+        end
+      end
+      if (read_cancel) begin
+        ar_cancel <= 1'b0;
+      end else if (ar_full & !clk_ready_sync) begin
+        ar_cancel <= 1'b1;
+      end
+    end
+  end
 
   // Hand-off registers are cleared synchronously so that an axi_clk reset
   // never moves them in the middle of a clk cycle.
@@ -172,6 +208,9 @@ module stx_axi_slave (
       if (answer & req_write) begin
         s_axi_bvalid <= 1'b1;
         s_axi_bresp  <= answer_resp;
+      end else if (write_cancel) begin
+        s_axi_bvalid <= 1'b1;
+        s_axi_bresp  <= RESP_SLVERR;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
@@ -180,6 +219,10 @@ module stx_axi_slave (
         s_axi_rvalid <= 1'b1;
         s_axi_rresp  <= answer_resp;
         s_axi_rdata  <= clk_ready_sync ? ack_rdata : '0;
+      end else if (read_cancel) begin
+        s_axi_rvalid <= 1'b1;
+        s_axi_rresp  <= RESP_SLVERR;
+        s_axi_rdata  <= '0;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end

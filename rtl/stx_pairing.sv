@@ -415,7 +415,7 @@ module stx_pairing
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       one_report : assert ($onehot0(done_valid));
       report_to_busy : assert (!report_valid || entry_busy[report_entry]);

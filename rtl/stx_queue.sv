@@ -359,7 +359,7 @@ module stx_queue
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       pls_held : assert ((write_index == 3'd0) || pls_valid);
       partner_follows : assert (rsv_valid_q || !reserve_pending || (reserve_needs_entry != partner_due));

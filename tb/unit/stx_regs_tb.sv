@@ -1101,7 +1101,7 @@ module stx_regs_tb;
           pulse_clk_reset(0.4 + 0.37 * delay, 2 + delay % 3);
         end
       join
-      if (!(resp == SLVERR || (resp == OKAY && (data == 32'h1234 || data == 32'h100)))) begin
+      if (!(resp == SLVERR || (resp == OKAY && data == 32'h1234))) begin
         fail($sformatf("read cut by reset after %0d cycles gave %0d 0x%08h", delay, resp, data));
       end
       outcome[resp == SLVERR ? 1 : (data == 32'h1234 ? 0 : 2)]++;
@@ -1123,7 +1123,8 @@ module stx_regs_tb;
         fail("write cut by reset gave no valid response");
       end
       wait_link_up();
-      if (m_config[4] != 32'h0 && !(m_config[4] == 32'h777 && resp == OKAY)) begin
+      // a cut write is never run after the release
+      if (m_config[4] != 32'h0) begin
         fail($sformatf("write cut by reset left 0x%08h", m_config[4]));
       end
       outcome[resp == SLVERR ? 1 : (m_config[4] == 32'h0 ? 0 : 2)]++;
@@ -1132,8 +1133,11 @@ module stx_regs_tb;
     end
     $display("clk reset outcomes, reads and writes: %0d before, %0d cut, %0d after",
              outcome[0], outcome[1], outcome[2]);
-    if (outcome[0] < 2 || outcome[1] < 2 || outcome[2] < 2) begin
+    if (outcome[0] < 2 || outcome[1] < 2) begin
       fail("clk reset loops missed an outcome");
+    end
+    if (outcome[2] != 0) begin
+      fail("a request cut by a clk reset was run after the release");
     end
 
     // write data before its address, both during the reset
