@@ -1,0 +1,252 @@
+.. ============================================================================
+.. verification.rst  Top-level testbench and test plan
+.. ============================================================================
+
+=====================================
+Omegna-STX top-level verification
+=====================================
+
+1 Testbench
+===========
+
+The top-level testbench ``stx_tb`` holds one instance of ``stx_top``, named
+``dut``, and works through its ports alone. It was written from the
+specification and the interface specification, and every result it expects
+comes from the reference model in ``model/``. An AXI4-Lite master
+(``stx_tb_axi``) configures the block and reads its counters, a sample source
+plays a stream of cells, and a result sink (``stx_tb_sink``) takes the result
+beats under one of several ready policies.
+
+``clk`` runs at the period given by ``+period_ns`` and ``axi_clk`` at twice
+that period. Both are driven from one process, so their rising edges fall in
+the same time step. The testbench changes its inputs on falling ``clk``
+edges and samples the ports on rising ones. Both resets are asserted before
+the first clock edge, and no output is judged until four cycles later, so a
+random start state of the design is never mistaken for a fault.
+
+A run is a sequence of phases. Each phase writes the seven thresholds, loads
+the whole calibration memory (2,048 words) and template memory (256 words)
+if the phase uses another set or a ``clk`` reset has come since the last
+load, clears the counters and sets ``CTRL.enable``. The stream is then
+played, the results are drained, ``CTRL.enable`` is cleared, ``STATUS`` is
+polled until ``busy`` is 0, and the eight counters are compared with the
+model. The lane count is read from the ``ID`` register, and no expectation
+depends on it.
+
+1.1 Checks
+----------
+
+The checks below are made in every run. A run fails on the first stalled
+cell or on the watchdog, and otherwise counts every error and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+.. table:: Checks of every run
+
+   ==============================  ==================================================================
+   Check                           Rule
+   ==============================  ==================================================================
+   Results                         Every complete result equals one expected result of its phase,
+                                   compared as a multiset, none missing and none extra
+   Counters                        All eight equal the model's after every phase
+   Result beats                    A beat stays valid and unchanged until it is taken, a first beat
+                                   is followed by a second, and only a ``clk`` reset cuts a result
+   ``clk`` reset                   ``smp_ready``, ``res_valid`` and the three AXI readies are low
+                                   at every edge while ``rst_n`` is low
+   ``CTRL.enable`` cleared         ``smp_ready`` is low from 4 cycles after the write's response
+                                   until enable is set again
+   AXI responses                   One response for every request, held unchanged until taken, and
+                                   none while ``axi_rst_n`` is low
+   Unknown outputs                 No control output is unknown after reset (four-state simulator)
+   Stalls and watchdog             A cell waits at most 40,000 cycles (60,000 under back-pressure,
+                                   400,000 where it is offered across a reset and a reload), and
+                                   a run ends after 600,000 cycles
+   ==============================  ==================================================================
+
+2 Stimulus and expected results
+===============================
+
+``tests/gen_cases.py`` builds every run's stimulus with the pulse, template
+and calibration generators of ``model/shapes.py``, runs the model on it, and
+writes four files into ``tests/cases/<run>/``. The files are committed, and
+each carries a header that says it was generated. ``make cases`` writes them
+again, and the same files result every time. The generator also checks each
+case against the purpose it serves, for example that every R8 partner
+peaks at its first stored sample, that the R4 windows give position 0, and
+that each division corner of R10 occurs.
+
+The testbench reads the files below with ``$readmemh``, from the project root.
+
+.. table:: Case files
+
+   ================  ==================================================================
+   File              Contents, one hex word a line
+   ================  ==================================================================
+   ``phases.hex``    Number of phases, then 24 words for each phase
+   ``memories.hex``  Memory sets of 2,048 calibration words and 256 template words
+   ``cells.hex``     Stream operations of every phase, 128 bits each
+   ``results.hex``   Expected results of every phase, first beat in bits 127 to 64
+   ================  ==================================================================
+
+A phase record holds the words below.
+
+.. table:: Phase record
+
+   ========  ==================================================================
+   Word      Contents
+   ========  ==================================================================
+   0 to 6    ``NOISE_THR`` to ``RING_PERIOD``, in address order
+   7         Memory set
+   8 to 15   Expected counters, ``WINDOWS`` to ``CHI_FLAGS``
+   16, 17    First operation and number of operations
+   18, 19    First expected result and number of results
+   20, 21    A calibration word and a template word that the phase's first pulse
+             reads, the targets of refused and partial writes
+   ========  ==================================================================
+
+A stream operation is one of the three kinds below, given by bits 127 to 124.
+
+.. table:: Stream operations
+
+   ====  ==========  ==============================================================
+   Kind  Name        Fields
+   ====  ==========  ==============================================================
+   0     Transfer    Bit 121 marks the 20th cell of a window, bit 120 is
+                     ``smp_first``, then ``smp_cell`` (119:112), ``smp_tag``
+                     (111:96) and ``smp_data`` (95:0)
+   1     Idle        ``smp_valid`` low for bits 31:0 cycles. If bit 32 is set, the
+                     phase must have delivered bits 95:64 results by the end
+   2     Disable     Clear ``CTRL.enable``, wait for ``busy`` 0, rewrite a threshold
+                     and one word of each memory (all must answer OKAY), set enable
+   ====  ==========  ==============================================================
+
+Cells that are not the first of a window carry random tags, because only
+the first cell's tag counts. While ``smp_valid`` is low the source drives
+random data on the sample bus.
+
+3 Runs
+======
+
+The table lists the runs, each named by its plusargs, with what it covers
+and the design-review findings it answers.
+
+.. table:: Runs
+
+   ===================================  ===========================================================  ===========
+   Run                                  Covers                                                       Findings
+   ===================================  ===========================================================  ===========
+   ``test=workload +sink=after_valid``  100 windows with all eight channels firing, sent back to     R1
+                                        back so the lanes saturate. The sink raises ``res_ready``
+                                        only in the cycle after ``res_valid``
+   ``test=workload +sink=odd``          The same, ``res_ready`` high on odd cycles only              R1
+   ``test=workload +sink=random``       The same, ``res_ready`` high at random half the time         R1
+   ``test=resets``                      ``axi_rst_n`` alone three times in mid-traffic: during a     R7, C4, C6
+                                        read, during a refused write, and idle, each followed by an
+                                        access in the first cycle after release, with the datapath
+                                        and configuration checked untouched. Then ``rst_n`` alone:
+                                        in mid-traffic between the two beats of a result and
+                                        between AR and R, with a write and a sample offered in the
+                                        first cycle after release; between AW/W and B, with a read
+                                        in the first cycle after; and with W offered during the
+                                        reset and AW after it. The memories are reloaded and the
+                                        traffic after the reset is compared bit for bit
+   ``test=backpressure``                ``res_ready`` held low for thousands of cycles until         R1
+                                        entries, queue and banks are full and ``smp_ready`` stalls,
+                                        gaps of 2,500 to 4,000 cycles in ``smp_valid`` (one inside
+                                        a window), refused writes while disabled but busy, and a
+                                        second phase on the memories as they were left
+   ``test=framing``                     Stray cells after enable, 19-, 21- and 22-cell windows, a    R3, R4, R9,
+                                        21-cell window followed at once by a good one, a one-cell    C5
+                                        window, one window then 2,000 idle cycles that must give
+                                        its results, a 21st cell after that gap, ring wrap with
+                                        ``RING_PERIOD`` of 0x10030, five R4 windows, and
+                                        ``CTRL.enable`` cleared in mid-window and between windows
+   ``test=channels``                    Every channel firing, 20 windows with single-ended strips,   R2, R5, R8,
+                                        amplitude-only ends, chi-square flags from double pulses,    R10, C3
+                                        20 windows with a partner peaking at its first sample
+                                        across a tag wrap, two windows with one tag, a clean full
+                                        fit and an amplitude-only pulse with ``CHI_THR`` at their
+                                        chi-square and one below it, then the division corners
+   ``test=registers``                   Reset values, field widths, byte strobes, read-only          R7
+                                        registers, memory reads, unmapped addresses, partial
+                                        strobes on memory, a read and a write waiting together,
+                                        AW and W apart, every configuration write refused while
+                                        running, counters preloaded near and at 0xFFFFFFFF, and
+                                        ``WINDOWS`` read and written against its increments
+   ===================================  ===========================================================  ===========
+
+3.1 Throughput
+--------------
+
+Each workload run prints ``FIGURE hit_interval`` and ``FIGURE lanes``. The
+interval is the mean number of ``clk`` cycles between complete results,
+taken from the quarter point of the run to the last result before the source
+has sent its last cell, so the lanes are full over the whole span. The
+specification asks for a hit interval times lanes of at most 96.
+
+3.2 Division corners
+--------------------
+
+The corners of ``test=channels`` are found by trial with the model, each in
+one channel of a window. Two phases set ``CFD_OFFSET`` to -2600 and 900, so
+that the first round starts late or early.
+
+.. table:: Division corners
+
+   =================  ==================================================================
+   Corner             Case in the model
+   =================  ==================================================================
+   One in range       Exactly one sample within the template span in the first round
+   None in range      No sample in range, so every sum is 0
+   Negative det       The narrowed determinant is below 0 with two or more samples
+   a not positive     The fit amplitude is 0 or below, or overflows
+   b overflow         The amplitude-times-shift quotient overflows
+   Shift overflow     A tiny numA against a large numB, so the shift overflows
+   Late failure       The first round succeeds and a later one fails
+   Amplitude zero     An amplitude-only pulse whose amplitude form gives 0
+   =================  ==================================================================
+
+3.3 Counter against increment
+-----------------------------
+
+A read or a write of a counter in the very cycle of an increment cannot be
+aimed from the ports. ``test=registers`` reads ``WINDOWS`` back to back while
+windows complete and writes it once in mid-stream. Each value must lie
+between the windows completed 16 cycles before the request and those
+completed by the response, counted from the value written where a write came
+first. The final value is bounded the same way.
+
+4 Running
+=========
+
+The targets below run the testbench. The run list is the one the sign-off
+configuration gives.
+
+.. table:: Targets
+
+   ===============  ==================================================================
+   Target           Action
+   ===============  ==================================================================
+   ``bench``        Builds the testbench in Verilator under ``build/tb/`` as the
+                    sign-off bench check does, runs every run, prints the time of each
+   ``bench-sim``    Runs every run in the team's four-state simulator
+   ``cases``        Writes ``tests/cases`` again from the model
+   ``cases-check``  Fails if the committed cases differ from what the model gives now
+   ===============  ==================================================================
+
+``BENCH_PLUSARGS`` adds plusargs to every run (``+seed=N`` reseeds the
+testbench). ``SIM_RANDOM_START=1`` starts every register and memory of a
+Verilator run from random bits, as the netlist runs of sign-off do. A
+failing run that is listed in ``tb/pending`` is reported but does not fail
+``bench``.
+
+All eight runs together take about 5 s in Verilator at ``LANES`` = 4, against
+the 40 s that sign-off allows.
+
+5 Limits
+========
+
+The findings below are covered elsewhere, because the ports do not show
+them: R6 (a reset sweep across the ``axi_clk`` period) needs a gate-level
+simulation, and the loop latency of R5 is measured on the routed database.
+Template and calibration writes are checked by their effect on the results,
+because neither memory can be read.
