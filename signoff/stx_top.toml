@@ -1,0 +1,85 @@
+# ============================================================================
+# stx_top.toml  Sign-off configuration of the level stx_top
+# ============================================================================
+
+include = "signoff/stx_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+# clk and axi_clk come from one source with aligned rising edges
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/synth/stx_top.v"
+def   = "build/flow/results/6_final.def"
+gds   = "build/flow/results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/stx_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/stx_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched by the flow after the first global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "each domain's reset asserts asynchronously and is released through its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the resets come straight from the pins"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot"]
+reason = "AXI4-Lite protection bits carry nothing this block uses"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in"]
+reason = "the scan chains are stitched by the flow after the first global placement"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out"]
+reason = "the RTL ties the scan outputs low until the flow stitches the chains"
