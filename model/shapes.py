@@ -26,11 +26,12 @@ def pulse_shape(u):
 
 
 def make_template(shape=pulse_shape, peak=TPL_PEAK):
-    values = [round(peak * 32768 * shape(GRID_STEP * g)) for g in range(TPL_POINTS + 1)]
+    exact = [peak * 32768 * shape(GRID_STEP * g) for g in range(TPL_POINTS + 1)]
+    values = [round(value) for value in exact]
     words = []
     for g in range(TPL_POINTS):
-        # slope per cell, over the 16 grid steps of one cell
-        value, slope = values[g], 16 * (values[g + 1] - values[g])
+        # slope per cell, from the unrounded points so that every bit is used
+        value, slope = values[g], round(16 * (exact[g + 1] - exact[g]))
         if not (-32768 <= value < 32768 and -32768 <= slope < 32768):
             raise ValueError(f"template point {g} out of range")
         words.append((value & 0xFFFF) | ((slope & 0xFFFF) << 16))

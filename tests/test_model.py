@@ -640,7 +640,8 @@ def test_template_range():
     values = [half(word, False) for word in tpl]
     slopes = [half(word, True) for word in tpl]
     assert 0.88 * 32768 <= max(values) <= 0.92 * 32768
-    assert all(slopes[g] == 16 * (values[g + 1] - values[g]) for g in range(255))
+    assert all(abs(slopes[g] - 16 * (values[g + 1] - values[g])) <= 16 for g in range(255))
+    assert any(slope % 16 for slope in slopes)
     interpolated = [v + floor(r * d, 256) for v, d in zip(values, slopes) for r in range(16)]
     assert all(-2 ** 16 <= value < 2 ** 16 for value in interpolated)
 
