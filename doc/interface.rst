@@ -199,6 +199,7 @@ The cases below are where two requests can meet on one address or resource.
                                                ``smp_ready`` falls; nothing is lost
    ``smp_valid`` low for a long time           a complete window is processed at once; nothing waits for the
                                                next window
-   ``clk`` reset during an AXI request         ready signals fall at once; an outstanding request answers SLVERR
+   ``clk`` reset during an AXI request         ready signals fall at once; an outstanding request answers SLVERR,
+                                               also one held in the front end and one whose W alone was taken
    ``axi_clk`` reset during a request          a request already passed completes, and its answer is discarded
    ==========================================  ===================================================================

@@ -921,6 +921,44 @@ module stx_tb;
     if (!ok || resp !== OKAY) fail($sformatf("W before AW across the reset: %b", resp));
     axi_lock = 0;
     expect_read(NOISE_THR, 32'h0789);
+
+    // W taken before the reset and AW after it: the write was outstanding
+    claim_axi();
+    axi.sync();
+    axi.data_write(32'h0345, 4'hF, data_ok);
+    if (!data_ok) fail("W ahead of its AW was not taken before the reset");
+    core_reset_on();
+    hold_cycles(10);
+    axi.sync();
+    rst_n = 1;
+    repeat (3) axi.sync();
+    axi.address_write(NOISE_THR, ok);
+    if (!ok) fail("AW after the reset was not taken");
+    axi.sync();
+    axi.write_response(resp, ok);
+    if (!ok || resp !== SLVERR)
+      fail($sformatf("write whose W was taken before the reset answered %b, not SLVERR", resp));
+    axi_lock = 0;
+    expect_read(NOISE_THR, 32'h0);
+
+    // AW taken before the reset and W after it
+    claim_axi();
+    axi.sync();
+    axi.address_write(NOISE_THR, ok);
+    if (!ok) fail("AW ahead of its W was not taken before the reset");
+    core_reset_on();
+    hold_cycles(10);
+    axi.sync();
+    rst_n = 1;
+    repeat (3) axi.sync();
+    axi.data_write(32'h0567, 4'hF, data_ok);
+    if (!data_ok) fail("W after the reset was not taken");
+    axi.sync();
+    axi.write_response(resp, ok);
+    if (!ok || resp !== SLVERR)
+      fail($sformatf("write whose AW was taken before the reset answered %b, not SLVERR", resp));
+    axi_lock = 0;
+    expect_read(NOISE_THR, 32'h0);
     expect_read(CTRL, 32'h0);
     for (int i = 0; i < 8; i++) expect_read(COUNTERS + 16'(4 * i), 32'h0);
 
