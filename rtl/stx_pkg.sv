@@ -5,7 +5,7 @@
 package stx_pkg;
 
   // sizing parameter
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // stream and window
   localparam int CHANNELS      = 8;
