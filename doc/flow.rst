@@ -1,0 +1,275 @@
+.. ============================================================================
+.. flow.rst  Omegna-STX implementation flow
+.. ============================================================================
+
+==================================
+Omegna-STX implementation flow
+==================================
+
+1 Flow
+======
+
+The flow takes ``stx_top`` from the RTL through synthesis, floorplan and
+placement in IHP SG13G2, at 150 MHz on ``clk`` from the first run. It uses
+the stock OpenROAD flow scripts with the platform ``ihp-sg13g2`` for its
+stages, the project's own settings and hooks in ``flow/``, and the
+constraints of ``constraints/stx_top.sdc``. The tools behind each step,
+their versions and the way they are called are given in
+``tools/README.rst``. Clock tree, scan stitching, routing and GDS follow as
+further stages of the same flow, and the hooks below are written so that
+they slot in.
+
+Every stage keeps its database, and a DEF copy of it, in
+``build/flow/results/ihp-sg13g2/stx_top/base``. Runs use four threads
+(``FLOW_THREADS``).
+
+2 Stages
+========
+
+The stages and their make targets are listed below. Each target runs the
+ones before it when their inputs have changed.
+
+.. table:: Stages
+
+   ===================  ==========================================  ==========================================
+   Target               Work                                        Result
+   ===================  ==========================================  ==========================================
+   ``synth``            synthesis at the slow corner, plain flops   ``build/flow/synth/stx_top.v``, reports
+   ``floorplan``        outline, scan flops, macros, regions,       ``2_floorplan.odb``, ``2_floorplan.def``
+                        rows, power grid
+   ``place``            global placement in regions, pins,          ``3_place.odb``, ``3_place.def``,
+                        repairs, legalization, setup repair         ``3_timing.rpt``
+   ``picture``          picture of the placed block                 ``build/flow/stx_top_place.png``
+   ``floorplan-check``  placed DEF held to the floorplan targets    report on standard output
+   ``flow``             all of the above
+   ``outline``          outline that the synthesized area asks for  figures on standard output
+   ===================  ==========================================  ==========================================
+
+3 Settings
+==========
+
+All settings are in ``flow/config.mk``, grouped by stage. The hooks that it
+names are given below in the order they run.
+
+.. table:: Hooks
+
+   ======================  ===========================  ===============================================================
+   Hook                    File                         Work
+   ======================  ===========================  ===============================================================
+   ``MAKE_TRACKS``         ``flow/tracks.tcl``          tracks of 0.48 um in x and 0.42 um in y on Metal1 to Metal5
+   ``POST_FLOORPLAN``      ``flow/scan.tcl``            every flop swapped for its scan twin
+   ``MACRO_PLACEMENT``     ``flow/floorplan.tcl``       macros by query, south band columns, rows cut round the halos
+   ``POST_MACRO_PLACE``    ``flow/place.tcl``           placement regions, multiplier blockages, ``regions.txt``
+   ``PDN``                 ``flow/pdn.tcl``             power grid
+   ``PRE_IO_PLACEMENT``    ``flow/pins.tcl``            pin edges and windows
+   ``POST_GLOBAL_PLACE``   ``flow/release.tcl``         regions and blockages removed, registers put at SRAM pins
+   ``POST_DETAIL_PLACE``   ``flow/place_repair.tcl``    calibration channels closed (``flow/channels.tcl``), setup
+                                                        repair, legalization, report (``flow/timing.tcl``)
+   ======================  ===========================  ===============================================================
+
+Both corners are loaded in every stage: slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C for the cells, -55 C for the SRAMs), each with the SRAMs'
+own Liberty. The SDC is read without ``SIGNOFF_MODE``, which gives the
+functional clocks with ``scan_en`` and ``test_mode`` free.
+
+4 Outline
+=========
+
+4.1 Derivation
+--------------
+
+The outline follows from the cell area of the first synthesis of the full
+design (``LANES`` = 4). Synthesis maps to plain flops; each becomes a scan
+flop after the floorplan, which adds the difference of their areas. The
+clock tree, hold buffers and timing repair are taken to add 20% to the placed
+cells, the upper end of the 15 to 20% planned in the specification, section
+9. The core then holds these cells and the macros at 66% utilization. The
+figures are printed by ``flow/outline.py`` and were copied once into
+``flow/config.mk``; they are not recomputed on later runs.
+
+.. table:: Outline derivation
+
+   ==============================  ========================  ==============================
+   Figure                          Value                     Source
+   ==============================  ========================  ==============================
+   Standard cells                  209,683                   synthesis
+   Flops                           37,155                    synthesis
+   Cell area                       3,479,501 um2             synthesis
+   Macro area                      763,209 um2               4 + 2 + 4 SRAMs
+   Scan flops                      +545,568 um2              +15.7%, flop by flop
+   Placed cells                    4,025,069 um2
+   Clock tree and repairs          +805,014 um2              +20%
+   Cells after tree and repair     4,830,083 um2
+   Core needed at 66%              8,474,686 um2
+   Core                            4614.72 x 1837.08 um      486 rows
+   Die                             4630.08 x 1852.20 um      ratio 2.4998
+   ==============================  ========================  ==============================
+
+The core is set 16 sites (7.68 um) in from the die on the west and east and
+two rows (7.56 um) on the south and north, so that the rows and the routing
+tracks start on the cells' grid. The die has no supply ring, as the TopMetal1
+straps are the supply pins.
+
+4.2 Bands
+---------
+
+The north band is 650 um deep, as planned. After placement the lane regions
+stand at 65 to 67% and the ingress strip over the queue stack at 58 to 62%.
+A band of 600 um was tried: the lanes fell by three points, but the strip
+rose past 70%, because the queue stack and its halo take 374 um of the
+band's depth wherever the band is cut.
+
+The outline is that of ``LANES`` = 4. Another lane count changes the cell
+area by some 590,000 um2 a lane and needs its own outline from
+``make outline``.
+
+5 Floorplan
+===========
+
+5.1 Macros
+----------
+
+The macros are found by the name of their unit and their kind, never by a
+list of full names. All are placed firm, on the site grid, with a 20 um halo
+in which the rows are cut.
+
+.. table:: Macro placement
+
+   =================  =====================================  ======  ===================================================
+   Macros             Found by                               Orient  Place
+   =================  =====================================  ======  ===================================================
+   cal 0, cal 2       ``u_ingress.*[k]*``, 256x64            R0      north-west and north-east corners, flush with the
+                                                                     core's north and side edges
+   cal 1, cal 3       ``u_ingress.*[k]*``, 256x64            MX      80 um under cal 0 and cal 2, pins facing theirs
+   queue 1            ``u_queue.*odd*``, 2P 256x32           MX      centred, at the foot of the north band
+   queue 0            ``u_queue.*even*``, 2P 256x32          R0      80 um over queue 1, pins facing its pins
+   template k         ``gen_lane[k].u_lane.*``, 1P 256x32    MX      on the south edge, centred in lane column k
+   =================  =====================================  ======  ===================================================
+
+5.2 Regions
+-----------
+
+Every cell of a unit is named after it in the netlist, which the regions go
+by. The south band is cut into columns whose widths follow the cell area of
+their units, the registers and pairing columns counting a quarter more for
+the port buffers and the roots of the reset and scan trees. Cells of no unit
+join the region of most of their neighbours. The regions are listed below.
+
+.. table:: Regions
+
+   ========================  ===================================================  ============================================
+   Region                    Place                                                Cells
+   ========================  ===================================================  ============================================
+   ``cal_west``,             channels between the facing calibration SRAMs,       capture registers of the SRAM outputs and
+   ``cal_east``              inside the halos                                     the tie cells of the SRAM pins
+   ``banks_west``,           under the corner stacks, out to the constant-        bank words of channels 0, 1 and 6, 7
+   ``banks_east``            fraction unit
+   ``ingress_0`` to          strip between the stacks over the queue stack, in    channel pipelines; channels 2 to 5 with
+   ``ingress_7``             channel order, each 150 um plus its share of cells   their bank words
+   ``cfd_queue``             beside the queue stack and in its channel            constant-fraction unit, queue
+   ``regs``                  west end of the south band                           registers, AXI front end, synchronizers
+   ``lane0`` to ``lane3``    lane column k, above and below its multiplier band   lane k
+   ``mult0`` to ``mult3``    band across the middle of lane column k              logic in front of the stage 4 and stage 6
+                                                                                  product registers
+   ``pairing``               east end of the south band                           pairing unit
+   ========================  ===================================================  ============================================
+
+The placer closes a region to every cell outside it, also to buffers that
+the repairs and the clock tree add later. The regions therefore hold the
+units in place for global placement only and are removed after it, with
+their boxes kept in ``regions.txt`` beside the results. Regions are 4 um
+apart and 10 um inside the core's edges, so that the cells of no region and
+the buffers of the ports have rows. The calibration channels stay for the
+whole flow. Once the placement is legal, ``flow/channels.tcl`` moves every
+other cell found there out past the channel's open end, makes the capture
+registers and tie cells firm, and covers the channel with a placement
+blockage, so that later repairs and the clock tree put their cells outside.
+
+Each multiplier band is covered by a partial blockage at 55%, sized so that
+its cells fill 90% of that. The blockage acts in global placement and is
+removed with the regions, as the legalizer would treat it as a full one.
+
+5.3 Pins
+--------
+
+Pins are placed by the pin placer inside windows by edge, on Metal2 on the
+north edge and Metal3 on the east and west edges. The south edge is closed.
+
+.. table:: Pin windows
+
+   ===============================================  ======  =========================================================
+   Pins                                             Edge    Window
+   ===============================================  ======  =========================================================
+   ``smp_data`` bits 12c+11 to 12c                  north   over region ``ingress_c``, between the stacks
+   other ``smp_*``                                  north   120 um round the middle of the strip, over the framer
+   ``res_*``                                        east    height of the pairing column
+   ``clk``, ``axi_clk``                             west    16 um round the middle of the edge
+   ``s_axi_*``, resets, ``scan_*``, ``test_mode``   west    height of the registers column
+   ===============================================  ======  =========================================================
+
+5.4 Power grid
+--------------
+
+The grid below feeds the cells and the SRAMs. Nothing is drawn on TopMetal2,
+which is left to the chip.
+
+.. table:: Power grid
+
+   ==========  ==========  =======  ========  ========  ================================================
+   Layer       Direction   Width    Pitch     Offset    Role
+   ==========  ==========  =======  ========  ========  ================================================
+   Metal1      horizontal  0.44     rows                rails on the cell rows
+   Metal5      horizontal  2.20     75.60     20.79     straps midway between two rails
+   Metal5      horizontal  2.20     18.90     4.00      straps over every SRAM, across its Metal4 pins
+   TopMetal1   vertical    2.20     75.60     13.60     straps and supply pins of the block
+   ==========  ==========  =======  ========  ========  ================================================
+
+The rails are fed from TopMetal1 through via stacks. A Metal5 strap over a
+rail would block the stacks of the other net there, so the straps lie midway
+between rails. Over the SRAMs, Metal5 connects down to the VDD!, VDDARRAY!
+and VSS! pins on Metal4 and up to TopMetal1.
+
+6 Placement
+===========
+
+Global placement is timing and routability driven at a target density of
+62%, and changes no cells itself. The repairs of slew, load and fanout
+follow, then legalization and one setup repair on the legalized cells, so
+that the clock tree starts from short paths. The repair goes on past the ends
+that it cannot meet, with the placer's own setting for that in ``tools/``.
+Hold is left to the stages after the clock tree. Signals route on Metal2 to
+Metal5.
+
+Right after global placement, each register that takes an SRAM's output is
+put at its pin, in the two rows just past the halo on the pin side, so that
+no repair has a long wire to buffer between the SRAM and its register.
+
+Every flop is a scan flop from the floorplan on. Its SCE pin takes
+``scan_en`` and its SCD pin its own Q until the chains are stitched after a
+first global placement in a later stage.
+
+7 Floorplan check
+=================
+
+``scripts/floorplan_check.py`` holds the placed DEF, the region record and the
+flow settings to the targets below. It prints every figure with its limit
+and exits with 1 on any miss, or when it cannot read what it needs.
+
+.. table:: Floorplan checks
+
+   ==============================  ===========================================================
+   Check                           Target
+   ==============================  ===========================================================
+   Outline                         DIE_AREA as set; 2.5:1 within 1%, long side north
+   Utilization                     cells (no fill or taps) and macros at most 66% of the core
+   Macros                          orientation and place as in section 5.1; no overlap
+   Keep-outs                       no cell within 20 um of a macro; only capture registers and
+                                   tie cells between facing calibration SRAMs
+   Pins                            every pin on its edge and in its window; none south
+   Layers                          signals on Metal2 to Metal5; supply pins on TopMetal1;
+                                   grid on Metal1, Metal5 and TopMetal1 only, Metal5
+                                   horizontal, TopMetal1 vertical; every SRAM Metal4
+                                   supply pin under a Metal5 strap of its net
+   Regions                         cell density at most 70% in every region box, less the
+                                   keep-outs; at most the blockage's own in each multiplier band
+   ==============================  ===========================================================

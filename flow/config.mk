@@ -1,0 +1,91 @@
+# ============================================================================
+# config.mk  Flow settings for stx_top in ihp-sg13g2
+# ============================================================================
+
+FLOW_SETTINGS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT  := $(abspath $(FLOW_SETTINGS)/..)
+
+export DESIGN_NAME     = stx_top
+export DESIGN_NICKNAME = stx_top
+export PLATFORM        = ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS     := RM_IHPSG13_1P_256x64_c2_bm_bist \
+             RM_IHPSG13_2P_256x32_c2_bm_bist \
+             RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export TECH_LEF        = $(KIT_CELLS)/lef/sg13g2_tech.lef
+export SC_LEF          = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_SRAMS)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(KIT_SRAMS)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_GDS  = $(foreach sram,$(SRAMS),$(KIT_SRAMS)/gds/$(sram).gds)
+export GDS_FILES       = $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(KIT_SRAMS)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/stx_top.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline from the first synthesis of the full design (flow/outline.py, see
+# the flow document): 2.5:1 at 66% utilization after tree and repair.
+export DIE_AREA  = 0 0 3808.32 1523.34
+export CORE_AREA = 7.68 7.56 3800.64 1515.78
+
+# depth of the north band, SRAM channels and halos in um, and the density
+# cap over the lanes' multipliers
+export STX_NORTH_BAND   = 650
+export STX_CHANNEL      = 80
+export STX_HALO         = 20
+export STX_MULT_DENSITY = 0.55
+
+export MAKE_TRACKS          = $(FLOW_SETTINGS)/tracks.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SETTINGS)/scan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_SETTINGS)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/place.tcl
+export MACRO_PLACE_HALO     = $(STX_HALO) $(STX_HALO)
+export PDN_TCL              = $(FLOW_SETTINGS)/pdn.tcl
+
+# The floorplan's timing repair has no wires to go by.
+export SKIP_LAST_GASP = 1
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS)/pins.tcl
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal2
+export PLACE_PINS_ARGS      = -exclude bottom:* -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Regions guide global placement and are released after it. Placement
+# buffers nothing itself, as buffers of no region would have to stand
+# outside all regions.
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_KEEP_OVERFLOW      = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SETTINGS)/release.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SETTINGS)/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

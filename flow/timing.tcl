@@ -1,0 +1,18 @@
+# ============================================================================
+# timing.tcl  Worst paths at each corner after placement
+# ============================================================================
+
+set report [file join $::env(REPORTS_DIR) 3_timing.rpt]
+estimate_parasitics -placement
+
+set channel [open $report w]
+puts $channel [format "%-8s %14s %14s" corner setup_wns_ns hold_wns_ns]
+foreach corner $::env(CORNERS) {
+  puts $channel [format "%-8s %14.3f %14.3f" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+puts $channel [format "setup_tns_ns %.3f" [total_negative_slack -max]]
+close $channel
+
+report_checks -path_delay max -group_path_count 5 -corner slow -fields {fanout capacitance} >> $report
+report_checks -path_delay min -group_path_count 5 -corner fast >> $report
