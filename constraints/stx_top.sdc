@@ -21,12 +21,14 @@ if {$stx_mode eq "shift"} {
   set clk_period     40.0
   set axi_clk_period 40.0
 } else {
-  set clk_period     6.667
-  set axi_clk_period 13.333
+  set clk_period     6.666
+  set axi_clk_period 13.332
 }
 
 # axi_clk is clk divided by two outside the block, with rising edges aligned
-# at the pins, so the two clocks are timed together.
+# at the pins, so the two clocks are timed together. The periods are kept at
+# exactly 1:2, 1 ps under the specification's, because 6.667 and 13.333 ns
+# have no common multiple in reach and the timer then aligns the wrong edges.
 create_clock -name clk     -period $clk_period     [get_ports clk]
 create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
 
@@ -43,7 +45,11 @@ set_timing_derate -late  1.05 -net_delay
 # Modes
 # ----------------------------------------------------------------------------
 
-# func holds the test inputs low, shift holds them high
+# func holds the test inputs low, shift holds them high. The flow holds only
+# test_mode low, which selects the reset bypass, and leaves scan_en free.
+if {$stx_mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 if {$stx_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -120,11 +126,6 @@ set_input_delay  {*}$axi_clk_arrival -min 0.0              [get_ports scan_in[15
 set_output_delay {*}$axi_clk_arrival -max $axi_scan_budget [get_ports scan_out[15]]
 set_output_delay {*}$axi_clk_arrival -min 0.0              [get_ports scan_out[15]]
 
-# test_mode is static in each mode; in the flow it only selects the resets
-if {$stx_mode eq "flow"} {
-  set_input_delay {*}$clk_arrival -max $scan_budget [get_ports test_mode]
-  set_input_delay {*}$clk_arrival -min 0.0          [get_ports test_mode]
-}
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

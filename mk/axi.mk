@@ -7,7 +7,7 @@ AXI_SEEDS := 1 2 3
 AXI_JOBS  := 4
 
 AXI_RTL := rtl/stx_pkg.sv rtl/stx_reset_sync.sv rtl/stx_axi_slave.sv rtl/stx_regs.sv
-AXI_TB  := tb/unit/stx_regs_tb.sv
+AXI_TB  := tb/models/sg13g2_mux2_1.v tb/unit/stx_regs_tb.sv
 
 .PHONY: axi-sim top-lint
 
@@ -54,4 +54,4 @@ top-lint:
 	  test -f $$model || { echo "top-lint: missing $$model"; exit 1; }; \
 	done
 	verilator --lint-only -Wall -DFUNCTIONAL --timescale 1ns/1ps --top-module stx_top \
-	  mk/lint.vlt $(TOP_RTL) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v
+	  mk/lint.vlt $(TOP_RTL) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v

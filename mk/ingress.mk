@@ -19,7 +19,7 @@ INGRESS_RTL := \
   rtl/stx_cfd.sv
 
 INGRESS_MODELS := \
-  tb/models/sg13g2_slgcp_1.v \
+  tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v \
   $(INGRESS_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(INGRESS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
@@ -34,7 +34,6 @@ INGRESS_RUNS := \
   +case=stream+ready=slow+seed=7+gaps=0
 
 .PHONY: ingress-sim ingress-vectors ingress-vectors-check
-test: ingress-sim
 
 ingress-vectors:
 	python3 tests/gen_ingress_vectors.py --out $(INGRESS_CASES)

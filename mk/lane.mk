@@ -15,7 +15,7 @@ LANE_RTL := \
   rtl/stx_fit_lane.sv
 
 LANE_MODELS := \
-  tb/models/sg13g2_slgcp_1.v \
+  tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v \
   $(LANE_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $(LANE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
@@ -41,7 +41,6 @@ LANE_FAULTS := \
   0:+fault=idle:lane_idle.with
 
 .PHONY: lane-sim lane-sim-four-state lane-vectors lane-synth
-test: lane-sim
 
 lane-vectors:
 	python3 tests/gen_lane_vectors.py

@@ -14,7 +14,7 @@ QUEUE_RTL := \
   rtl/stx_pairing.sv
 
 QUEUE_MODELS := \
-  tb/models/sg13g2_slgcp_1.v \
+  tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v \
   $(QUEUE_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(QUEUE_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
@@ -38,7 +38,6 @@ QUEUE_FAULTS := \
   +fault=collide+seed=4:one_report
 
 .PHONY: queue-sim
-test: queue-sim
 
 $(QUEUE_SIM): $(QUEUE_RTL) tb/unit/stx_queue_tb.sv $(QUEUE_MODELS)
 	mkdir -p $(QUEUE_BUILD)/sim

@@ -23,7 +23,14 @@ module stx_reset_sync (
     end
   end
 
-  // test mode takes the reset from the pin
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Test mode takes the reset from the pin. The bypass is one kit
+  // multiplexer, so that synthesis adds no consensus term from rst_in_n,
+  // which the timer would see as a path around the synchronizer.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
