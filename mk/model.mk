@@ -5,7 +5,6 @@
 PYTHON ?= python3
 
 .PHONY: model-test
-test: model-test
 
 model-test:
 	cd $(ROOT) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py

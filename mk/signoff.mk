@@ -1,0 +1,37 @@
+# ============================================================================
+# signoff.mk  Sign-off runs and the project's own checks
+# ============================================================================
+
+.PHONY: signoff-function early sinks signoff
+
+SIGNOFF_CONFIG := signoff/stx_top.toml
+SIGNOFF_OUT    := build/signoff
+KIT_LIBS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBERTY   := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+                  $(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+
+# lock, design description, bench on the RTL and mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# constraints against the placed layout
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# the whole sign-off on the final layout
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/stx_top
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# the queue read registers drive one register per lane (design-review R13);
+# every other flop is listed, for the cloning step of the layout
+sinks: synth
+	python3 scripts/sinks_per_flop.py $(FLOW_SYNTH)/stx_top.v $(SLOW_LIBERTY) --match 'u_queue.*' --top 20
