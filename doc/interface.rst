@@ -121,8 +121,11 @@ datapath. RWc registers and both memories accept a write only while
 ``CTRL.enable`` is 0 and ``busy`` is 0; otherwise the write answers SLVERR
 and changes nothing, because every memory and threshold is read on a fixed
 schedule while the block runs. A read of a memory, a write to a read-only
-register, an address outside the map, and a memory write whose strobes are
-not all set answer SLVERR. Unused register bits read 0.
+register, an address outside the map or at an offset of the register region
+that holds no register, and a memory write whose strobes are not all set
+answer SLVERR, and a read answered so returns 0. A register write with no
+strobe set changes nothing and answers OKAY, unless the RWc rule refuses it.
+Unused register bits read 0.
 
 A calibration word holds the pedestal in bits 11 to 0 and the cell time in
 bits 31 to 12. A template word holds F in bits 15 to 0 and D in bits 31 to 16.

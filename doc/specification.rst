@@ -46,9 +46,9 @@ by the constraints, the floorplan queries and the flow scripts.
                                  ``stx_reset_sync``
    ============================  =====================  =========  =====================================================
 
-The lane count is ``stx_pkg::LANES``, accepted from 2 to 5. It is set after
+The lane count is ``stx_pkg::LANES``, accepted from 2 to 5. It was set from
 the first synthesis and placement to the value that brings the placed cell
-count nearest 105,000 (section 9).
+count nearest 105,000, which is 2 (section 9).
 
 2 Data formats
 ==============
@@ -483,9 +483,13 @@ enter each region. No flop drives more than 24 sinks after repair.
 9 Size
 ======
 
-The plan's estimates at LANES = 4 are about 109,000 cells and 25,700 flops
-before the clock tree and repair, and 15 to 20% more after them. The
-measured counts per unit stand in runs/.
+The plan's estimates at LANES = 4 were about 109,000 cells and 25,700 flops
+before the clock tree and repair, and 15 to 20% more after them. The first
+synthesis at four lanes gave 209,693 cells and 37,155 flops, each lane about
+39,000 cells, so four lanes would have placed over 240,000 cells. LANES is
+therefore 2, which gives about 125,000 cells after synthesis and brings the
+placed count nearest 105,000 within the accepted range. The counts per unit
+stand in the run records (R01 and R03).
 
 10 Unit interfaces
 ==================

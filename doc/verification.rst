@@ -146,8 +146,10 @@ and the design-review findings it answers.
                                         in mid-traffic between the two beats of a result and
                                         between AR and R, with a write and a sample offered in the
                                         first cycle after release; between AW/W and B, with a read
-                                        in the first cycle after; and with W offered during the
-                                        reset and AW after it. The memories are reloaded and the
+                                        in the first cycle after; with W offered during the reset
+                                        and AW after it; and with W alone, then AW alone, taken
+                                        before the reset and the other half after it, which must
+                                        answer SLVERR. The memories are reloaded and the
                                         traffic after the reset is compared bit for bit
    ``test=backpressure``                ``res_ready`` held low for thousands of cycles until         R1
                                         entries, queue and banks are full and ``smp_ready`` stalls,
@@ -239,8 +241,8 @@ Verilator run from random bits, as the netlist runs of sign-off do. A
 failing run that is listed in ``tb/pending`` is reported but does not fail
 ``bench``.
 
-All eight runs together take about 5 s in Verilator at ``LANES`` = 4, against
-the 40 s that sign-off allows.
+All eight runs together take about 6 s in Verilator, against the 40 s that
+sign-off allows.
 
 5 Limits
 ========
@@ -250,3 +252,31 @@ them: R6 (a reset sweep across the ``axi_clk`` period) needs a gate-level
 simulation, and the loop latency of R5 is measured on the routed database.
 Template and calibration writes are checked by their effect on the results,
 because neither memory can be read.
+
+6 Mutants
+=========
+
+The sign-off command draws mutants of the RTL and runs every run on each.
+At the first landing it caught enough of both draws (26 of 30 and 14 of 20
+are needed). Seven mutants survived that draw. Four of them led to better
+tests: the slope low bits (two mutants), which the test templates never set
+until their slopes were taken from the unrounded points, and the front
+end's cancel of a lone W or AW at a ``clk`` reset, which now has its own
+cases in ``test=resets``. The other survivors change nothing that the
+specification lets a port show.
+
+.. table:: Survivors that no test can reach
+
+   ==================================================  ==================================================================
+   Mutant                                              Reason
+   ==================================================  ==================================================================
+   ``u_ingress.cal_data_q[30]`` stuck at 1 at a        Bit 30 is bit 18 of a cell time. Relative times keep only the low
+   calibration SRAM data input                         16 bits of the sum, so cell-time bits 16 to 19 never reach a result
+   ``gen_lane[k].u_lane.sums_final`` stuck at 1        The chi-square unit then loads the sums of every round; the last
+                                                       load is still the last round's, so only power changes
+   ``gen_lane[k].lane_tpl_wr_en`` without reset        The copy follows ``tpl_wr_en`` one cycle later, so it can differ
+                                                       only in the first reset cycle, and a ``clk`` reset invalidates the
+                                                       template memory anyway
+   ``u_queue.rsv_valid_q`` stuck at 0 as the load      The reservation fields are then loaded again each cycle from the
+   condition of the reservation fields                 same queue slot, which holds them unchanged
+   ==================================================  ==================================================================

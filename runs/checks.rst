@@ -1,0 +1,36 @@
+.. ============================================================================
+.. checks.rst  The project's own checks on bad inputs
+.. ============================================================================
+
+==================================
+Checks seen failing on bad inputs
+==================================
+
+Each check that the project writes was run once on an input that it must
+reject. The table gives the input and what the check printed.
+
+.. table:: Checks on bad inputs
+
+   ================================  ==========================================================  =============================================
+   Check                             Bad input                                                   Result
+   ================================  ==========================================================  =============================================
+   ``scripts/floorplan_check.py``    placed DEF with cal 1 turned R0 and ``clk`` on the south     4 misses, exit 1
+                                     edge, settings with TopMetal1 as the top routing layer       (``evidence/floorplan_check_broken.txt``)
+   ``scripts/floorplan_check.py``    region record missing                                       cannot check, exit 1
+                                                                                                 (``evidence/floorplan_check_unreadable.txt``)
+   ``scripts/sinks_per_flop.py``     netlist with one queue flop reaching 30 inputs through       1 miss, exit 1
+                                     buffers (``tests/cases/sinks/fanout30.v``)                   (``evidence/sinks_check_fanout30.txt``)
+   model tests                       copies of the model with the remainder term dropped, the     every copy fails at least one test
+                                     old slope scaling, and 22 other single-line faults
+   top-level bench                   RTL whose front end never cancels a lone W or a lone AW      ``test=resets`` fails with SLVERR expected
+                                     held at a ``clk`` reset
+   top-level bench                   RTL that ran a request held at a ``clk`` reset after the     ``test=resets`` fails (the fault that the bench
+                                     release                                                     first found, since fixed)
+   lane unit bench                   five planted faults (sums, chi-square, phase, spacing,       each run fails with its own message
+                                     idle)
+   queue unit bench                  four planted faults (fill word, result, stale              each run fails with its own message
+                                     ``fill_ready``, two lanes done in one cycle)
+   ingress unit bench                corrupted, missing or stale vector files                    the run fails
+   AXI unit bench                    16 broken copies of the front end and registers             15 caught; the one survivor cannot be reached
+                                                                                                 while both clocks run
+   ================================  ==========================================================  =============================================

@@ -1,0 +1,66 @@
+# Omegna-STX strip timing extractor
+
+Omegna-STX is the digital back end of an eight-channel, 5 GS/s
+switched-capacitor-array MCP digitizer, built as one flat block, `stx_top`,
+in IHP SG13G2 at 150 MHz. It corrects every sample with per-cell pedestal and
+time calibration, drops channels without a pulse, times each pulse by
+constant fraction and then by an iterated, linearized template fit in
+`stx_pkg::LANES` fit lanes, pairs the two ends of each of the four strips and
+sends hit time and position on a result stream. Ten SRAMs hold the
+calibration, the pulse queue and the templates; an AXI4-Lite port on a clock
+of half the rate loads them and reads the counters.
+
+![Placed layout of stx_top](doc/images/stx_top_place.png)
+
+*Placed layout from run PLACE_RUN: calibration stacks in the north corners,
+queue stack at the centre, two lanes with their templates on the south edge.*
+
+## Targets and measured results
+
+The figures come from commit FIGURE_COMMIT. Timing is at the slow corner
+(1.08 V, 125 C) in `func` with 5% derate and 0.2 ns uncertainty, under ideal
+clocks and placement parasitics, because the clock tree and routing are not
+built yet.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 6.667 ns at the slow corner | WNS_TEXT | PLACE_RUN |
+| Throughput | hit interval x lanes at most 96 | 48.00 x 2 = 96.0 | sign-off bench, workload run |
+| Lanes | 2 to 5, placed count nearest 105,000 | 2 | R01, R04 |
+| Placed cells | about 105,000 (ceiling 210,000) | PLACED_CELLS | PLACE_RUN |
+| Outline | 2.5:1, long side north | 3808.32 x 1523.34 um die, 2.5000:1 | R03 |
+| Utilization | 66% after tree and repair | UTIL_TEXT placed | PLACE_RUN |
+| Loop latency | at most 32 cycles | 28 cycles by design, lane bench | lane unit bench |
+| Stage balance | every loop stage within 1.5 ns of the worst | STAGE_TEXT | PLACE_RUN |
+| Sinks per flop | at most 24 after repair | queue read registers 12 at synthesis; clones not made yet | R05 |
+| Hold, IR drop, DRC, LVS, antennas | sign-off | not measured: no clock tree or routing yet | |
+| Mutants | 26 of 30 and 14 of 20 caught | pass (survivors in `doc/verification.rst`) | sign-off mutants run |
+
+The design is not signed off. The clock tree, scan stitching, routing, GDS
+and the full sign-off in both modes are the next step, and their misses will
+stand in `signoff/pending`.
+
+## Using the repository
+
+`make test` is the test command, and CI runs it: the model's unit tests,
+the unit testbenches, the sign-off command's lock, design, bench and mutant
+checks, synthesis with the sinks-per-flop check, the flow through placement
+with the floorplan check, and the early sign-off of the constraints on the
+placed layout. `make bench` runs the top-level testbench alone and
+`make flow` the flow through placement.
+
+The sign-off command `signoff` and the tools named in [tools/](tools/) must
+be installed. Synthesis, placement, simulation and equivalence use the tools
+listed in `tools/README.rst`; OpenROAD draws the pictures.
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | bit-exact reference model |
+| `tb/`, `tests/` | testbenches, model tests and generated test cases |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | floorplan, grid and placement settings and hooks |
+| `signoff/`, `design.json` | sign-off configuration and locked limits |
+| `doc/` | specification, interface, review findings, verification plan, flow |
+| `runs/` | run table and run records |
+| `tools/` | tool commands, synthesis script and tool notes |
