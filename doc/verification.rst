@@ -258,20 +258,24 @@ because neither memory can be read.
 
 The sign-off command draws mutants of the RTL and runs every run on each.
 At the first landing it caught enough of both draws (26 of 30 and 14 of 20
-are needed). Seven mutants survived that draw. Four of them led to better
-tests: the slope low bits (two mutants), which the test templates never set
+are needed). Seven mutants survived that draw. Three of them led to better
+tests: the low bit of the slope register, which the test templates never set
 until their slopes were taken from the unrounded points, and the front
-end's cancel of a lone W or AW at a ``clk`` reset, which now has its own
-cases in ``test=resets``. The other survivors change nothing that the
-specification lets a port show.
+end's cancel of a lone W or a lone AW at a ``clk`` reset, which now has its
+own cases in ``test=resets``. The other four are listed below with the
+reason why no short run reaches them.
 
-.. table:: Survivors that no test can reach
+.. table:: Survivors and why the runs do not reach them
 
    ==================================================  ==================================================================
    Mutant                                              Reason
    ==================================================  ==================================================================
    ``u_ingress.cal_data_q[30]`` stuck at 1 at a        Bit 30 is bit 18 of a cell time. Relative times keep only the low
    calibration SRAM data input                         16 bits of the sum, so cell-time bits 16 to 19 never reach a result
+   ``gen_lane[k].u_lane.s04_dd[4]`` stuck at 0         The slope-square sum loses 16 for some samples. Its low bits reach
+                                                       a result only through a carry into the narrowed sum (SDD / 2^16)
+                                                       or through b squared times SDD in the chi-square, which is about
+                                                       one pulse in 4,000, beyond the short runs
    ``gen_lane[k].u_lane.sums_final`` stuck at 1        The chi-square unit then loads the sums of every round; the last
                                                        load is still the last round's, so only power changes
    ``gen_lane[k].lane_tpl_wr_en`` without reset        The copy follows ``tpl_wr_en`` one cycle later, so it can differ
