@@ -23,6 +23,25 @@ Every stage keeps its database, and a DEF copy of it, in
 ``build/flow/results/ihp-sg13g2/stx_top/base``. Runs use four threads
 (``FLOW_THREADS``).
 
+A stage runs again only when the content of its inputs has changed or its
+results are missing. Each stage writes a stamp to ``build/flow/stamps`` after
+it succeeds, holding a SHA-256 hash over the contents of its inputs. File
+dates play no part, because a checkout dates every file anew and CI starts
+from an empty build folder. The inputs are listed below.
+
+.. table:: Stage inputs
+
+   ==============  ==============================================================================
+   Stage           Inputs hashed
+   ==============  ==============================================================================
+   ``synth``       RTL, SDC, synthesis script
+   ``floorplan``   netlist, SDC, ``flow/config.mk``, floorplan hooks, layout tool settings
+   ``place``       floorplan stamp and inputs, placement hooks
+   ==============  ==============================================================================
+
+A new floorplan clears the placement, so the later stage always starts from
+the earlier one's results.
+
 2 Stages
 ========
 
@@ -41,6 +60,8 @@ ones before it when their inputs have changed.
                         repairs, legalization, setup repair         ``3_timing.rpt``
    ``picture``          picture of the placed block                 ``build/flow/stx_top_place.png``
    ``floorplan-check``  placed DEF held to the floorplan targets    report on standard output
+   ``timing``           setup and hold by path group, mode func     ``build/flow/func_timing.rpt``
+   ``stage-balance``    fit loop stages against requirement 10      ``build/flow/stage_balance.rpt``
    ``flow``             all of the above
    ``outline``          outline that the synthesized area asks for  figures on standard output
    ===================  ==========================================  ==========================================
@@ -62,15 +83,23 @@ names are given below in the order they run.
    ``POST_MACRO_PLACE``    ``flow/place.tcl``           placement regions, multiplier blockages, ``regions.txt``
    ``PDN``                 ``flow/pdn.tcl``             power grid
    ``PRE_IO_PLACEMENT``    ``flow/pins.tcl``            pin edges and windows
+   ``PRE_GLOBAL_PLACE``    ``flow/scan_hold.tcl``       ``scan_en`` held low for timing-driven placement
    ``POST_GLOBAL_PLACE``   ``flow/release.tcl``         regions and blockages removed, registers put at SRAM pins
    ``POST_DETAIL_PLACE``   ``flow/place_repair.tcl``    calibration channels closed (``flow/channels.tcl``), setup
-                                                        repair, legalization, report (``flow/timing.tcl``)
+                                                        repair with ``scan_en`` held low, legalization, report
+                                                        (``flow/timing.tcl``)
    ======================  ===========================  ===============================================================
+
+The technology LEF is the ORFS platform's, as sign-off reads the layout
+with it. The kit's own names its generated TopVia1 and TopVia2 rules
+differently, and a DEF written with it can't be read there. The cell and SRAM
+LEFs are the kit's.
 
 Both corners are loaded in every stage: slow (1.08 V, 125 C) and fast
 (1.32 V, -40 C for the cells, -55 C for the SRAMs), each with the SRAMs'
 own Liberty. The SDC is read without ``SIGNOFF_MODE``, which gives the
-functional clocks with ``scan_en`` and ``test_mode`` free.
+functional clocks with ``test_mode`` held low and ``scan_en`` free, so that
+the hold repair after the clock tree also sees the shift paths.
 
 4 Outline
 =========
@@ -78,31 +107,31 @@ functional clocks with ``scan_en`` and ``test_mode`` free.
 4.1 Derivation
 --------------
 
-The outline follows from the cell area of the first synthesis of the full
-design (``LANES`` = 4). Synthesis maps to plain flops; each becomes a scan
-flop after the floorplan, which adds the difference of their areas. The
-clock tree, hold buffers and timing repair are taken to add 20% to the placed
-cells, the upper end of the 15 to 20% planned in the specification, section
-9. The core then holds these cells and the macros at 66% utilization. The
-figures are printed by ``flow/outline.py`` and were copied once into
-``flow/config.mk``; they are not recomputed on later runs.
+The outline follows from the cell area of the synthesis at ``LANES`` = 2.
+Synthesis maps to plain flops, and each becomes a scan flop after the
+floorplan, which adds the difference of their areas. The clock tree, hold
+buffers and timing repair are taken to add 20% to the placed cells, the
+upper end of the 15 to 20% planned in the specification, section 9. The core
+then holds these cells and the macros at 66% utilization. The figures are
+printed by ``flow/outline.py`` (``make outline``) and were copied once into
+``flow/config.mk``. They are not recomputed on later runs.
 
 .. table:: Outline derivation
 
    ==============================  ========================  ==============================
    Figure                          Value                     Source
    ==============================  ========================  ==============================
-   Standard cells                  209,683                   synthesis
-   Flops                           37,155                    synthesis
-   Cell area                       3,479,501 um2             synthesis
-   Macro area                      763,209 um2               4 + 2 + 4 SRAMs
-   Scan flops                      +545,568 um2              +15.7%, flop by flop
-   Placed cells                    4,025,069 um2
-   Clock tree and repairs          +805,014 um2              +20%
-   Cells after tree and repair     4,830,083 um2
-   Core needed at 66%              8,474,686 um2
-   Core                            4614.72 x 1837.08 um      486 rows
-   Die                             4630.08 x 1852.20 um      ratio 2.4998
+   Standard cells                  124,933                   synthesis
+   Flops                           25,737                    synthesis
+   Cell area                       2,204,521 um2             synthesis
+   Macro area                      664,232 um2               4 + 2 + 2 SRAMs
+   Scan flops                      +375,610 um2              +17.0%, flop by flop
+   Placed cells                    2,580,131 um2
+   Clock tree and repairs          +516,026 um2              +20%
+   Cells after tree and repair     3,096,157 um2
+   Core needed at 66%              5,697,560 um2
+   Core                            3792.96 x 1508.22 um      399 rows
+   Die                             3808.32 x 1523.34 um      ratio 2.5000
    ==============================  ========================  ==============================
 
 The core is set 16 sites (7.68 um) in from the die on the west and east and
@@ -113,15 +142,16 @@ straps are the supply pins.
 4.2 Bands
 ---------
 
-The north band is 650 um deep, as planned. After placement the lane regions
-stand at 65 to 67% and the ingress strip over the queue stack at 58 to 62%.
-A band of 600 um was tried: the lanes fell by three points, but the strip
-rose past 70%, because the queue stack and its halo take 374 um of the
-band's depth wherever the band is cut.
+The north band is 680 um deep, 30 um more than planned. The queue stack and
+its halo take 374 um of the band's depth, and the strip above it, between
+the calibration stacks, holds the eight channel pipelines and the banks of
+channels 2 to 5. These come to 376,000 um2 of cells. The strip is 2184 um
+wide, so at the 60% to which regions are sized it needs 302 um of depth.
+With 650 um the strip had 276 um, and the regions of channels 2 to 5 ended
+at 85 to 91% after placement.
 
-The outline is that of ``LANES`` = 4. Another lane count changes the cell
-area by some 590,000 um2 a lane and needs its own outline from
-``make outline``.
+The deeper north band leaves the south band 828 um deep. Both bands then
+hold their cells at about half of their free area (``make outline``).
 
 5 Floorplan
 ===========
@@ -153,7 +183,11 @@ Every cell of a unit is named after it in the netlist, which the regions go
 by. The south band is cut into columns whose widths follow the cell area of
 their units, the registers and pairing columns counting a quarter more for
 the port buffers and the roots of the reset and scan trees. Cells of no unit
-join the region of most of their neighbours. The regions are listed below.
+join the region of most of their neighbours.
+
+Regions are sized for their cells at 60% (``STX_REGION_FILL``). The repairs
+and legalization add some 5 to 10 points to what global placement leaves, and
+the floorplan check allows at most 70%. The regions are listed below.
 
 .. table:: Regions
 
@@ -165,7 +199,7 @@ join the region of most of their neighbours. The regions are listed below.
    ``banks_west``,           under the corner stacks, out to the constant-        bank words of channels 0, 1 and 6, 7
    ``banks_east``            fraction unit
    ``ingress_0`` to          strip between the stacks over the queue stack, in    channel pipelines; channels 2 to 5 with
-   ``ingress_7``             channel order, each 150 um plus its share of cells   their bank words
+   ``ingress_7``             channel order, widths by cell area, at least 40 um   their bank words
    ``cfd_queue``             beside the queue stack and in its channel            constant-fraction unit, queue
    ``regs``                  west end of the south band                           registers, AXI front end, synchronizers
    ``lane0`` to ``lane3``    lane column k, above and below its multiplier band   lane k
@@ -185,9 +219,11 @@ other cell found there out past the channel's open end, makes the capture
 registers and tie cells firm, and covers the channel with a placement
 blockage, so that later repairs and the clock tree put their cells outside.
 
-Each multiplier band is covered by a partial blockage at 55%, sized so that
-its cells fill 90% of that. The blockage acts in global placement and is
-removed with the regions, as the legalizer would treat it as a full one.
+Each multiplier band is covered by a partial blockage at 55%
+(``STX_MULT_DENSITY``, a whole percent), sized so that its cells fill 80% of
+that (``STX_MULT_FILL``). At 90% the setup repair took the band to 55.0% and
+past the blockage's own density. The blockage acts in global placement and
+is removed with the regions, as the legalizer would treat it as a full one.
 
 5.3 Pins
 --------
@@ -240,6 +276,13 @@ that it cannot meet, with the placer's own setting for that in ``tools/``.
 Hold is left to the stages after the clock tree. Signals route on Metal2 to
 Metal5.
 
+Timing-driven placement and the setup repair run with ``scan_en`` held low
+(``flow/scan_hold.tcl``), and the placement hook frees it again before the
+database is written. Left free at the functional period, the ``scan_en`` net
+to every SCE pin was the worst path by far (-1.19 ns), and the repair took
+all other ends as out of reach and stopped early. Setup of the scan enable
+belongs to mode ``shift`` at 40 ns.
+
 Right after global placement, each register that takes an SRAM's output is
 put at its pin, in the two rows just past the halo on the pin side, so that
 no repair has a long wire to buffer between the SRAM and its register.
@@ -272,4 +315,28 @@ and exits with 1 on any miss, or when it cannot read what it needs.
                                    supply pin under a Metal5 strap of its net
    Regions                         cell density at most 70% in every region box, less the
                                    keep-outs; at most the blockage's own in each multiplier band
+   Blockages                       each recorded density equal to ``STX_MULT_DENSITY``
    ==============================  ===========================================================
+
+The density of a multiplier band is compared with the setting unrounded, and
+is printed to two decimals.
+
+8 Timing and stage balance
+==========================
+
+``make timing`` reads the placed DEF in OpenSTA with both corners, the SDC in
+mode ``func`` (``scan_en`` and ``test_mode`` held low) and wires estimated
+from the placement, with ideal clocks. It reports the worst and total
+negative slack of every path group, setup at the slow corner and hold at
+both, in ``build/flow/func_timing.rpt``. The flow's own report
+(``3_timing.rpt``) is written while ``scan_en`` is still held low, so its
+setup figures agree with it.
+
+``make stage-balance`` (``scripts/stage_balance.tcl``) holds the fit loop to
+requirement 10. It takes the worst register-to-register setup path into
+every register of the lanes whose name, or the name of an instance above it
+in the lane, starts with a stage prefix ``s01_`` to ``s28_``. The dividers'
+state registers therefore count for stages 9 and 20. Each stage's longest
+path must lie within 1.5 ns of the longest of all stages. ``STAGE_LIMIT``
+sets another limit in ns. The report is ``build/flow/stage_balance.rpt``,
+and the exit status is 1 on any miss or when no stage register is found.

@@ -19,7 +19,10 @@ SRAMS     := RM_IHPSG13_1P_256x64_c2_bm_bist \
              RM_IHPSG13_2P_256x32_c2_bm_bist \
              RM_IHPSG13_1P_256x32_c2_bm_bist
 
-export TECH_LEF        = $(KIT_CELLS)/lef/sg13g2_tech.lef
+# The platform's technology LEF, which sign-off reads the DEF with: the kit's
+# names its generated TopVia1 and TopVia2 rules otherwise, and a DEF written
+# with those can't be read there (ODB-0167).
+export TECH_LEF        = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 export SC_LEF          = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_SRAMS)/lef/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(KIT_SRAMS)/lib/$(sram)_slow_1p08V_125C.lib)
@@ -43,12 +46,20 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/stx_top.sdc
 export DIE_AREA  = 0 0 3808.32 1523.34
 export CORE_AREA = 7.68 7.56 3800.64 1515.78
 
-# depth of the north band, SRAM channels and halos in um, and the density
-# cap over the lanes' multipliers
-export STX_NORTH_BAND   = 650
-export STX_CHANNEL      = 80
-export STX_HALO         = 20
-export STX_MULT_DENSITY = 0.55
+# The north band is 680 um deep, where 650 were planned. The queue stack
+# and its halo take 374 um of it, and the strip above holds the channel
+# pipelines and the banks of channels 2 to 5 (376,000 um2 of cells at
+# LANES = 2), which at 60% need 302 um of depth between the stacks.
+export STX_NORTH_BAND = 680
+export STX_CHANNEL    = 80
+export STX_HALO       = 20
+
+# Regions are sized for their cells at STX_REGION_FILL. The multiplier
+# bands take a partial blockage at STX_MULT_DENSITY percent, which the
+# multipliers fill to STX_MULT_FILL.
+export STX_REGION_FILL  = 0.60
+export STX_MULT_DENSITY = 55
+export STX_MULT_FILL    = 0.80
 
 export MAKE_TRACKS          = $(FLOW_SETTINGS)/tracks.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SETTINGS)/scan.tcl
@@ -80,6 +91,7 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW      = 0
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SETTINGS)/scan_hold.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SETTINGS)/release.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SETTINGS)/place_repair.tcl
 

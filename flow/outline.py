@@ -23,7 +23,7 @@ ROW = 3.78             # CoreSite height
 SITE = 0.48            # CoreSite width
 MARGIN_X = 16 * SITE   # die edge to core, west and east
 MARGIN_Y = 2 * ROW     # die edge to core, south and north
-NORTH_BAND = 650.0     # depth of the north band from the core top
+NORTH_BAND = 680.0     # depth of the north band from the core top, as in config.mk
 
 SCAN_TWIN = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",

@@ -13,13 +13,14 @@ foreach key {foot halo channel cal_w cal_h stack_h queue_x queue_w queue_h lanes
   set $key [dict get $plan $key]
 }
 
-# Region sizes aim at the placement density. The blockage caps the
-# multiplier band at its own density, and the band is sized so that the
-# multipliers alone come to 90% of that, as legalization and repair add a
-# few points to what global placement leaves.
-set target       $::env(PLACE_DENSITY)
-set mult_density $::env(STX_MULT_DENSITY)
-set mult_fill    0.90
+# Regions are sized for their cells at STX_REGION_FILL, under the 70% limit,
+# because the repairs and legalization add about a tenth to the cells that
+# global placement leaves in a region. The blockage caps the multiplier band
+# at its own density, and the band is sized so that the multipliers alone
+# come to STX_MULT_FILL of that, for the same reason.
+set target       $::env(STX_REGION_FILL)
+set mult_density [expr {$::env(STX_MULT_DENSITY) / 100.0}]
+set mult_fill    $::env(STX_MULT_FILL)
 
 proc area_of {inst} {
   set master [$inst getMaster]
@@ -311,29 +312,38 @@ set boxes(cfd_queue) [list \
 set low_top [expr {min($queue_top, $stack_foot)}]
 set boxes(banks_west) [list [list $core_x0 $foot $cfd_x0 $low_top]]
 set boxes(banks_east) [list [list $cfd_x1 $foot $core_x1 $low_top]]
-if {$queue_top > $stack_foot} {
-  lappend boxes(banks_west) [list $west_edge $stack_foot $cfd_x0 $queue_top]
-  lappend boxes(banks_east) [list $cfd_x1 $stack_foot $east_edge $queue_top]
-} else {
+if {$queue_top < $stack_foot} {
   lappend boxes(banks_west) [list $core_x0 $queue_top $west_edge $stack_foot]
   lappend boxes(banks_east) [list $east_edge $queue_top $core_x1 $stack_foot]
+} elseif {$cfd_x0 > $west_edge} {
+  lappend boxes(banks_west) [list $west_edge $stack_foot $cfd_x0 $queue_top]
+  lappend boxes(banks_east) [list $cfd_x1 $stack_foot $east_edge $queue_top]
 }
 
 # Channel pipelines side by side between the stacks above the queue stack,
-# in channel order; channels 2 to 5 hold their banks too. Each slot is
-# 150 um plus its share of the cells, as the end slots also take the
-# buffers of the sample pins and of the calibration capture registers.
+# in channel order; channels 2 to 5 hold their banks too. The slots share
+# the strip by cell area, so that all stand at one density, and none is
+# narrower than slot_min, which holds the 12 data pins and their buffers.
+set strip_w    [expr {$east_edge - $west_edge}]
 set strip_area 0.0
 for {set index 0} {$index < 8} {incr index} {
   set area($index) [cells_area [lindex [array get members ingress_$index] 1]]
   set strip_area [expr {$strip_area + $area($index)}]
 }
-set slot_min 150.0
-set slot_share [expr {($east_edge - $west_edge) - 8 * $slot_min}]
+set slot_min   40.0
+set fixed_w    0.0
+set share_area 0.0
+for {set index 0} {$index < 8} {incr index} {
+  if {$strip_w * $area($index) / $strip_area < $slot_min} {
+    set fixed_w [expr {$fixed_w + $slot_min}]
+  } else {
+    set share_area [expr {$share_area + $area($index)}]
+  }
+}
 set x $west_edge
 for {set index 0} {$index < 8} {incr index} {
-  set x_end [expr {$index == 7 ? $east_edge : \
-    round(($x + $slot_min + $slot_share * $area($index) / $strip_area) / 0.48) * 0.48}]
+  set slot_w [expr {max($slot_min, ($strip_w - $fixed_w) * $area($index) / $share_area)}]
+  set x_end [expr {$index == 7 ? $east_edge : round(($x + $slot_w) / 0.48) * 0.48}]
   set boxes(ingress_$index) [list [list $x $queue_top $x_end $core_y1]]
   set x $x_end
 }
@@ -413,7 +423,7 @@ foreach group [lsort [array names boxes]] {
 # The legalizer takes a partial blockage as a full one, so the blockages
 # act in global placement only and are removed with the regions.
 foreach box $partial {
-  create_blockage -region $box -max_density [expr {round(100 * $mult_density)}]
-  puts $record [format "blockage %.3f %.3f %.3f %.3f %.0f" {*}$box [expr {100 * $mult_density}]]
+  create_blockage -region $box -max_density $::env(STX_MULT_DENSITY)
+  puts $record [format "blockage %.3f %.3f %.3f %.3f %s" {*}$box $::env(STX_MULT_DENSITY)]
 }
 close $record

@@ -15,8 +15,10 @@ source $channels
 if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
   source $::env(LAYOUT_TOOL_TCL)
 }
+source [file join [file dirname [info script]] scan_hold.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 source $channels
 detailed_placement
 source [file join [file dirname [info script]] timing.tcl]
+unset_case_analysis [get_ports scan_en]

@@ -2,44 +2,66 @@
 # flow.mk  Implementation flow targets, synthesis through placement
 # ============================================================================
 
-.PHONY: synth floorplan place picture floorplan-check flow outline
+.PHONY: synth floorplan place picture floorplan-check timing stage-balance flow outline
 
-FLOW_NETLIST  := $(FLOW_SYNTH)/stx_top.v
-FLOW_PICTURE  := $(FLOW_DIR)/stx_top_place.png
-FLOW_STAMP    := $(FLOW_DIR)/settings.stamp
+FLOW_NETLIST := $(FLOW_SYNTH)/stx_top.v
+FLOW_PICTURE := $(FLOW_DIR)/stx_top_place.png
+FLOW_STAMPS  := $(FLOW_DIR)/stamps
+FLOW_PLACED  := PLACED_DEF=$(FLOW_RESULTS)/3_place.def PLACED_SDC=$(FLOW_SDC)
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes or its results
+# are missing, never because of dates, since a checkout dates every file
+# anew. The stamp holds one hash over the contents of the inputs in their
+# order, and is written only after the stage has succeeded.
+define run_stage
+hash=$$(sha256sum $(2) | cut -c1-64 | sha256sum | cut -c1-64); \
+if [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] && ls $(3) > /dev/null 2>&1; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  rm -f $(FLOW_STAMPS)/$(1) && mkdir -p $(FLOW_STAMPS) && \
+  { $(4); } && echo "$$hash" > $(FLOW_STAMPS)/$(1); \
+fi
+endef
+
+SYNTH_INPUTS     := $(SYNTH_TOOL_INPUTS) $(FLOW_RTL) $(FLOW_SDC)
+FLOORPLAN_INPUTS := $(LAYOUT_TOOL_INPUTS) $(FLOW_SDC) flow/config.mk \
+                    flow/tracks.tcl flow/scan.tcl flow/floorplan.tcl flow/place.tcl flow/pdn.tcl
+PLACE_INPUTS     := $(FLOORPLAN_INPUTS) flow/pins.tcl flow/scan_hold.tcl flow/release.tcl \
+                    flow/place_repair.tcl flow/channels.tcl flow/timing.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synth: $(FLOW_NETLIST)
-
-$(FLOW_NETLIST): tools/synth.tcl $(FLOW_RTL) $(FLOW_SDC)
-	$(SYNTH_RUN)
+synth:
+	@$(call run_stage,synth,$(SYNTH_INPUTS),$(FLOW_NETLIST),$(SYNTH_RUN))
 
 # prints the outline that the cell area asks for; flow/config.mk keeps its own
-outline: $(FLOW_NETLIST)
+outline: synth
 	python3 flow/outline.py --cells $(FLOW_SYNTH)/cells.rpt --units $(FLOW_SYNTH)/units.rpt
 
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
 
-$(FLOW_STAMP): flow/config.mk $(wildcard flow/*.tcl)
-	$(LAYOUT_RESET)
-	mkdir -p $(FLOW_DIR) && touch $@
+# The floorplan also hashes the netlist, and the placement the floorplan's
+# stamp, so a new netlist or floorplan redoes all that follows.
+FLOORPLAN_RUN = rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/regions.txt && \
+  mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) && \
+  cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
+  $(LAYOUT_FLOORPLAN) && $(call layout_def,2_floorplan)
 
-floorplan: $(FLOW_NETLIST) $(FLOW_STAMP)
-	$(LAYOUT_NETLIST)
-	$(LAYOUT_MAKE) floorplan
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.def
+PLACE_RUN = rm -f $(FLOW_RESULTS)/3_* && $(LAYOUT_PLACE) && $(call layout_def,3_place)
+
+floorplan: synth
+	@$(call run_stage,floorplan,$(FLOORPLAN_INPUTS) $(FLOW_NETLIST),$(FLOW_RESULTS)/2_floorplan.def,$(FLOORPLAN_RUN))
 
 place: floorplan
-	$(LAYOUT_MAKE) place
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.def
-
-$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
-	$(call layout_def,$*)
+	@$(call run_stage,place,$(PLACE_INPUTS) $(FLOW_STAMPS)/floorplan,$(FLOW_RESULTS)/3_place.def,$(PLACE_RUN))
 
 # ----------------------------------------------------------------------------
 # Results
@@ -51,5 +73,18 @@ picture:
 floorplan-check:
 	python3 scripts/floorplan_check.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
 
+# setup and hold by path group in mode func, as sign-off times them
+timing:
+	$(FLOW_PLACED) TIMING_REPORT=$(FLOW_DIR)/func_timing.rpt $(STA_RUN) flow/func_timing.tcl \
+	  > $(FLOW_DIR)/func_timing.log 2>&1 || { tail -5 $(FLOW_DIR)/func_timing.log; exit 1; }
+	grep -E '^(mode func|check|max |min )' $(FLOW_DIR)/func_timing.rpt
+
+# requirement 10 on the fit loop stages; STAGE_LIMIT in ns overrides 1.5
+stage-balance:
+	rm -f $(FLOW_DIR)/stage_balance.rpt
+	$(FLOW_PLACED) STAGE_REPORT=$(FLOW_DIR)/stage_balance.rpt $(if $(STAGE_LIMIT),STAGE_LIMIT=$(STAGE_LIMIT)) \
+	  $(STA_RUN) scripts/stage_balance.tcl > $(FLOW_DIR)/stage_balance.log 2>&1; \
+	  status=$$?; cat $(FLOW_DIR)/stage_balance.rpt 2>/dev/null || tail -5 $(FLOW_DIR)/stage_balance.log; exit $$status
+
 flow: place
-	$(MAKE) --no-print-directory picture floorplan-check
+	$(MAKE) --no-print-directory picture floorplan-check timing stage-balance

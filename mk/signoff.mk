@@ -34,4 +34,4 @@ signoff:
 # the queue read registers drive one register per lane (design-review R13);
 # every other flop is listed, for the cloning step of the layout
 sinks: synth
-	python3 scripts/sinks_per_flop.py $(FLOW_SYNTH)/stx_top.v $(SLOW_LIBERTY) --match 'u_queue.*' --top 20
+	python3 scripts/sinks_per_flop.py $(FLOW_SYNTH)/stx_top.v $(SLOW_LIBERTY) --match 'u_queue.fill_*' --top 20

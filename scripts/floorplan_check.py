@@ -27,7 +27,8 @@ ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "E": "R90", "W": "R270
           "FE": "MYR90", "FW": "MXR90"}
 EPSILON = 0.006
 SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER",
-            "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V", "STX_HALO", "STX_CHANNEL", "STX_NORTH_BAND"]
+            "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V", "STX_HALO", "STX_CHANNEL", "STX_NORTH_BAND",
+            "STX_MULT_DENSITY"]
 
 
 class Failure(Exception):
@@ -566,13 +567,19 @@ def run(args):
         members = len(group["insts"]) if group else 0
         report.line(f"region {name} ({members} members)", f"{100 * density:.1f} %",
                     f"at most {100 * REGION_DENSITY:.0f} %", density <= REGION_DENSITY)
+    # The recorded blockage must carry the setting itself, and the measured
+    # density is held to it unrounded.
+    mult_density = float(setting(settings, "STX_MULT_DENSITY"))
     partial = [blockage for blockage in design["blockages"] if blockage["density"] is not None]
     for blockage in partial:
         box = blockage["rect"]
         used = sum(size for center, size in centers if inside(center, box))
         density = used / area(box)
-        report.line(f"partial blockage at {box[0]:.0f} {box[1]:.0f}", f"{100 * density:.1f} %",
-                    f"at most {blockage['density']:.0f} %", density <= blockage["density"] / 100)
+        report.line(f"partial blockage at {box[0]:.0f} {box[1]:.0f}, density set",
+                    f"{blockage['density']:g} %", f"STX_MULT_DENSITY {mult_density:g} %",
+                    blockage["density"] == mult_density)
+        report.line(f"partial blockage at {box[0]:.0f} {box[1]:.0f}, cells", f"{100 * density:.2f} %",
+                    f"at most {mult_density:g} %", 100 * density <= mult_density)
     report.line("partial blockages over the multipliers", str(len(partial)), "one per lane",
                 len(partial) == len(kinds["template"]))
 
