@@ -18,6 +18,10 @@ reject. The table gives the input and what the check printed.
                                      edge, settings with TopMetal1 as the top routing layer       (``evidence/floorplan_check_broken.txt``)
    ``scripts/floorplan_check.py``    region record missing                                       cannot check, exit 1
                                                                                                  (``evidence/floorplan_check_unreadable.txt``)
+   ``scripts/floorplan_check.py``    region record with a blockage density of 60% against the    2 misses, exit 1
+                                     setting of 55%                                              (``evidence/floorplan_check_blockage_60.txt``)
+   ``scripts/stage_balance.tcl``     the R05 placement held to 0.01 ns in place of 1.5 ns        11 misses, exit 2
+                                                                                                 (``evidence/stage_balance_limit_0.01.txt``)
    ``scripts/sinks_per_flop.py``     netlist with one queue flop reaching 30 inputs through       1 miss, exit 1
                                      buffers (``tests/cases/sinks/fanout30.v``)                   (``evidence/sinks_check_fanout30.txt``)
    model tests                       copies of the model with the remainder term dropped, the     every copy fails at least one test

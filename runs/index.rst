@@ -24,6 +24,7 @@ dash marks a figure that the stage does not give.
    R02    LANES 4                      placement    -3.56     -3329       -0.53     -         -      4,192,436       ``r02_place_four_lanes.rst``
    R03    LANES 2                      synthesis    -         -           -         -         -      2,208,416       ``r03_two_lanes.rst``
    R04    LANES 2, new outline         placement    -1.10     -3.49       -         -         -      -               ``r04_place_two_lanes.rst``
+   R05    LANES 2, regions, scan_en    placement    +0.049    0           -0.453    -         -      2,751,325       ``r05_place_closure.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 2 Checks seen failing

@@ -12,28 +12,30 @@ of half the rate loads them and reads the counters.
 
 ![Placed layout of stx_top](doc/images/stx_top_place.png)
 
-*Placed layout from run PLACE_RUN: calibration stacks in the north corners,
-queue stack at the centre, two lanes with their templates on the south edge.*
+*Placed layout from run R05: calibration stacks in the north corners, the
+queue stack at the centre of the north band, two lanes with their templates
+on the south edge. Pins: samples north, results east, AXI and clocks west.*
 
 ## Targets and measured results
 
-The figures come from commit FIGURE_COMMIT. Timing is at the slow corner
+The figures come from commit 318773f. Timing is at the slow corner
 (1.08 V, 125 C) in `func` with 5% derate and 0.2 ns uncertainty, under ideal
 clocks and placement parasitics, because the clock tree and routing are not
 built yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 6.667 ns at the slow corner | WNS_TEXT | PLACE_RUN |
+| Core clock | 6.667 ns at the slow corner | setup WNS +0.049 ns (clk), +2.682 ns (axi_clk), after placement | R05 |
 | Throughput | hit interval x lanes at most 96 | 48.00 x 2 = 96.0 | sign-off bench, workload run |
 | Lanes | 2 to 5, placed count nearest 105,000 | 2 | R01, R04 |
-| Placed cells | about 105,000 (ceiling 210,000) | PLACED_CELLS | PLACE_RUN |
+| Placed cells | about 105,000 (ceiling 210,000) | 145,689, ties included, before tree and repair | R05 |
 | Outline | 2.5:1, long side north | 3808.32 x 1523.34 um die, 2.5000:1 | R03 |
-| Utilization | 66% after tree and repair | UTIL_TEXT placed | PLACE_RUN |
+| Utilization | 66% after tree and repair | 59.7% after placement | R05 |
 | Loop latency | at most 32 cycles | 28 cycles by design, lane bench | lane unit bench |
-| Stage balance | every loop stage within 1.5 ns of the worst | STAGE_TEXT | PLACE_RUN |
-| Sinks per flop | at most 24 after repair | queue read registers 12 at synthesis; clones not made yet | R05 |
-| Hold, IR drop, DRC, LVS, antennas | sign-off | not measured: no clock tree or routing yet | |
+| Stage balance | every loop stage within 1.5 ns of the worst | worst s07 6.052 ns, shortest s28 5.299 ns (0.753 ns), after placement | R05 |
+| Sinks per flop | at most 24 after repair | queue fill-bus registers 3 at synthesis; 135 other flop outputs over 24 wait for the cloning step | R05 |
+| Hold | met at slow and fast corners | not repaired yet: -0.453 ns slow, -0.188 ns fast under ideal clocks | R05 |
+| IR drop, DRC, LVS, antennas | sign-off | not measured: no clock tree or routing yet | |
 | Mutants | 26 of 30 and 14 of 20 caught | pass (survivors in `doc/verification.rst`) | sign-off mutants run |
 
 The design is not signed off. The clock tree, scan stitching, routing, GDS
@@ -46,8 +48,9 @@ stand in `signoff/pending`.
 the unit testbenches, the sign-off command's lock, design, bench and mutant
 checks, synthesis with the sinks-per-flop check, the flow through placement
 with the floorplan check, and the early sign-off of the constraints on the
-placed layout. `make bench` runs the top-level testbench alone and
-`make flow` the flow through placement.
+placed layout. `make bench` runs the top-level testbench alone, `make flow` the flow
+through placement, and `make timing` and `make stage-balance` report the
+placed timing by path group and by loop stage.
 
 The sign-off command `signoff` and the tools named in [tools/](tools/) must
 be installed. Synthesis, placement, simulation and equivalence use the tools
