@@ -429,10 +429,12 @@ with it. No SRAM lies on a port path.
 ===========
 
 The outline is a rectangle of 2.5:1 with the long side north, at 66%
-utilization of cells and macros over the core. The north band, about 0.65 mm
+utilization of cells and macros over the core. The north band, 0.68 mm
 deep, holds the ingress, the constant-fraction unit and the queue; the south
 band holds the lanes, with the registers at its west end and the pairing unit
-at its east end.
+at its east end. The band is 30 um deeper than first planned because the
+queue stack and its halo take 374 um of it, and the channel pipelines above
+the stack need 302 um at 60% fill.
 
 .. table:: Regions
 
