@@ -11,10 +11,16 @@ module stx_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic clear_n;
+
+  // Test mode keeps the stages out of reset, because a synchronizer whose
+  // input is a register's output would otherwise be cleared by the scan
+  // data shifting through that register.
+  assign clear_n = rst_in_n | test_mode;
 
   // asynchronous assertion, synchronous release
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
