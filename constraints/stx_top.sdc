@@ -49,6 +49,11 @@ set_timing_derate -late  1.05 -net_delay
 # test_mode low, which selects the reset bypass, and leaves scan_en free.
 if {$stx_mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
+
+  # scan_en stays free in the flow so that the hold repair sees the shift
+  # paths, but their setup belongs to mode shift at 40 ns and is not held to
+  # the functional period. The sign-off modes fix scan_en instead.
+  set_false_path -setup -from [get_ports scan_en]
 }
 if {$stx_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]

@@ -79,3 +79,12 @@ foreach macro [$block getInsts] {
   }
 }
 puts "release: $placed registers put at their SRAM pins"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The chains are stitched by location here, once global placement has put
+# the flops where they will stay and the regions are gone, so that the
+# scan_en tree's buffers can stand among their loads.
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -73,13 +73,3 @@ reason = "test_mode bypasses the reset synchronizers, so in shift the resets com
 what   = "unread_input"
 names  = ["s_axi_awprot", "s_axi_arprot"]
 reason = "AXI4-Lite protection bits carry nothing this block uses"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "the scan chains are stitched by the flow after the first global placement"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the flow stitches the chains"
