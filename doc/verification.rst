@@ -258,12 +258,14 @@ because neither memory can be read.
 
 The sign-off command draws mutants of the RTL and runs every run on each.
 At the first landing it caught enough of both draws (26 of 30 and 14 of 20
-are needed). Seven mutants survived that draw. Three of them led to better
-tests: the low bit of the slope register, which the test templates never set
-until their slopes were taken from the unrounded points, and the front
-end's cancel of a lone W or a lone AW at a ``clk`` reset, which now has its
-own cases in ``test=resets``. The other four are listed below with the
-reason why no short run reaches them.
+are needed). Seven mutants survived the first draw. Three of them led to
+better tests: the low bit of the slope register, which the test templates
+never set until their slopes were taken from the unrounded points, and the
+front end's cancel of a lone W or a lone AW at a ``clk`` reset, which now has
+its own cases in ``test=resets``. The draw after the reset synchronizer
+gained its test-mode clear added two survivors in the synchronizer that
+carries the ``axi_clk`` reset state into the ``clk`` domain. The survivors
+are listed below with the reason why no run reaches them.
 
 .. table:: Survivors and why the runs do not reach them
 
@@ -281,6 +283,11 @@ reason why no short run reaches them.
    ``gen_lane[k].lane_tpl_wr_en`` without reset        The copy follows ``tpl_wr_en`` one cycle later, so it can differ
                                                        only in the first reset cycle, and a ``clk`` reset invalidates the
                                                        template memory anyway
+   ``u_axi_state_sync.stage2`` without reset, or       ``stx_regs`` then sees an ``axi_clk`` reset up to two ``clk``
+   ``u_axi_state_sync.stage1`` stuck at 1              cycles late or leaves it one cycle early. The front end is itself
+                                                       in reset then and issues nothing new until its own release and
+                                                       the two ``axi_clk`` stages of ``clk_ready``, and a request already
+                                                       passed completes either way, so no port shows the difference
    ``u_queue.rsv_valid_q`` stuck at 0 as the load      The reservation fields are then loaded again each cycle from the
    condition of the reservation fields                 same queue slot, which holds them unchanged
    ==================================================  ==================================================================

@@ -22,6 +22,9 @@ reject. The table gives the input and what the check printed.
                                      setting of 55%                                              (``evidence/floorplan_check_blockage_60.txt``)
    ``scripts/stage_balance.tcl``     the R05 placement held to 0.01 ns in place of 1.5 ns        11 misses, exit 2
                                                                                                  (``evidence/stage_balance_limit_0.01.txt``)
+   ``scripts/scan_chains.py`` and    R06 netlist with the SCD at chain 3, position 500, taken    both fail on chain 3 (``make scan-shift-broken``)
+   the shift test                    from two flops back
+   the shift test                    stitched copy of R05, before the reset fix                 chain 15 fails, 807 of 1,602 bits
    ``scripts/sinks_per_flop.py``     netlist with one queue flop reaching 30 inputs through       1 miss, exit 1
                                      buffers (``tests/cases/sinks/fanout30.v``)                   (``evidence/sinks_check_fanout30.txt``)
    model tests                       copies of the model with the remainder term dropped, the     every copy fails at least one test

@@ -12,43 +12,44 @@ of half the rate loads them and reads the counters.
 
 ![Placed layout of stx_top](doc/images/stx_top_place.png)
 
-*Placed layout from run R05: calibration stacks in the north corners, the
+*Placed layout from run R06: calibration stacks in the north corners, the
 queue stack at the centre of the north band, two lanes with their templates
 on the south edge. Pins: samples north, results east, AXI and clocks west.*
 
 ## Targets and measured results
 
-The figures come from commit 318773f. Timing is at the slow corner
+The figures come from commit SCAN_COMMIT. Timing is at the slow corner
 (1.08 V, 125 C) in `func` with 5% derate and 0.2 ns uncertainty, under ideal
 clocks and placement parasitics, because the clock tree and routing are not
 built yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 6.667 ns at the slow corner | setup WNS +0.049 ns (clk), +2.682 ns (axi_clk), after placement | R05 |
+| Core clock | 6.667 ns at the slow corner, WNS no worse than -0.33 ns at placement | setup WNS -0.051 ns (clk), +2.641 ns (axi_clk), after placement with scan chains | R06 |
 | Throughput | hit interval x lanes at most 96 | 48.00 x 2 = 96.0 | sign-off bench, workload run |
 | Lanes | 2 to 5, placed count nearest 105,000 | 2 | R01, R04 |
-| Placed cells | about 105,000 (ceiling 210,000) | 145,689, ties included, before tree and repair | R05 |
+| Placed cells | about 105,000 (ceiling 210,000) | 144,103, ties included, before the clock tree | R06 |
 | Outline | 2.5:1, long side north | 3808.32 x 1523.34 um die, 2.5000:1 | R03 |
-| Utilization | 66% after tree and repair | 59.7% after placement | R05 |
+| Utilization | 66% after tree and repair | 59.3% after placement | R06 |
 | Loop latency | at most 32 cycles | 28 cycles by design, lane bench | lane unit bench |
-| Stage balance | every loop stage within 1.5 ns of the worst | worst s07 6.052 ns, shortest s28 5.299 ns (0.753 ns), after placement | R05 |
+| Stage balance | every loop stage within 1.5 ns of the worst | 0.718 ns from the worst to the shortest stage, after placement | R06 |
 | Sinks per flop | at most 24 after repair | queue fill-bus registers 3 at synthesis; 135 other flop outputs over 24 wait for the cloning step | R05 |
-| Hold | met at slow and fast corners | not repaired yet: -0.453 ns slow, -0.188 ns fast under ideal clocks | R05 |
+| Hold | met at slow and fast corners | not repaired yet: -0.400 ns slow, -0.161 ns fast under ideal clocks | R06 |
+| Scan | 16 chains, each in one clock domain | 16 chains stitched by location, shift test passes on every chain | R06 |
 | IR drop, DRC, LVS, antennas | sign-off | not measured: no clock tree or routing yet | |
 | Mutants | 26 of 30 and 14 of 20 caught | pass (survivors in `doc/verification.rst`) | sign-off mutants run |
 
-The design is not signed off. The clock tree, scan stitching, routing, GDS
-and the full sign-off in both modes are the next step, and their misses will
-stand in `signoff/pending`.
+The design is not signed off. The clock tree, hold repair, cloning,
+routing, GDS and the full sign-off in both modes are the next step, and
+their misses will stand in `signoff/pending`.
 
 ## Using the repository
 
 `make test` is the test command, and CI runs it: the model's unit tests,
 the unit testbenches, the sign-off command's lock, design, bench and mutant
 checks, synthesis with the sinks-per-flop check, the flow through placement
-with the floorplan check, and the early sign-off of the constraints on the
-placed layout. `make bench` runs the top-level testbench alone, `make flow` the flow
+with the floorplan check, the scan chain check and shift test on the placed
+netlist, and the early sign-off of the constraints on the placed layout. `make bench` runs the top-level testbench alone, `make flow` the flow
 through placement, and `make timing` and `make stage-balance` report the
 placed timing by path group and by loop stage.
 
