@@ -18,7 +18,7 @@ on the south edge. Pins: samples north, results east, AXI and clocks west.*
 
 ## Targets and measured results
 
-The figures come from commit SCAN_COMMIT. Timing is at the slow corner
+The figures come from commit cf90943. Timing is at the slow corner
 (1.08 V, 125 C) in `func` with 5% derate and 0.2 ns uncertainty, under ideal
 clocks and placement parasitics, because the clock tree and routing are not
 built yet.
