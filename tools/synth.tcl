@@ -87,7 +87,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # here as the sign-off timer cuts it by case analysis.
 set_disable_timing -from A1 -to X [get_cells -hierarchical u_bypass]
 
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 
 # ----------------------------------------------------------------------------
 # Results

@@ -1,0 +1,60 @@
+# ============================================================================
+# equiv.mk  Equivalence checker commands, netlists against the RTL
+# ============================================================================
+
+EQUIV_DIR      := $(BUILD)/equiv
+EQUIV_THREADS  ?= 4
+EQUIV_BUDGET_S ?= 3600
+
+EQUIV_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBS := $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+              $(EQUIV_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# The synthesis stages guide the search; the synthesis script writes them
+# beside the netlist with synthesize -stages.
+EQUIV_STAGES ?= $(FLOW_SYNTH)/stages
+
+# ----------------------------------------------------------------------------
+# Reference
+# ----------------------------------------------------------------------------
+
+# $(call equiv_reference,FOLDER,OPTIONS)
+equiv_reference = gatesyn ref --top stx_top $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+  -o $(1)/inputs/reference.v --findings $(1)/inputs/reference.found $(2) $(FLOW_RTL) \
+  > $(1)/reference.log 2>&1
+
+# scan outputs, which the RTL ties low and the flow connects to the chains
+EQUIV_SCAN_REMOVED := --remove-port scan_out
+
+# The netlist copy keeps scan_out as an internal bus, so the chain-end
+# buffers still have a net to drive.
+equiv_drop_scan_out = sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(1) > $(2) && \
+  ! grep -q '^ *output .*scan_out' $(2)
+
+# ----------------------------------------------------------------------------
+# Checker run
+# ----------------------------------------------------------------------------
+
+equiv_comma := ,
+equiv_space := $(equiv_comma) $(equiv_comma)
+equiv_space := $(subst $(equiv_comma),,$(equiv_space))
+EQUIV_LIBERTY := $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
+
+# $(call equiv_job,TEMPLATE,JOB)
+equiv_job = sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+  -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' $(1) > $(2)
+
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved folder and reads everything from
+# inputs/ below it. build/ is a link into /var/cache.
+# $(call equiv_run,FOLDER)
+equiv_run = cd $$(readlink -f $(1)) && \
+  /usr/bin/time -f 'wall %e s, peak memory %M kB' -o time.txt eqcheck --config job.yaml > eqcheck.out 2>&1
+
+# verdict, run time and memory of a finished run
+equiv_summary = grep -h 'Verdict:' $(1)/eqcheck.out | sed 's/^.*\] //' | cut -c1-300; cat $(1)/time.txt
+
+# exit 1 is a proved difference; 2 (no answer), 3 to 5 (refused or not run)
+# say nothing about the netlist
+EQUIV_DIFFERENT := 1
