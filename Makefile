@@ -12,7 +12,8 @@ all: test
 # the test command: unit benches, sign-off of the function, then the flow
 # through placement with its checks; a stage needs the ones before it
 TEST_STAGES := model-test ingress-sim queue-sim lane-sim axi-sim \
-               signoff-function synth sinks flow scan-check scan-shift early
+               signoff-function synth sinks equiv-synth flow scan-check \
+               scan-shift early
 
 test:
 	@bash scripts/stages.sh $(TEST_STAGES)
