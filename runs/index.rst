@@ -26,6 +26,7 @@ dash marks a figure that the stage does not give.
    R04    LANES 2, new outline         placement    -1.10     -3.49       -         -         -      -               ``r04_place_two_lanes.rst``
    R05    LANES 2, regions, scan_en    placement    +0.049    0           -0.453    -         -      2,751,325       ``r05_place_closure.rst``
    R06    R05 with stitched chains     placement    -0.051    -0.231      -0.400    -         -      2,728,116       ``r06_scan_stitched.rst``
+   R07    R06 netlists                 equivalence  -         -           -         -         -      -               equivalence document, section 4
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 2 Checks seen failing
