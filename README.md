@@ -38,6 +38,7 @@ built yet.
 | Scan | 16 chains, each in one clock domain | 16 chains stitched by location, shift test passes on every chain | R06 |
 | IR drop, DRC, LVS, antennas | sign-off | not measured: no clock tree or routing yet | |
 | Mutants | 26 of 30 and 14 of 20 caught | pass (survivors in `doc/verification.rst`) | sign-off mutants run |
+| Equivalence | netlists equal to the RTL | synthesized netlist proved; placed netlist with scan chains undecided | R07 |
 
 The design is not signed off. The clock tree, hold repair, cloning,
 routing, GDS and the full sign-off in both modes are the next step, and
@@ -47,7 +48,8 @@ their misses will stand in `signoff/pending`.
 
 `make test` is the test command, and CI runs it: the model's unit tests,
 the unit testbenches, the sign-off command's lock, design, bench and mutant
-checks, synthesis with the sinks-per-flop check, the flow through placement
+checks, synthesis with the sinks-per-flop check and the equivalence proof
+of the synthesized netlist against the RTL, the flow through placement
 with the floorplan check, the scan chain check and shift test on the placed
 netlist, and the early sign-off of the constraints on the placed layout. `make bench` runs the top-level testbench alone, `make flow` the flow
 through placement, and `make timing` and `make stage-balance` report the
