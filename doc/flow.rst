@@ -15,13 +15,13 @@ the stock OpenROAD flow scripts with the platform ``ihp-sg13g2`` for its
 stages, the project's own settings and hooks in ``flow/``, and the
 constraints of ``constraints/stx_top.sdc``. The tools behind each step,
 their versions and the way they are called are given in
-``tools/README.rst``. Clock tree, scan stitching, routing and GDS follow as
-further stages of the same flow, and the hooks below are written so that
-they slot in.
+``tools/README.rst``. Clock tree, routing and GDS follow as further stages
+of the same flow.
 
 Every stage keeps its database, and a DEF copy of it, in
 ``build/flow/results/ihp-sg13g2/stx_top/base``. Runs use four threads
-(``FLOW_THREADS``).
+(``FLOW_THREADS``), and detailed routing runs eight (``ROUTE_THREADS``).
+Results repeat exactly only at the same thread counts.
 
 A stage runs again only when the content of its inputs has changed or its
 results are missing. Each stage writes a stamp to ``build/flow/stamps`` after
@@ -37,10 +37,17 @@ from an empty build folder. The inputs are listed below.
    ``synth``       RTL, SDC, synthesis script
    ``floorplan``   netlist, SDC, ``flow/config.mk``, floorplan hooks, layout tool settings
    ``place``       floorplan stamp and inputs, placement hooks
+   ``cts``         placement stamp, clock tree hooks
+   ``groute``      clock tree stamp, global routing hooks
+   ``route``       global routing stamp, fill hook
+   ``gds``         routing stamp
    ==============  ==============================================================================
 
-A new floorplan clears the placement, so the later stage always starts from
-the earlier one's results.
+A stage clears the results of every stage after it, so a later stage always
+starts from the earlier one's results. All settings share
+``flow/config.mk``, whose hash is an input of the floorplan, so a change
+there runs every stage again. Settings of the later stages are read by no
+earlier stage, and the placement then comes out bit for bit the same.
 
 2 Stages
 ========
@@ -63,6 +70,15 @@ ones before it when their inputs have changed.
    ``timing``           setup and hold by path group, mode func     ``build/flow/func_timing.rpt``
    ``stage-balance``    fit loop stages against requirement 10      ``build/flow/stage_balance.rpt``
    ``flow``             all of the above
+   ``cts``              clock trees, SRAM clock taps, tree matching,  ``4_cts.odb``, ``4_cts.def``,
+                        constraints again, setup and hold repair    ``4_timing.rpt``
+   ``clock-report``     insertion delay, skew and SRAM clock lead   ``build/flow/clock_report.rpt``
+   ``groute``           global routing, repairs, antenna repair     ``5_1_grt.odb``, ``5_1_grt.def``,
+                                                                    ``5_timing.rpt``, congestion report
+   ``congestion-map``   overflow of the global routes over the die  ``build/flow/stx_top_congestion.png``
+   ``route``            detailed routing, fill, final report        ``6_final.odb``, ``6_final.def``
+   ``gds``              GDS merged with the SRAMs' GDS              ``6_final.gds``
+   ``route-picture``    picture of the routed block                 ``build/flow/stx_top_route.png``
    ``outline``          outline that the synthesized area asks for  figures on standard output
    ===================  ==========================================  ==========================================
 
@@ -88,6 +104,10 @@ names are given below in the order they run.
    ``POST_DETAIL_PLACE``   ``flow/place_repair.tcl``    calibration channels closed (``flow/channels.tcl``), setup
                                                         repair with ``scan_en`` held low, legalization, report
                                                         (``flow/timing.tcl``)
+   ``POST_CTS``            ``flow/cts_post.tcl``        SRAM clock taps and tree matching (``flow/clock_taps.tcl``),
+                                                        SDC read again, setup and hold repair, report
+   ``PRE_GLOBAL_ROUTE``    ``flow/route_layers.tcl``    signal layers and their capacity
+   ``POST_GLOBAL_ROUTE``   ``flow/groute_post.tcl``     report on the global routes
    ======================  ===========================  ===============================================================
 
 The technology LEF is the ORFS platform's, as sign-off reads the layout
@@ -340,3 +360,98 @@ state registers therefore count for stages 9 and 20. Each stage's longest
 path must lie within 1.5 ns of the longest of all stages. ``STAGE_LIMIT``
 sets another limit in ns. The report is ``build/flow/stage_balance.rpt``,
 and the exit status is 1 on any miss or when no stage register is found.
+
+9 Clock tree
+============
+
+9.1 Trees
+---------
+
+Both clocks get a tree from the tree builder, with at most eight sinks on a
+leaf net, as the kit's fanout limit of 8 also binds clock nets, and a skew
+bound of 0.1 ns. Unbounded, the builder spread the registers of ``clk`` over
+650 ps to gain setup on some paths, and lost 0.3 ns on the lane paths from
+stage 6 to stage 7. No buffer distance is set, because 160 um made the tree
+of ``clk`` 1.7 ns deeper. A clock whose port drives registers straight,
+which the builder can leave behind for a few registers, gets a buffer at its
+root.
+
+``clk`` has about 25,600 sinks and a tree of some 4,900 buffers and 15
+levels. ``axi_clk`` has 167 registers and a tree of three levels, 2 ns
+shorter. Because paths between the two clocks are timed, ``axi_clk`` is
+delayed at its root by a chain of buffers until the mean arrival at its
+registers lies within 0.05 ns of that of ``clk`` (``STX_TREE_MATCH``). The
+first buffer of the chain is a strong one, so that the slow delay cells do not
+drive the tree.
+
+9.2 SRAM clocks
+---------------
+
+Each SRAM's clock pins are taken off their leaf after the tree is built and
+driven by a buffer of their own, which is fed from a net higher up the
+tree. The net is the first one, going up, whose arrival puts the pins 0.3
+to 0.5 ns (``STX_SRAM_LEAD``) ahead of the mean arrival at the registers
+that exchange data with the SRAM. These are the registers that take its
+read data and those whose outputs reach its inputs through logic. Nets that
+already drive eight pins are passed over, and where the lead then exceeds
+0.42 ns, small buffers go between the tap and the pins. The taps aim at the
+middle of the window, because the open timer reads them up to 0.1 ns
+further ahead than the layout tool does. The leads are
+trimmed once more after legalization, which moves the taps out of the halos
+and channels. The taps and the chains are kept from later repairs.
+
+9.3 Repair
+----------
+
+Port budgets count from the mean clock arrival at the registers, so the SDC
+is read again once the trees stand, with ``clock_tree_built`` set. Setup
+and hold are then repaired at the slow and fast corners, with ``scan_en``
+free, so that the shift paths are repaired for hold too. Hold is repaired to
+a margin of 0.1 ns, which hold into the SRAMs needs. The repair of this
+stage includes the last gasp of setup repair, which the floorplan skips.
+
+9.4 Clock report
+----------------
+
+``make clock-report`` (``scripts/clock_report.tcl``) reads the tree's DEF
+with both corners and the SDC in mode ``func``. A routed DEF is extracted.
+On a placed one the clock nets are priced as Metal4, where their trunks
+run, because the platform's own clock wire value put the 3.8 mm trunks of
+``clk`` 0.75 ns later than the layout tool's estimate by routing layer. It
+reports, at the slow corner, the insertion delay of each tree at its
+registers, the cells and widest net of each tree, the SRAM clock leads and
+the timer's skew, and exits with 1 on any of the misses below. ``CLOCK_DEF``
+names another DEF, and ``CLOCK_MATCH`` and ``SRAM_LEAD`` (in ns) set other
+limits.
+
+.. table:: Clock checks
+
+   ==============================  ====================================================
+   Check                           Limit
+   ==============================  ====================================================
+   Tree                            every clock has at least one tree cell
+   Fanout                          at most 8 pins on every net of a tree
+   Insertion delay                 mean arrivals of ``clk`` and ``axi_clk`` within 0.150 ns
+   SRAM clock lead                 0.300 to 0.500 ns on every SRAM clock pin
+   ==============================  ====================================================
+
+10 Routing
+==========
+
+Signals route on Metal2 to Metal5. The capacity of each layer is reduced for
+global routing by 65% on Metal2, 50% on Metal3 and 15% on Metal4 and
+Metal5, so that the pin layer stays open for detailed routing. These are
+set ahead of global routing (``flow/route_layers.tcl``), not in the
+floorplan, where placement would read them too. Global routing repairs
+slew, setup and hold on its wires and inserts antenna diodes, and its
+timing is reported in ``5_timing.rpt``.
+
+Fill cells are placed ahead of detailed routing (``flow/route_fill.tcl``),
+as they then come out clean. They are fill cells alone, because decap cells
+break rule M1.b next to some cells. Detailed routing repairs antennas in up
+to five rounds, and the final report and the GDS merged with the SRAMs'
+GDS follow.
+
+``scripts/congestion_map.py`` draws the overflow of the global routes from
+the congestion report over the die and the SRAMs, from yellow at one track
+short to red at twenty or more.

@@ -101,3 +101,41 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SETTINGS)/place_repair.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on the clock nets too, at the leaves and
+# on the trunk. No buffer distance is set: at 160 um the tree of clk came out
+# 1.7 ns deeper (4.3 ns), and the derates on it cost setup 0.5 ns.
+export CTS_CLUSTER_SIZE = 8
+
+# The SDC is read again once the trees stand, so that the port budgets
+# count from their mean arrival, and only then is timing repaired.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SETTINGS)/cts_post.tcl
+export STX_SDC                = $(SDC_FILE)
+
+# SRAM clock lead on the registers that exchange data with each SRAM, and
+# the largest gap between the mean insertion delays of clk and axi_clk, ns
+export STX_SRAM_LEAD  = 0.30 0.50
+export STX_TREE_MATCH = 0.05
+
+# Hold is repaired to a margin, which hold into the SRAMs needs.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SETTINGS)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/groute_post.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed routing and fill
+# ----------------------------------------------------------------------------
+
+# Decap cells break rule M1.b next to some cells, so fill is fill alone.
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)/route_fill.tcl

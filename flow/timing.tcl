@@ -1,9 +1,17 @@
 # ============================================================================
-# timing.tcl  Worst paths at each corner after placement
+# timing.tcl  Worst paths at each corner after a stage
 # ============================================================================
 
-set report [file join $::env(REPORTS_DIR) 3_timing.rpt]
-estimate_parasitics -placement
+set report_name 3_timing.rpt
+if {[info exists ::timing_report]} {
+  set report_name $::timing_report
+}
+set report [file join $::env(REPORTS_DIR) $report_name]
+if {[info exists ::timing_parasitics]} {
+  estimate_parasitics $::timing_parasitics
+} else {
+  estimate_parasitics -placement
+}
 
 set channel [open $report w]
 puts $channel [format "%-8s %14s %14s" corner setup_wns_ns hold_wns_ns]

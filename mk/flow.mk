@@ -1,8 +1,9 @@
 # ============================================================================
-# flow.mk  Implementation flow targets, synthesis through placement
+# flow.mk  Implementation flow targets, synthesis to GDS
 # ============================================================================
 
-.PHONY: synth floorplan place picture floorplan-check timing stage-balance flow outline
+.PHONY: synth floorplan place picture floorplan-check timing stage-balance flow outline \
+        cts clock-report groute congestion-map route gds route-picture
 
 FLOW_NETLIST := $(FLOW_SYNTH)/stx_top.v
 FLOW_PICTURE := $(FLOW_DIR)/stx_top_place.png
@@ -32,6 +33,9 @@ FLOORPLAN_INPUTS := $(LAYOUT_TOOL_INPUTS) $(FLOW_SDC) flow/config.mk \
                     flow/tracks.tcl flow/scan.tcl flow/floorplan.tcl flow/place.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(FLOORPLAN_INPUTS) flow/pins.tcl flow/scan_hold.tcl flow/release.tcl \
                     flow/place_repair.tcl flow/channels.tcl flow/timing.tcl
+CTS_INPUTS       := tools/flow.mk flow/cts_post.tcl flow/clock_taps.tcl
+GROUTE_INPUTS    := flow/route_layers.tcl flow/groute_post.tcl
+ROUTE_INPUTS     := flow/route_fill.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -63,12 +67,50 @@ floorplan: synth
 place: floorplan
 	@$(call run_stage,place,$(PLACE_INPUTS) $(FLOW_STAMPS)/floorplan,$(FLOW_RESULTS)/3_place.def,$(PLACE_RUN))
 
+# Each later stage starts from the database of the one before and clears
+# what follows it.
+CTS_RUN    = rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && \
+  $(LAYOUT_CTS) && $(call layout_def,4_cts)
+GROUTE_RUN = rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && \
+  $(LAYOUT_GROUTE) && $(call layout_def,5_1_grt)
+ROUTE_RUN  = rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_* && \
+  $(LAYOUT_ROUTE)
+
+cts: place
+	@$(call run_stage,cts,$(CTS_INPUTS) $(FLOW_STAMPS)/place,$(FLOW_RESULTS)/4_cts.def,$(CTS_RUN))
+
+groute: cts
+	@$(call run_stage,groute,$(GROUTE_INPUTS) $(FLOW_STAMPS)/cts,$(FLOW_RESULTS)/5_1_grt.def,$(GROUTE_RUN))
+
+route: groute
+	@$(call run_stage,route,$(ROUTE_INPUTS) $(FLOW_STAMPS)/groute,$(FLOW_RESULTS)/6_final.def,$(ROUTE_RUN))
+
+gds: route
+	@$(call run_stage,gds,$(FLOW_STAMPS)/route,$(FLOW_RESULTS)/6_final.gds,$(LAYOUT_GDS))
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
 picture:
 	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_PICTURE) $(PICTURE_RUN)
+
+route-picture:
+	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_DIR)/stx_top_route.png $(PICTURE_RUN)
+
+congestion-map:
+	python3 scripts/congestion_map.py --report $(FLOW_REPORTS)/congestion.rpt \
+	  --def $(FLOW_RESULTS)/4_cts.def --output $(FLOW_DIR)/stx_top_congestion.png
+
+# skew, insertion delay and SRAM clock lead of the built trees; CLOCK_MATCH
+# and SRAM_LEAD in ns override the specification's limits
+CLOCK_DEF ?= $(FLOW_RESULTS)/4_cts.def
+clock-report:
+	rm -f $(FLOW_DIR)/clock_report.rpt
+	PLACED_DEF=$(CLOCK_DEF) PLACED_SDC=$(FLOW_SDC) CLOCK_REPORT=$(FLOW_DIR)/clock_report.rpt \
+	  CLOCK_MATCH="$(or $(CLOCK_MATCH),0.150)" SRAM_LEAD="$(or $(SRAM_LEAD),0.30 0.50)" \
+	  $(CLOCK_RUN) > $(FLOW_DIR)/clock_report.log 2>&1; \
+	  status=$$?; cat $(FLOW_DIR)/clock_report.rpt 2>/dev/null || tail -5 $(FLOW_DIR)/clock_report.log; exit $$status
 
 floorplan-check:
 	python3 scripts/floorplan_check.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk

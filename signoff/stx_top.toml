@@ -11,8 +11,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/synth/stx_top.v"
-def   = "build/flow/results/6_final.def"
-gds   = "build/flow/results/6_final.gds"
+def   = "build/flow/results/ihp-sg13g2/stx_top/base/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/stx_top/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
