@@ -27,6 +27,7 @@ dash marks a figure that the stage does not give.
    R05    LANES 2, regions, scan_en    placement    +0.049    0           -0.453    -         -      2,751,325       ``r05_place_closure.rst``
    R06    R05 with stitched chains     placement    -0.051    -0.231      -0.400    -         -      2,728,116       ``r06_scan_stitched.rst``
    R07    R06 netlists                 equivalence  -         -           -         -         -      -               equivalence document, section 4
+   R08    R06 with clock trees         global rt.   -0.344    -16.53      +0.100    214,594   -      -               ``r08_clock_tree.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 2 Checks seen failing

@@ -34,15 +34,17 @@ built yet.
 | Loop latency | at most 32 cycles | 28 cycles by design, lane bench | lane unit bench |
 | Stage balance | every loop stage within 1.5 ns of the worst | 0.718 ns from the worst to the shortest stage, after placement | R06 |
 | Sinks per flop | at most 24 after repair | queue fill-bus registers 3 at synthesis; 135 other flop outputs over 24 wait for the cloning step | R05 |
-| Hold | met at slow and fast corners | not repaired yet: -0.400 ns slow, -0.161 ns fast under ideal clocks | R06 |
+| Hold | met at slow and fast corners | +0.209 ns slow, +0.100 ns fast after the tree and repair | R08 |
+| Core clock after the tree | 6.667 ns at the slow corner | setup WNS -0.344 ns after tree and repair, placement parasitics | R08 |
+| Clock trees | within 150 ps of each other; SRAM clock 0.3 to 0.5 ns ahead | 0.108 ns apart; SRAM leads 0.334 to 0.464 ns | R08 |
 | Scan | 16 chains, each in one clock domain | 16 chains stitched by location, shift test passes on every chain | R06 |
-| IR drop, DRC, LVS, antennas | sign-off | not measured: no clock tree or routing yet | |
+| Routing, IR drop, DRC, LVS, antennas | sign-off | not measured: global routing overflows 214,594 tracks around the queue stack, so nothing is routed yet | R08 |
 | Mutants | 26 of 30 and 14 of 20 caught | pass (survivors in `doc/verification.rst`) | sign-off mutants run |
 | Equivalence | netlists equal to the RTL | synthesized netlist proved; placed netlist with scan chains undecided | R07 |
 
-The design is not signed off. The clock tree, hold repair, cloning,
-routing, GDS and the full sign-off in both modes are the next step, and
-their misses will stand in `signoff/pending`.
+The design is not signed off. Setup after the clock tree, the queue stack's
+routing congestion, cloning, routing, GDS and the full sign-off in both
+modes are the next step, and their misses will stand in `signoff/pending`.
 
 ## Using the repository
 
@@ -53,7 +55,9 @@ of the synthesized netlist against the RTL, the flow through placement
 with the floorplan check, the scan chain check and shift test on the placed
 netlist, and the early sign-off of the constraints on the placed layout. `make bench` runs the top-level testbench alone, `make flow` the flow
 through placement, and `make timing` and `make stage-balance` report the
-placed timing by path group and by loop stage.
+placed timing by path group and by loop stage. `make cts`,
+`make clock-report` and `make groute` build and check the clock trees and
+route globally; they are not yet part of the test command.
 
 The sign-off command `signoff` and the tools named in [tools/](tools/) must
 be installed. Synthesis, placement, simulation and equivalence use the tools
