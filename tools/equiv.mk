@@ -5,6 +5,8 @@
 EQUIV_DIR      := $(BUILD)/equiv
 EQUIV_THREADS  ?= 4
 EQUIV_BUDGET_S ?= 3600
+EQUIV_LOG      := eqcheck.log
+EQUIV_OUT      := eqcheck.out
 
 EQUIV_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIBS := $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
