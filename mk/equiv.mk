@@ -41,7 +41,7 @@ define equiv_check
 ( $(call equiv_run,$(1)) ); status=$$?; \
 $(call equiv_summary,$(1)); \
 if [ $$status -ne 0 ]; then \
-  echo "$(2): exit $$status, see $(1)/eqcheck.log"; tail -5 $(1)/eqcheck.out; exit 1; \
+  echo "$(2): exit $$status, see $(1)/$(EQUIV_LOG)"; tail -5 $(1)/$(EQUIV_OUT); exit 1; \
 fi; \
 echo "$(2): proved"
 endef

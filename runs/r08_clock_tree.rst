@@ -41,7 +41,7 @@ a buffer distance of 160 um made the tree 4.3 ns deep and gave -0.53 ns.
 
 Global routing, with the layer adjustments of 0.65 on Metal2, 0.50 on
 Metal3 and 0.15 above, overflowed by 214,594 tracks on 80,764 gcell edges
-(``evidence/r08_groute_overflow.txt``)::
+(``tools/logs/groute_overflow.txt``)::
 
    [WARNING GRT-1285] 1542 nets must cross the edge of the area from
    (1555.2, 964.8) to (2246.4, 1058.4) um, but at these settings the router
