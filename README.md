@@ -6,9 +6,9 @@ in IHP SG13G2 at 150 MHz. It corrects every sample with per-cell pedestal and
 time calibration, drops channels without a pulse, times each pulse by
 constant fraction and then by an iterated, linearized template fit in
 `stx_pkg::LANES` fit lanes, pairs the two ends of each of the four strips and
-sends hit time and position on a result stream. Ten SRAMs hold the
-calibration, the pulse queue and the templates; an AXI4-Lite port on a clock
-of half the rate loads them and reads the counters.
+sends hit time and position on a result stream. Eight SRAMs at two lanes
+hold the calibration, the pulse queue and the templates; an AXI4-Lite port
+on a clock of half the rate loads them and reads the counters.
 
 ![Placed layout of stx_top](doc/images/stx_top_place.png)
 
@@ -18,10 +18,10 @@ on the south edge. Pins: samples north, results east, AXI and clocks west.*
 
 ## Targets and measured results
 
-The figures come from commit cf90943. Timing is at the slow corner
-(1.08 V, 125 C) in `func` with 5% derate and 0.2 ns uncertainty, under ideal
-clocks and placement parasitics, because the clock tree and routing are not
-built yet.
+The figures of R06 come from commit cf90943 and those of R08 from commit
+5221901. Timing is at the slow corner (1.08 V, 125 C) in `func` with 5%
+derate and 0.2 ns uncertainty, with placement parasitics because nothing is
+routed yet: R06 under ideal clocks, R08 with the clock trees built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,7 +53,8 @@ the unit testbenches, the sign-off command's lock, design, bench and mutant
 checks, synthesis with the sinks-per-flop check and the equivalence proof
 of the synthesized netlist against the RTL, the flow through placement
 with the floorplan check, the scan chain check and shift test on the placed
-netlist, and the early sign-off of the constraints on the placed layout. `make bench` runs the top-level testbench alone, `make flow` the flow
+netlist, and the early sign-off of the constraints on the placed layout.
+`make bench` runs the top-level testbench alone, `make flow` the flow
 through placement, and `make timing` and `make stage-balance` report the
 placed timing by path group and by loop stage. `make cts`,
 `make clock-report` and `make groute` build and check the clock trees and
@@ -69,7 +70,7 @@ listed in `tools/README.rst`; OpenROAD draws the pictures.
 | `model/` | bit-exact reference model |
 | `tb/`, `tests/` | testbenches, model tests and generated test cases |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, grid and placement settings and hooks |
+| `flow/` | floorplan, grid, placement, clock tree and routing settings and hooks |
 | `signoff/`, `design.json` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, review findings, verification plan, flow |
 | `runs/` | run table and run records |
