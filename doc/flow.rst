@@ -57,30 +57,30 @@ ones before it when their inputs have changed.
 
 .. table:: Stages
 
-   ===================  ==========================================  ==========================================
-   Target               Work                                        Result
-   ===================  ==========================================  ==========================================
-   ``synth``            synthesis at the slow corner, plain flops   ``build/flow/synth/stx_top.v``, reports
-   ``floorplan``        outline, scan flops, macros, regions,       ``2_floorplan.odb``, ``2_floorplan.def``
+   ===================  ============================================  ==========================================
+   Target               Work                                          Result
+   ===================  ============================================  ==========================================
+   ``synth``            synthesis at the slow corner, plain flops     ``build/flow/synth/stx_top.v``, reports
+   ``floorplan``        outline, scan flops, macros, regions,         ``2_floorplan.odb``, ``2_floorplan.def``
                         rows, power grid
-   ``place``            global placement in regions, pins,          ``3_place.odb``, ``3_place.def``,
-                        repairs, legalization, setup repair         ``3_timing.rpt``
-   ``picture``          picture of the placed block                 ``build/flow/stx_top_place.png``
-   ``floorplan-check``  placed DEF held to the floorplan targets    report on standard output
-   ``timing``           setup and hold by path group, mode func     ``build/flow/func_timing.rpt``
-   ``stage-balance``    fit loop stages against requirement 10      ``build/flow/stage_balance.rpt``
+   ``place``            global placement in regions, pins,            ``3_place.odb``, ``3_place.def``,
+                        repairs, legalization, setup repair           ``3_timing.rpt``
+   ``picture``          picture of the placed block                   ``build/flow/stx_top_place.png``
+   ``floorplan-check``  placed DEF held to the floorplan targets      report on standard output
+   ``timing``           setup and hold by path group, mode func       ``build/flow/func_timing.rpt``
+   ``stage-balance``    fit loop stages against requirement 10        ``build/flow/stage_balance.rpt``
    ``flow``             all of the above
    ``cts``              clock trees, SRAM clock taps, tree matching,  ``4_cts.odb``, ``4_cts.def``,
-                        constraints again, setup and hold repair    ``4_timing.rpt``
-   ``clock-report``     insertion delay, skew and SRAM clock lead   ``build/flow/clock_report.rpt``
-   ``groute``           global routing, repairs, antenna repair     ``5_1_grt.odb``, ``5_1_grt.def``,
-                                                                    ``5_timing.rpt``, congestion report
-   ``congestion-map``   overflow of the global routes over the die  ``build/flow/stx_top_congestion.png``
-   ``route``            detailed routing, fill, final report        ``6_final.odb``, ``6_final.def``
-   ``gds``              GDS merged with the SRAMs' GDS              ``6_final.gds``
-   ``route-picture``    picture of the routed block                 ``build/flow/stx_top_route.png``
-   ``outline``          outline that the synthesized area asks for  figures on standard output
-   ===================  ==========================================  ==========================================
+                        constraints again, setup and hold repair      ``4_timing.rpt``
+   ``clock-report``     insertion delay, skew and SRAM clock lead     ``build/flow/clock_report.rpt``
+   ``groute``           global routing, repairs, antenna repair       ``5_1_grt.odb``, ``5_1_grt.def``,
+                                                                      ``5_timing.rpt``, congestion report
+   ``congestion-map``   overflow of the global routes over the die    ``build/flow/stx_top_congestion.png``
+   ``route``            detailed routing, fill, final report          ``6_final.odb``, ``6_final.def``
+   ``gds``              GDS merged with the SRAMs' GDS                ``6_final.gds``
+   ``route-picture``    picture of the routed block                   ``build/flow/stx_top_route.png``
+   ``outline``          outline that the synthesized area asks for    figures on standard output
+   ===================  ============================================  ==========================================
 
 3 Settings
 ==========
@@ -320,9 +320,9 @@ and exits with 1 on any miss, or when it cannot read what it needs.
 
 .. table:: Floorplan checks
 
-   ==============================  ===========================================================
+   ==============================  =============================================================
    Check                           Target
-   ==============================  ===========================================================
+   ==============================  =============================================================
    Outline                         DIE_AREA as set; 2.5:1 within 1%, long side north
    Utilization                     cells (no fill or taps) and macros at most 66% of the core
    Macros                          orientation and place as in section 5.1; no overlap
@@ -336,7 +336,7 @@ and exits with 1 on any miss, or when it cannot read what it needs.
    Regions                         cell density at most 70% in every region box, less the
                                    keep-outs; at most the blockage's own in each multiplier band
    Blockages                       each recorded density equal to ``STX_MULT_DENSITY``
-   ==============================  ===========================================================
+   ==============================  =============================================================
 
 The density of a multiplier band is compared with the setting unrounded, and
 is printed to two decimals.
@@ -426,14 +426,14 @@ limits.
 
 .. table:: Clock checks
 
-   ==============================  ====================================================
+   ==============================  ========================================================
    Check                           Limit
-   ==============================  ====================================================
+   ==============================  ========================================================
    Tree                            every clock has at least one tree cell
    Fanout                          at most 8 pins on every net of a tree
    Insertion delay                 mean arrivals of ``clk`` and ``axi_clk`` within 0.150 ns
    SRAM clock lead                 0.300 to 0.500 ns on every SRAM clock pin
-   ==============================  ====================================================
+   ==============================  ========================================================
 
 10 Routing
 ==========

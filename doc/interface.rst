@@ -14,47 +14,47 @@ its prefix. The table below lists them with the edge they leave on.
 
 .. table:: Ports
 
-   ==================  =====  ====  ===========  ================================================
-   Port                Width  Dir   Clock        Function
-   ==================  =====  ====  ===========  ================================================
-   ``smp_valid``       1      in    ``clk``      a cell is offered
-   ``smp_ready``       1      out   ``clk``      the cell is taken on this edge
-   ``smp_first``       1      in    ``clk``      the cell is the first of a window
-   ``smp_cell``        8      in    ``clk``      cell index in the ring
-   ``smp_tag``         16     in    ``clk``      event tag, read from the first cell
-   ``smp_data``        96     in    ``clk``      channel c in bits 12c+11 to 12c, unsigned
-   ``res_valid``       1      out   ``clk``      a result beat is offered
-   ``res_ready``       1      in    ``clk``      the beat is taken on this edge
-   ``res_last``        1      out   ``clk``      the beat is the second of a result
-   ``res_data``        64     out   ``clk``      result beat (section 4)
-   ``s_axi_awvalid``   1      in    ``axi_clk``  AXI4-Lite write address
-   ``s_axi_awready``   1      out   ``axi_clk``
-   ``s_axi_awaddr``    16     in    ``axi_clk``
-   ``s_axi_awprot``    3      in    ``axi_clk``  ignored
-   ``s_axi_wvalid``    1      in    ``axi_clk``  AXI4-Lite write data
-   ``s_axi_wready``    1      out   ``axi_clk``
-   ``s_axi_wdata``     32     in    ``axi_clk``
-   ``s_axi_wstrb``     4      in    ``axi_clk``
-   ``s_axi_bvalid``    1      out   ``axi_clk``  AXI4-Lite write response
-   ``s_axi_bready``    1      in    ``axi_clk``
-   ``s_axi_bresp``     2      out   ``axi_clk``  OKAY (0) or SLVERR (2)
-   ``s_axi_arvalid``   1      in    ``axi_clk``  AXI4-Lite read address
-   ``s_axi_arready``   1      out   ``axi_clk``
-   ``s_axi_araddr``    16     in    ``axi_clk``
-   ``s_axi_arprot``    3      in    ``axi_clk``  ignored
-   ``s_axi_rvalid``    1      out   ``axi_clk``  AXI4-Lite read data
-   ``s_axi_rready``    1      in    ``axi_clk``
-   ``s_axi_rdata``     32     out   ``axi_clk``
-   ``s_axi_rresp``     2      out   ``axi_clk``  OKAY (0) or SLVERR (2)
-   ``clk``             1      in                 core clock, 150 MHz
-   ``axi_clk``         1      in                 AXI clock, 75 MHz, rising edges aligned with ``clk``
-   ``rst_n``           1      in                 ``clk`` domain reset, active low, asynchronous
-   ``axi_rst_n``       1      in                 ``axi_clk`` domain reset, active low, asynchronous
-   ``scan_en``         1      in                 scan shift enable
-   ``test_mode``       1      in                 bypasses the reset synchronizers
-   ``scan_in``         16     in                 scan chain inputs
-   ``scan_out``        16     out                scan chain outputs, low in the RTL
-   ==================  =====  ====  ===========  ================================================
+   ==================  ==========  ====  ===========  ====================================================
+   Port                Width       Dir   Clock        Function
+   ==================  ==========  ====  ===========  ====================================================
+   ``smp_valid``       1      in         ``clk``      a cell is offered
+   ``smp_ready``       1      out        ``clk``      the cell is taken on this edge
+   ``smp_first``       1      in         ``clk``      the cell is the first of a window
+   ``smp_cell``        8      in         ``clk``      cell index in the ring
+   ``smp_tag``         16          in    ``clk``      event tag, read from the first cell
+   ``smp_data``        96          in    ``clk``      channel c in bits 12c+11 to 12c, unsigned
+   ``res_valid``       1      out        ``clk``      a result beat is offered
+   ``res_ready``       1      in         ``clk``      the beat is taken on this edge
+   ``res_last``        1      out        ``clk``      the beat is the second of a result
+   ``res_data``        64          out   ``clk``      result beat (section 4)
+   ``s_axi_awvalid``   1      in         ``axi_clk``  AXI4-Lite write address
+   ``s_axi_awready``   1      out        ``axi_clk``
+   ``s_axi_awaddr``    16          in    ``axi_clk``
+   ``s_axi_awprot``    3      in         ``axi_clk``  ignored
+   ``s_axi_wvalid``    1      in         ``axi_clk``  AXI4-Lite write data
+   ``s_axi_wready``    1      out        ``axi_clk``
+   ``s_axi_wdata``     32          in    ``axi_clk``
+   ``s_axi_wstrb``     4      in         ``axi_clk``
+   ``s_axi_bvalid``    1      out        ``axi_clk``  AXI4-Lite write response
+   ``s_axi_bready``    1      in         ``axi_clk``
+   ``s_axi_bresp``     2      out        ``axi_clk``  OKAY (0) or SLVERR (2)
+   ``s_axi_arvalid``   1      in         ``axi_clk``  AXI4-Lite read address
+   ``s_axi_arready``   1      out        ``axi_clk``
+   ``s_axi_araddr``    16          in    ``axi_clk``
+   ``s_axi_arprot``    3      in         ``axi_clk``  ignored
+   ``s_axi_rvalid``    1      out        ``axi_clk``  AXI4-Lite read data
+   ``s_axi_rready``    1      in         ``axi_clk``
+   ``s_axi_rdata``     32          out   ``axi_clk``
+   ``s_axi_rresp``     2      out        ``axi_clk``  OKAY (0) or SLVERR (2)
+   ``clk``             1      in                      core clock, 150 MHz
+   ``axi_clk``         1      in                      AXI clock, 75 MHz, rising edges aligned with ``clk``
+   ``rst_n``           1      in                      ``clk`` domain reset, active low, asynchronous
+   ``axi_rst_n``       1      in                      ``axi_clk`` domain reset, active low, asynchronous
+   ``scan_en``         1      in                      scan shift enable
+   ``test_mode``       1      in                      bypasses the reset synchronizers
+   ``scan_in``         16          in                 scan chain inputs
+   ``scan_out``        16          out                scan chain outputs, low in the RTL
+   ==================  ==========  ====  ===========  ====================================================
 
 The sample stream (123 pins) leaves on the north edge, the result stream (67)
 on the east edge, and AXI, clocks, resets and test (158) on the west edge.
@@ -92,29 +92,28 @@ are ignored.
 
 .. table:: Registers
 
-   ========  ===============  ======  ===========  =============================================================
-   Offset    Name             Access  Reset        Fields
-   ========  ===============  ======  ===========  =============================================================
-   0x000     ``CTRL``         RW      0            [0] enable
-   0x004     ``STATUS``       RO      0            [0] busy, [1] enable
-   0x008     ``ID``           RO      0x53540000   [7:0] number of lanes, [31:16] 0x5354
-                                      + LANES
-   0x010     ``NOISE_THR``    RWc     0            [12:0] noise threshold, unsigned
-   0x014     ``AMP_THR``      RWc     0            [12:0] amplitude threshold, unsigned
-   0x018     ``CFD_FRAC``     RWc     0x80         [7:0] constant fraction, 1/256
-   0x01C     ``CFD_OFFSET``   RWc     0            [15:0] template crossing offset, signed, 1/256 cell
-   0x020     ``CHI_THR``      RWc     0xFFFFFFFF   [31:0] chi-square threshold
-   0x024     ``VELOCITY``     RWc     0x100        [14:0] position per time unit, 1/256
-   0x028     ``RING_PERIOD``  RWc     0x10000      [19:0] calibrated period of the 256-cell ring
-   0x040     ``WINDOWS``      RW      0            complete windows taken
-   0x044     ``FRAME_ERRORS`` RW      0            framing errors
-   0x048     ``SHORT_WINDOWS``RW      0            windows cut short or dropped by clearing enable
-   0x04C     ``NOISE_DROPS``  RW      0            channels dropped by the noise threshold
-   0x050     ``PULSES``       RW      0            pulses written to the queue
-   0x054     ``RESULTS``      RW      0            results sent (second beats taken)
-   0x058     ``FIT_FAILS``    RW      0            pulses that leave a lane with the fit-failed flag
-   0x05C     ``CHI_FLAGS``    RW      0            pulses that leave a lane with the chi-square flag
-   ========  ===============  ======  ===========  =============================================================
+   ======  =================  ======  ==================  ===================================================
+   Offset  Name               Access  Reset               Fields
+   ======  =================  ======  ==================  ===================================================
+   0x000   ``CTRL``           RW      0                   [0] enable
+   0x004   ``STATUS``         RO      0                   [0] busy, [1] enable
+   0x008   ``ID``             RO      0x53540000 + LANES  [7:0] number of lanes, [31:16] 0x5354
+   0x010   ``NOISE_THR``      RWc     0                   [12:0] noise threshold, unsigned
+   0x014   ``AMP_THR``        RWc     0                   [12:0] amplitude threshold, unsigned
+   0x018   ``CFD_FRAC``       RWc     0x80                [7:0] constant fraction, 1/256
+   0x01C   ``CFD_OFFSET``     RWc     0                   [15:0] template crossing offset, signed, 1/256 cell
+   0x020   ``CHI_THR``        RWc     0xFFFFFFFF          [31:0] chi-square threshold
+   0x024   ``VELOCITY``       RWc     0x100               [14:0] position per time unit, 1/256
+   0x028   ``RING_PERIOD``    RWc     0x10000             [19:0] calibrated period of the 256-cell ring
+   0x040   ``WINDOWS``        RW      0                   complete windows taken
+   0x044   ``FRAME_ERRORS``   RW      0                   framing errors
+   0x048   ``SHORT_WINDOWS``  RW      0                   windows cut short or dropped by clearing enable
+   0x04C   ``NOISE_DROPS``    RW      0                   channels dropped by the noise threshold
+   0x050   ``PULSES``         RW      0                   pulses written to the queue
+   0x054   ``RESULTS``        RW      0                   results sent (second beats taken)
+   0x058   ``FIT_FAILS``      RW      0                   pulses that leave a lane with the fit-failed flag
+   0x05C   ``CHI_FLAGS``      RW      0                   pulses that leave a lane with the chi-square flag
+   ======  =================  ======  ==================  ===================================================
 
 ``busy`` is 1 while any window, pulse or result is held anywhere in the
 datapath. RWc registers and both memories accept a write only while
@@ -146,9 +145,9 @@ channel (2k) of strip k and those with 1 to the odd channel (2k+1).
 
 .. table:: First beat (``res_last`` = 0)
 
-   ========  ==================================================================
+   ========  ====================================================================
    Bits      Field
-   ========  ==================================================================
+   ========  ====================================================================
    63:48     event tag
    47:40     first cell index of the window
    39:38     strip k
@@ -164,7 +163,7 @@ channel (2k) of strip k and those with 1 to the odd channel (2k+1).
    28        chi-square 0
    27:16     0
    15:0      hit time, signed, 1/256 cell from the nominal time of the first cell
-   ========  ==================================================================
+   ========  ====================================================================
 
 .. table:: Second beat (``res_last`` = 1)
 

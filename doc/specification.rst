@@ -28,23 +28,23 @@ by the constraints, the floorplan queries and the flow scripts.
 
 .. table:: Units
 
-   ============================  =====================  =========  =====================================================
-   Unit                          Module                 Instances  Function
-   ============================  =====================  =========  =====================================================
-   Ingress                       ``stx_ingress``        1          Framing, calibration read, correction, baseline,
-                                                                   noise threshold, two window banks
-   Constant-fraction unit        ``stx_cfd``            1          Peak, fraction threshold, interpolated crossing
-   Pulse queue                   ``stx_queue``          1          32 pulses in two two-port SRAMs, dispatch to lanes
-   Fit lane                      ``stx_fit_lane``       LANES      Three interleaved pulses, template fit, chi-square
-   Pairing unit                  ``stx_pairing``        1          Result entries, strip ends, hit time, result stream
-   AXI front end                 ``stx_axi_slave``      1          AXI4-Lite protocol in the ``axi_clk`` domain
-   Registers                     ``stx_regs``           1          Configuration, status, counters, memory write bus
-   Wrappers                      ``stx_sram_cal``,                 Every SRAM macro, clock gate and reset synchronizer
+   ============================  ======================  =========  =====================================================
+   Unit                          Module                  Instances  Function
+   ============================  ======================  =========  =====================================================
+   Ingress                       ``stx_ingress``         1          Framing, calibration read, correction, baseline,
+                                                                    noise threshold, two window banks
+   Constant-fraction unit        ``stx_cfd``             1          Peak, fraction threshold, interpolated crossing
+   Pulse queue                   ``stx_queue``           1          32 pulses in two two-port SRAMs, dispatch to lanes
+   Fit lane                      ``stx_fit_lane``        LANES      Three interleaved pulses, template fit, chi-square
+   Pairing unit                  ``stx_pairing``         1          Result entries, strip ends, hit time, result stream
+   AXI front end                 ``stx_axi_slave``       1          AXI4-Lite protocol in the ``axi_clk`` domain
+   Registers                     ``stx_regs``            1          Configuration, status, counters, memory write bus
+   Wrappers                      ``stx_sram_cal``,                  Every SRAM macro, clock gate and reset synchronizer
                                  ``stx_sram_queue``,
                                  ``stx_sram_template``,
                                  ``stx_clock_gate``,
                                  ``stx_reset_sync``
-   ============================  =====================  =========  =====================================================
+   ============================  ======================  =========  =====================================================
 
 The lane count is ``stx_pkg::LANES``, accepted from 2 to 5. It was set from
 the first synthesis and placement to the value that brings the placed cell
@@ -61,26 +61,26 @@ for bit.
 
 .. table:: Formats
 
-   ====================  =====  =========  ================================================================
-   Quantity              Bits   Signed     Unit or meaning
-   ====================  =====  =========  ================================================================
-   Raw sample            12     no         ADC count
-   Pedestal              12     no         ADC count, per cell and channel
-   Cell time             20     no         1/256 of the nominal cell period, per cell and channel
-   Corrected sample      13     yes        raw sample less pedestal
-   Baseline              13     yes        floor of the mean of the first four corrected samples
-   Stored sample ``y``   14     yes        corrected sample less baseline
-   Window-relative time  16     yes        1/256 cell, from the nominal time of the window's first cell
-   Template value F      16     yes        Q1.15
-   Template slope D      16     yes        Q1.15 per cell (256 time units)
-   Interpolated F        17     yes        Q1.15 with one guard bit
-   Fit sums              40     yes        exact
-   Narrowed sums         22     yes        fit sums shifted right (section 4.4)
-   Amplitude ``a``       20     no         1/8 ADC count
-   Amplitude-times-shift 21     yes        1/8 ADC count times cells, magnitude below 2^20
-   Start time ``t0``     16     yes        1/256 cell, held within -4096 to 8191
-   Chi-square            32     no         ADC count squared, saturating
-   ====================  =====  =========  ================================================================
+   =====================  =====  =========  ================================================================
+   Quantity               Bits   Signed     Unit or meaning
+   =====================  =====  =========  ================================================================
+   Raw sample             12     no         ADC count
+   Pedestal               12     no         ADC count, per cell and channel
+   Cell time              20     no         1/256 of the nominal cell period, per cell and channel
+   Corrected sample       13     yes        raw sample less pedestal
+   Baseline               13     yes        floor of the mean of the first four corrected samples
+   Stored sample ``y``    14     yes        corrected sample less baseline
+   Window-relative time   16     yes        1/256 cell, from the nominal time of the window's first cell
+   Template value F       16     yes        Q1.15
+   Template slope D       16     yes        Q1.15 per cell (256 time units)
+   Interpolated F         17     yes        Q1.15 with one guard bit
+   Fit sums               40     yes        exact
+   Narrowed sums          22     yes        fit sums shifted right (section 4.4)
+   Amplitude ``a``        20     no         1/8 ADC count
+   Amplitude-times-shift  21     yes        1/8 ADC count times cells, magnitude below 2^20
+   Start time ``t0``      16     yes        1/256 cell, held within -4096 to 8191
+   Chi-square             32     no         ADC count squared, saturating
+   =====================  =====  =========  ================================================================
 
 The time unit is 1/256 of the nominal cell period, 0.78125 ps at 5 GS/s.
 
@@ -299,22 +299,22 @@ within 1.5 ns of the worst stage, which is the template read.
 
 .. table:: Loop stages
 
-   =======  ================================================================
-   Stage    Work
-   =======  ================================================================
-   1        slot select, sample and time read, u_i, range check, SRAM address
-   2        template SRAM read into F and D registers, with no logic after it
-   3        interpolation Fi = F + floor(r D / 256)
-   4        five products
-   5        accumulation into the 40-bit sums
-   6 to 7   narrowing, then det, numA and numB as differences of products
-   8        divider set-up and the det and overflow checks
-   9 to 18  a = numA / det, b = numB / det and the amplitude-only form,
-            side by side, radix 4, 10 steps
-   19       checks on a and b, divisor set-up for the shift
-   20 to 27 s = 256 b / a, radix 4, 8 steps
-   28       quotient sign, start-time update and clamp, write of t0
-   =======  ================================================================
+   ========  =================================================================
+   Stage     Work
+   ========  =================================================================
+   1         slot select, sample and time read, u_i, range check, SRAM address
+   2         template SRAM read into F and D registers, with no logic after it
+   3         interpolation Fi = F + floor(r D / 256)
+   4         five products
+   5         accumulation into the 40-bit sums
+   6 to 7    narrowing, then det, numA and numB as differences of products
+   8         divider set-up and the det and overflow checks
+   9 to 18   a = numA / det, b = numB / det and the amplitude-only form,
+             side by side, radix 4, 10 steps
+   19        checks on a and b, divisor set-up for the shift
+   20 to 27  s = 256 b / a, radix 4, 8 steps
+   28        quotient sign, start-time update and clamp, write of t0
+   ========  =================================================================
 
 The loop latency is 28 cycles against the limit of 32.
 
@@ -392,12 +392,12 @@ datapath and configuration are not disturbed.
 
 .. table:: Modes
 
-   ==========  ===========  ==============  =================================
+   ==========  ===========  ==============  =======================================
    Mode        ``scan_en``  ``test_mode``   Clocks
-   ==========  ===========  ==============  =================================
+   ==========  ===========  ==============  =======================================
    ``func``    0            0               ``clk`` 6.667 ns, ``axi_clk`` 13.333 ns
    ``shift``   1            1               both 40 ns (25 MHz)
-   ==========  ===========  ==============  =================================
+   ==========  ===========  ==============  =======================================
 
 Every flop becomes a scan flop in the flow. There are 16 chains, each within
 one clock domain; the ``axi_clk`` flops form chain 15. Clock gates are
@@ -522,19 +522,19 @@ lane. Each write bus carries one word for one cycle. The units report
 
 .. table:: Drain interface
 
-   ========================  ==========  ====  =================================================
-   Signal                    Width       Dir   Meaning
-   ========================  ==========  ====  =================================================
-   ``drn_valid``             1           out   a full bank is offered; the fields below are stable
-   ``drn_done``              1           in    one-cycle pulse: the bank is released
-   ``drn_tag``               16          out   event tag
-   ``drn_first_cell``        8           out   first cell index
-   ``drn_keep``              8           out   channel kept by the noise threshold
-   ``drn_amp_only``          8           out   channel peak below the amplitude threshold
-   ``drn_peak``              8 x 14      out   peak of each channel
-   ``drn_sample``            8 x 16 x 14 out   stored samples, channel-major
-   ``drn_time``              8 x 16 x 16 out   window-relative times, channel-major
-   ========================  ==========  ====  =================================================
+   ========================  ===========  ====  ===================================================
+   Signal                    Width        Dir   Meaning
+   ========================  ===========  ====  ===================================================
+   ``drn_valid``             1            out   a full bank is offered; the fields below are stable
+   ``drn_done``              1            in    one-cycle pulse: the bank is released
+   ``drn_tag``               16           out   event tag
+   ``drn_first_cell``        8            out   first cell index
+   ``drn_keep``              8            out   channel kept by the noise threshold
+   ``drn_amp_only``          8            out   channel peak below the amplitude threshold
+   ``drn_peak``              8 x 14       out   peak of each channel
+   ``drn_sample``            8 x 16 x 14  out   stored samples, channel-major
+   ``drn_time``              8 x 16 x 16  out   window-relative times, channel-major
+   ========================  ===========  ====  ===================================================
 
 A bank with no kept channel is still offered, and released at once.
 

@@ -11,35 +11,35 @@ reject. The table gives the input and what the check printed.
 
 .. table:: Checks on bad inputs
 
-   ================================  ==========================================================  =============================================
-   Check                             Bad input                                                   Result
-   ================================  ==========================================================  =============================================
-   ``scripts/floorplan_check.py``    placed DEF with cal 1 turned R0 and ``clk`` on the south     4 misses, exit 1
-                                     edge, settings with TopMetal1 as the top routing layer       (``evidence/floorplan_check_broken.txt``)
-   ``scripts/floorplan_check.py``    region record missing                                       cannot check, exit 1
-                                                                                                 (``evidence/floorplan_check_unreadable.txt``)
-   ``scripts/floorplan_check.py``    region record with a blockage density of 60% against the    2 misses, exit 1
-                                     setting of 55%                                              (``evidence/floorplan_check_blockage_60.txt``)
-   ``scripts/stage_balance.tcl``     the R05 placement held to 0.01 ns in place of 1.5 ns        11 misses, exit 2
-                                                                                                 (``evidence/stage_balance_limit_0.01.txt``)
-   ``scripts/scan_chains.py`` and    R06 netlist with the SCD at chain 3, position 500, taken    both fail on chain 3 (``make scan-shift-broken``)
+   ================================  ============================================================  =================================================
+   Check                             Bad input                                                     Result
+   ================================  ============================================================  =================================================
+   ``scripts/floorplan_check.py``    placed DEF with cal 1 turned R0 and ``clk`` on the south      4 misses, exit 1
+                                     edge, settings with TopMetal1 as the top routing layer        (``evidence/floorplan_check_broken.txt``)
+   ``scripts/floorplan_check.py``    region record missing                                         cannot check, exit 1
+                                                                                                   (``evidence/floorplan_check_unreadable.txt``)
+   ``scripts/floorplan_check.py``    region record with a blockage density of 60% against the      2 misses, exit 1
+                                     setting of 55%                                                (``evidence/floorplan_check_blockage_60.txt``)
+   ``scripts/stage_balance.tcl``     the R05 placement held to 0.01 ns in place of 1.5 ns          11 misses, exit 2
+                                                                                                   (``evidence/stage_balance_limit_0.01.txt``)
+   ``scripts/scan_chains.py`` and    R06 netlist with the SCD at chain 3, position 500, taken      both fail on chain 3 (``make scan-shift-broken``)
    the shift test                    from two flops back
-   the shift test                    stitched copy of R05, before the reset fix                 chain 15 fails, 807 of 1,602 bits
-   ``scripts/clock_report.tcl``      the R08 tree held to a gap of 0.05 ns and leads of 0.35    5 misses, exit 2
-                                     to 0.45 ns                                                  (``evidence/clock_report_tight_limits.txt``)
-   ``scripts/sinks_per_flop.py``     netlist with one queue flop reaching 30 inputs through       1 miss, exit 1
-                                     buffers (``tests/cases/sinks/fanout30.v``)                   (``evidence/sinks_check_fanout30.txt``)
-   model tests                       copies of the model with the remainder term dropped, the     every copy fails at least one test
+   the shift test                    stitched copy of R05, before the reset fix                    chain 15 fails, 807 of 1,602 bits
+   ``scripts/clock_report.tcl``      the R08 tree held to a gap of 0.05 ns and leads of 0.35       5 misses, exit 2
+                                     to 0.45 ns                                                    (``evidence/clock_report_tight_limits.txt``)
+   ``scripts/sinks_per_flop.py``     netlist with one queue flop reaching 30 inputs through        1 miss, exit 1
+                                     buffers (``tests/cases/sinks/fanout30.v``)                    (``evidence/sinks_check_fanout30.txt``)
+   model tests                       copies of the model with the remainder term dropped, the      every copy fails at least one test
                                      old slope scaling, and 22 other single-line faults
-   top-level bench                   RTL whose front end never cancels a lone W or a lone AW      ``test=resets`` fails with SLVERR expected
+   top-level bench                   RTL whose front end never cancels a lone W or a lone AW       ``test=resets`` fails with SLVERR expected
                                      held at a ``clk`` reset
-   top-level bench                   RTL that ran a request held at a ``clk`` reset after the     ``test=resets`` fails (the fault that the bench
-                                     release                                                     first found, since fixed)
-   lane unit bench                   five planted faults (sums, chi-square, phase, spacing,       each run fails with its own message
+   top-level bench                   RTL that ran a request held at a ``clk`` reset after the      ``test=resets`` fails (the fault that the bench
+                                     release                                                       first found, since fixed)
+   lane unit bench                   five planted faults (sums, chi-square, phase, spacing,        each run fails with its own message
                                      idle)
-   queue unit bench                  four planted faults (fill word, result, stale              each run fails with its own message
+   queue unit bench                  four planted faults (fill word, result, stale                 each run fails with its own message
                                      ``fill_ready``, two lanes done in one cycle)
-   ingress unit bench                corrupted, missing or stale vector files                    the run fails
-   AXI unit bench                    16 broken copies of the front end and registers             15 caught; the one survivor cannot be reached
-                                                                                                 while both clocks run
-   ================================  ==========================================================  =============================================
+   ingress unit bench                corrupted, missing or stale vector files                      the run fails
+   AXI unit bench                    16 broken copies of the front end and registers               15 caught; the one survivor cannot be reached
+                                                                                                   while both clocks run
+   ================================  ============================================================  =================================================
