@@ -515,7 +515,9 @@ lane. Each write bus carries one word for one cycle. The units report
 ``ev_window``, ``ev_frame_error``, ``ev_short_window``, ``ev_noise_drop[3:0]``
 (channels dropped in that cycle), ``ev_pulse``, ``ev_result``,
 ``ev_fit_fail`` and ``ev_chi_flag`` (one per lane completion, as
-``LANES``-bit vectors).
+``LANES``-bit vectors). ``stx_regs`` registers every event where it enters
+and adds it to its counter one cycle later, because the lanes' events travel
+up to 3 mm to it.
 
 10.2 Ingress to constant-fraction unit
 --------------------------------------

@@ -315,16 +315,32 @@ module stx_regs
 
   // WINDOWS, FRAME_ERRORS, SHORT_WINDOWS, NOISE_DROPS, PULSES, RESULTS,
   // FIT_FAILS and CHI_FLAGS, in address order
+  logic [3:0] counter_event [COUNTERS];
   logic [3:0] counter_step [COUNTERS];
 
-  assign counter_step[0] = {3'b000, ev_window};
-  assign counter_step[1] = {3'b000, ev_frame_error};
-  assign counter_step[2] = {3'b000, ev_short_window};
-  assign counter_step[3] = ev_noise_drop;
-  assign counter_step[4] = {3'b000, ev_pulse};
-  assign counter_step[5] = {3'b000, ev_result};
-  assign counter_step[6] = count_lanes(ev_fit_fail);
-  assign counter_step[7] = count_lanes(ev_chi_flag);
+  assign counter_event[0] = {3'b000, ev_window};
+  assign counter_event[1] = {3'b000, ev_frame_error};
+  assign counter_event[2] = {3'b000, ev_short_window};
+  assign counter_event[3] = ev_noise_drop;
+  assign counter_event[4] = {3'b000, ev_pulse};
+  assign counter_event[5] = {3'b000, ev_result};
+  assign counter_event[6] = count_lanes(ev_fit_fail);
+  assign counter_event[7] = count_lanes(ev_chi_flag);
+
+  // The events come from across the die, the lanes' from up to 3 mm away,
+  // so each is registered here and counted in the next cycle. The wire and
+  // the 32-bit increment did not fit one cycle after the clock tree.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter_step[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter_step[i] <= counter_event[i];
+      end
+    end
+  end
 
   // a write in the same cycle as an increment keeps the written value
   always_ff @(posedge clk or negedge rst_n) begin

@@ -246,6 +246,7 @@ module stx_regs_tb;
   logic [31:0] m_config [11];
   logic [31:0] m_counter [8];
   logic [31:0] m_counter_before [8];
+  int          events_before [8];
 
   function automatic logic [31:0] config_reset(input int word);
     case (word)
@@ -363,6 +364,7 @@ module stx_regs_tb;
     for (int i = 0; i < 8; i++) begin
       m_counter[i]        = '0;
       m_counter_before[i] = '0;
+      events_before[i]    = 0;
     end
   endtask
 
@@ -393,7 +395,6 @@ module stx_regs_tb;
   int          counter_read_races;
 
   always @(posedge clk or negedge rst_clk_n) begin
-    int  steps [8];
     bit  error_expected;
     bit  step_now;
     if (!rst_clk_n) begin
@@ -471,19 +472,19 @@ module stx_regs_tb;
         bus_expected.delete();
       end
 
-      // counter increments of this edge
-      steps[0] = int'(ev_window);
-      steps[1] = int'(ev_frame_error);
-      steps[2] = int'(ev_short_window);
-      steps[3] = int'(ev_noise_drop);
-      steps[4] = int'(ev_pulse);
-      steps[5] = int'(ev_result);
-      steps[6] = lanes_set(ev_fit_fail);
-      steps[7] = lanes_set(ev_chi_flag);
+      // counter increments of this edge, from the events of the edge before
       for (int i = 0; i < 8; i++) begin
         m_counter_before[i] = m_counter[i];
-        m_counter[i]        = saturating_add(m_counter[i], steps[i]);
+        m_counter[i]        = saturating_add(m_counter[i], events_before[i]);
       end
+      events_before[0] = int'(ev_window);
+      events_before[1] = int'(ev_frame_error);
+      events_before[2] = int'(ev_short_window);
+      events_before[3] = int'(ev_noise_drop);
+      events_before[4] = int'(ev_pulse);
+      events_before[5] = int'(ev_result);
+      events_before[6] = lanes_set(ev_fit_fail);
+      events_before[7] = lanes_set(ev_chi_flag);
       idle_before  = dp_idle;
       write_before = req_write;
       addr_before  = req_addr;
