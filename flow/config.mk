@@ -54,6 +54,11 @@ export STX_NORTH_BAND = 680
 export STX_CHANNEL    = 80
 export STX_HALO       = 20
 
+# The queue SRAMs stand back to back with their pins outward. A strip past
+# each pin edge's halo holds the read registers and tie cells.
+export STX_PIN_STRIP = 20
+export STX_QUEUE_GAP = 20
+
 # Regions are sized for their cells at STX_REGION_FILL. The multiplier
 # bands take a partial blockage at STX_MULT_DENSITY percent, which the
 # multipliers fill to STX_MULT_FILL.

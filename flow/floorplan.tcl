@@ -96,10 +96,18 @@ foreach {index x orient y} [list \
 # Queue stack
 # ----------------------------------------------------------------------------
 
+# Back to back, pins outward: queue 1 faces the lanes and queue 0 the
+# channel pipelines. Facing pairs with a channel between them closed that
+# channel on Metal2 to Metal4, which the SRAMs block, and 1,542 nets had to
+# leave it through its two 80 um ends (GRT-1285 in run R08). Each pin edge
+# keeps a strip past its halo for the read registers and tie cells.
 lassign [size_of $queue(0)] queue_w queue_h
+set pin_strip $::env(STX_PIN_STRIP)
+set queue_gap $::env(STX_QUEUE_GAP)
 set queue_x [snap [expr {($core_x0 + $core_x1 - $queue_w) / 2}] 0.48]
-put_macro $queue(1) $queue_x $foot MX
-put_macro $queue(0) $queue_x [expr {$foot + $queue_h + $channel}] R0
+set queue_y [snap [expr {$foot + $pin_strip + $halo}] 0.42]
+put_macro $queue(1) $queue_x $queue_y R0
+put_macro $queue(0) $queue_x [snap [expr {$queue_y + $queue_h + $queue_gap}] 0.42] MX
 
 # ----------------------------------------------------------------------------
 # South band columns
@@ -193,6 +201,9 @@ set ::floorplan_plan [dict create \
   queue_x   $queue_x \
   queue_w   $queue_w \
   queue_h   $queue_h \
+  queue_y   $queue_y \
+  queue_gap $queue_gap \
+  pin_strip $pin_strip \
   columns   $plan_columns \
   lanes     $lanes \
   cal       [lmap index {0 1 2 3} {set cal($index)}] \

@@ -9,7 +9,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set plan  $::floorplan_plan
 
 lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
-foreach key {foot halo channel cal_w cal_h stack_h queue_x queue_w queue_h lanes} {
+foreach key {foot halo channel cal_w cal_h stack_h queue_x queue_w queue_h queue_y pin_strip lanes} {
   set $key [dict get $plan $key]
 }
 
@@ -276,7 +276,9 @@ puts [format "place: %d cells of %.0f um2 in no region, buffers aside" $free_cou
 
 set west_edge  [expr {$core_x0 + $cal_w + $halo}]
 set east_edge  [expr {$core_x1 - $cal_w - $halo}]
-set queue_top  [expr {$foot + 2 * $queue_h + $channel + $halo}]
+set queue_box  [[lindex [dict get $plan queue] 0] getBBox]
+set queue_high [expr {[$queue_box yMax] / double($dbu)}]
+set queue_top  [expr {$queue_high + $halo + $pin_strip}]
 set stack_foot [expr {$core_y1 - $stack_h - $halo}]
 
 # calibration channels, inside the halos of the facing pair
@@ -287,7 +289,7 @@ set boxes(cal_east) [list [list [expr {$core_x1 - $cal_w}] $channel_y0 $core_x1 
 
 # Constant-fraction unit and queue control right beside the queue stack,
 # each side as wide as their cells ask at the target density, and the
-# queue's read registers in its channel.
+# queue's read registers in the strips at its two pin edges.
 proc cells_area {insts} {
   set sum 0.0
   foreach inst $insts {
@@ -297,15 +299,16 @@ proc cells_area {insts} {
 }
 
 set queue_x1 [expr {$queue_x + $queue_w}]
-set queue_channel [list $queue_x [expr {$foot + $queue_h + $halo}] $queue_x1 [expr {$foot + $queue_h + $channel - $halo}]]
-set side_w [expr {([cells_area $members(cfd_queue)] / $target - ($queue_w * ($channel - 2 * $halo))) \
+set strip_low  [list $queue_x $foot $queue_x1 [expr {$queue_y - $halo}]]
+set strip_high [list $queue_x [expr {$queue_high + $halo}] $queue_x1 $queue_top]
+set side_w [expr {([cells_area $members(cfd_queue)] / $target - 2 * $queue_w * $pin_strip) \
   / (2 * ($queue_top - $foot))}]
 set cfd_x0 [expr {round(($queue_x - $halo - $side_w) / 0.48) * 0.48}]
 set cfd_x1 [expr {round(($queue_x1 + $halo + $side_w) / 0.48) * 0.48}]
 set boxes(cfd_queue) [list \
   [list $cfd_x0 $foot [expr {$queue_x - $halo}] $queue_top] \
   [list [expr {$queue_x1 + $halo}] $foot $cfd_x1 $queue_top] \
-  $queue_channel]
+  $strip_low $strip_high]
 
 # banks of channels 0, 1 and 6, 7 under the stacks and out to the
 # constant-fraction unit

@@ -28,7 +28,7 @@ ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "E": "R90", "W": "R270
 EPSILON = 0.006
 SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER",
             "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V", "STX_HALO", "STX_CHANNEL", "STX_NORTH_BAND",
-            "STX_MULT_DENSITY"]
+            "STX_PIN_STRIP", "STX_QUEUE_GAP", "STX_MULT_DENSITY"]
 
 
 class Failure(Exception):
@@ -318,6 +318,8 @@ def run(args):
 
     halo = float(setting(settings, "STX_HALO"))
     channel = float(setting(settings, "STX_CHANNEL"))
+    pin_strip = float(setting(settings, "STX_PIN_STRIP"))
+    queue_gap = float(setting(settings, "STX_QUEUE_GAP"))
     band = float(setting(settings, "STX_NORTH_BAND"))
     die = design["die"]
     die_setting = [float(value) for value in setting(settings, "DIE_AREA").split()]
@@ -405,11 +407,13 @@ def run(args):
     foot = core[3] - band
     center = (core[0] + core[2]) / 2
     lower, upper = queue[1]["box"], queue[0]["box"]
-    report.line("queue 1, MX, at the foot of the north band", f"{lower[0]:.2f} {lower[1]:.2f}",
-                f"bottom at {foot:.2f}", near(lower[1], foot) and ORIENT.get(queue[1]["orient"]) == "MX")
-    report.line("queue 0, R0, over the channel", f"{upper[0]:.2f} {upper[1]:.2f}",
-                f"bottom at {lower[3] + channel:.2f}",
-                near(upper[1], lower[3] + channel) and ORIENT.get(queue[0]["orient"]) == "R0"
+    lower_y = foot + pin_strip + halo
+    report.line("queue 1, R0, pins south, over its pin strip", f"{lower[0]:.2f} {lower[1]:.2f}",
+                f"bottom at {lower_y:.2f}", near(lower[1], lower_y, 0.42)
+                and ORIENT.get(queue[1]["orient"]) == "R0")
+    report.line("queue 0, MX, pins north, back to back", f"{upper[0]:.2f} {upper[1]:.2f}",
+                f"bottom at {lower[3] + queue_gap:.2f}",
+                near(upper[1], lower[3] + queue_gap, 0.42) and ORIENT.get(queue[0]["orient"]) == "MX"
                 and near(upper[0], lower[0]))
     report.line("queue stack centred", f"{(lower[0] + lower[2]) / 2 - center:+.2f} um", "within 0.48 um",
                 abs((lower[0] + lower[2]) / 2 - center) <= 0.48)
