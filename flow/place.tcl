@@ -61,7 +61,62 @@ proc bank_channel_of {name} {
   return {}
 }
 
+# The drain carries every bank word to the constant-fraction unit, which
+# selects one channel. Left in that unit's region, its multiplexers drew
+# 3,840 bits across the north band, and 2,924 nets had to leave the strip
+# over the queue stack (GRT-1285 in run R09). Each multiplexer cell is
+# therefore placed with the banks that it selects from: one channel's cells
+# in that channel's region, channels 0 and 1 or 6 and 7 under their stack,
+# channels 2 to 5 in the region of the lowest, and only cells that join
+# both sides of the die with the constant-fraction unit.
+proc drain_group {mask} {
+  if {($mask & ~0x03) == 0} {
+    return banks_west
+  }
+  if {($mask & ~0xC0) == 0} {
+    return banks_east
+  }
+  if {($mask & ~0x3C) == 0} {
+    for {set channel 2} {!($mask & (1 << $channel))} {incr channel} {}
+    return ingress_$channel
+  }
+  return {}
+}
+
+set drain_mask [dict create]
+set todo {}
+foreach inst [$block getInsts] {
+  set bank [bank_channel_of [plain_name $inst]]
+  if {$bank ne ""} {
+    dict set drain_mask $inst [expr {1 << $bank}]
+    lappend todo $inst
+  }
+}
+while {[llength $todo]} {
+  set inst [lindex $todo end]
+  set todo [lrange $todo 0 end-1]
+  set mask [dict get $drain_mask $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      set load [$sink getInst]
+      if {![$sink isInputSignal] || [is_sequential $load]} {
+        continue
+      }
+      set before [expr {[dict exists $drain_mask $load] ? [dict get $drain_mask $load] : 0}]
+      if {($before | $mask) != $before} {
+        dict set drain_mask $load [expr {$before | $mask}]
+        lappend todo $load
+      }
+    }
+  }
+}
+
 array unset members
+set drain_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
@@ -69,7 +124,14 @@ foreach inst [$block getInsts] {
   set name [plain_name $inst]
   set bank [bank_channel_of $name]
   set pipeline [channel_of $name]
-  if {$bank ne ""} {
+  set drain {}
+  if {$bank eq "" && [dict exists $drain_mask $inst]} {
+    set drain [drain_group [dict get $drain_mask $inst]]
+  }
+  if {$drain ne ""} {
+    lappend members($drain) $inst
+    incr drain_count
+  } elseif {$bank ne ""} {
     if {$bank < 2} {
       lappend members(banks_west) $inst
     } elseif {$bank > 5} {
@@ -91,6 +153,8 @@ foreach inst [$block getInsts] {
     lappend members(pairing) $inst
   }
 }
+
+puts "place: $drain_count drain multiplexer cells placed with their banks"
 
 # ----------------------------------------------------------------------------
 # Members by connection
