@@ -88,3 +88,4 @@ puts "release: $placed registers put at their SRAM pins"
 # the flops where they will stay and the regions are gone, so that the
 # scan_en tree's buffers can stand among their loads.
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] clone.tcl]

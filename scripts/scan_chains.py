@@ -3,12 +3,16 @@
 # scan_chains.py  Scan chains and scan_en tree of a netlist
 # ============================================================================
 """Usage:
-  scan_chains.py check NETLIST.v CHAINS.txt
+  scan_chains.py check NETLIST.v CHAINS.txt [--liberty CELLS.lib]
   scan_chains.py break NETLIST.v CHAINS.txt --chain K --position P --output FILE
 
 check traces every chain of a flat netlist from scan_in[k] to scan_out[k]
-and holds it to the chain file and the rules of the scan document. It exits
-with 1 on any miss, or when the netlist or chain file can't be read.
+and holds it to the chain file and the rules of the scan document. A flop
+in no chain passes only as a clone, named <chained flop>_clone<k>, whose
+inputs all come from the same sources as those of its flop, or from logic
+that the repairs rebuilt and that gives the same values on random patterns
+(--liberty, the kit's slow cells by default). It exits with 1 on any miss,
+or when the netlist, chain file or Liberty file can't be read.
 
 break writes a copy of the netlist in which the flop at position P of chain
 K takes its SCD from the flop two places before it, for the failing run of
@@ -17,6 +21,8 @@ the shift test.
 
 import argparse
 import fnmatch
+import hashlib
+import os
 import re
 import sys
 from collections import defaultdict
@@ -32,6 +38,11 @@ OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 PASS_CELLS = re.compile(r"^sg13g2_(buf|dlygate\w*|dlygate4sd\w*)_\d+$")
 INVERT_CELLS = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_CELLS = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_\d+$")
+CLOCK_INVERT_CELLS = re.compile(r"^sg13g2_clkinv_\d+$")
+CLONE = re.compile(r"^(.*)_clone\d+$")
+TIE_CELLS = re.compile(r"^sg13g2_tie(hi|lo)$")
+PATTERN_BITS = 256
+KIT_CELLS = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 GATE_CELLS = re.compile(r"^sg13g2_s?lgcp_\d+$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "supply0", "supply1"}
 
@@ -142,6 +153,28 @@ class Netlist:
                 return driver
         return None
 
+    def origin(self, net):
+        """Driver of a net behind buffers, delay cells and inverters, with
+        the parity of the inverters passed, or the net itself if undriven.
+        Tie cells give their constant, as the repairs split them freely."""
+        parity = 0
+        for _ in range(256):
+            driver = self.drivers.get(net)
+            if driver is None:
+                return ("", net, parity)
+            instance, pin = driver
+            if not instance:
+                return (instance, pin, parity)
+            cell = self.cells[instance]
+            if TIE_CELLS.match(cell):
+                return ("", "1'b1" if (pin == "L_HI") != bool(parity) else "1'b0", 0)
+            if INVERT_CELLS.match(cell) or CLOCK_INVERT_CELLS.match(cell):
+                parity ^= 1
+            elif not (PASS_CELLS.match(cell) or CLOCK_CELLS.match(cell)):
+                return (instance, pin, parity)
+            net = self.pins[instance].get("A")
+        raise ValueError(f"buffer chain deeper than 256 at net {net}")
+
     def clock_root(self, net):
         for _ in range(64):
             driver = self.drivers.get(net)
@@ -179,10 +212,146 @@ def read_chains(path):
 # check
 # ----------------------------------------------------------------------------
 
-def check(netlist, chains):
+def family(cell):
+    return re.sub(r"_\d+$", "", cell)
+
+
+def read_functions(path):
+    """{cell: {output pin: function}} of the combinational cells, with the
+    function as a Python expression over the input pins."""
+    text = open(path, errors="replace").read()
+    functions = {}
+    for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+        depth, position = 1, match.end()
+        while depth and position < len(text):
+            depth += text[position] == "{"
+            depth -= text[position] == "}"
+            position += 1
+        body = text[match.end():position]
+        if re.search(r"\b(ff|latch|statetable|clock_gating_integrated_cell)\b", body):
+            continue
+        pins = {}
+        for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?function\s*:\s*\"([^\"]*)\"", body):
+            expression = pin.group(2).replace("!", " ~").replace("*", " & ").replace("+", " | ")
+            expression = re.sub(r"\b1\b", "ALL", expression).strip()
+            pins[pin.group(1)] = compile(expression, f"{match.group(1)}/{pin.group(1)}", "eval")
+        if pins:
+            functions[match.group(1)] = pins
+    if not functions:
+        raise ValueError(f"{path}: no cell functions")
+    return functions
+
+
+class Patterns:
+    """Values of nets on random patterns, each bit one pattern, taken back
+    to flops, ports, macros and ties; a clone's output takes its flop's."""
+
+    def __init__(self, netlist, clones, functions):
+        self.netlist, self.clones, self.functions = netlist, clones, functions
+        self.all = (1 << PATTERN_BITS) - 1
+        self.values = {}
+
+    def leaf(self, key):
+        digest = hashlib.sha256(key.encode()).digest() * (PATTERN_BITS // 256)
+        return int.from_bytes(digest[:PATTERN_BITS // 8], "big")
+
+    def inputs(self, net):
+        """Driving cell and its input nets, or None where the net is a leaf."""
+        driver = self.netlist.drivers.get(net)
+        if driver is None or not driver[0]:
+            return None
+        instance, pin = driver
+        cell = self.netlist.cells[instance]
+        if TIE_CELLS.match(cell) or pin not in self.functions.get(cell, {}):
+            return None
+        return instance, pin, cell, [other for other in self.netlist.pins[instance].items() if other[0] not in OUTPUT_PINS]
+
+    def value(self, net):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in self.values:
+                pending.pop()
+                continue
+            found = self.inputs(current)
+            if found is None:
+                pending.pop()
+                self.values[current] = self.leaf_value(current)
+                continue
+            instance, pin, cell, inputs = found
+            missing = [other for _, other in inputs if other not in self.values]
+            if missing:
+                if len(pending) > 100000:
+                    raise ValueError(f"logic deeper than 100000 nets at {current}")
+                pending.extend(missing)
+                continue
+            pending.pop()
+            names = {name: self.values[other] for name, other in inputs}
+            names["ALL"] = self.all
+            self.values[current] = eval(self.functions[cell][pin], {}, names) & self.all
+        return self.values[net]
+
+    def leaf_value(self, net):
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            return self.leaf(f"net {net}")
+        instance, pin = driver
+        if not instance:
+            return self.leaf(f"port {pin}")
+        cell = self.netlist.cells[instance]
+        if TIE_CELLS.match(cell):
+            return self.all if pin == "L_HI" else 0
+        return self.leaf(f"{self.clones.get(instance, instance)}/{pin}")
+
+
+def check_clones(netlist, clones, liberty):
+    """Failures of the clones, each held to its flop pin by pin. A clone of
+    a driving flop stands for that flop, as it is held to it in turn. Pins
+    whose sources differ are compared on random patterns."""
+    patterns = None
+
+    def source(net):
+        instance, pin, parity = netlist.origin(net)
+        return (clones.get(instance, instance), pin, parity)
+
+    def named(origin):
+        instance, pin, parity = origin
+        return f"{'!' if parity else ''}{instance + '/' if instance else ''}{pin}"
+
+    failures = []
+    for clone, flop in sorted(clones.items()):
+        if family(netlist.cells[clone]) != family(netlist.cells[flop]):
+            failures.append(f"clone {clone}: cell {netlist.cells[clone]}, its flop {netlist.cells[flop]}")
+            continue
+        inputs = sorted(pin for pin in set(netlist.pins[clone]) | set(netlist.pins[flop]) if pin not in OUTPUT_PINS)
+        for pin in inputs:
+            if pin not in netlist.pins[clone] or pin not in netlist.pins[flop]:
+                failures.append(f"clone {clone}: {pin} connected on {'its flop' if pin in netlist.pins[flop] else 'the clone'} alone")
+                continue
+            theirs, ours = source(netlist.pins[flop][pin]), source(netlist.pins[clone][pin])
+            if theirs == ours:
+                continue
+            if patterns is None:
+                if not liberty or not os.path.exists(liberty):
+                    failures.append(f"clone {clone}: {pin} from {named(ours)}, its flop's from {named(theirs)}, "
+                                    f"and no Liberty file to compare their logic")
+                    continue
+                patterns = Patterns(netlist, clones, read_functions(liberty))
+            if patterns.value(netlist.pins[flop][pin]) != patterns.value(netlist.pins[clone][pin]):
+                failures.append(f"clone {clone}: {pin} from {named(ours)}, its flop's from {named(theirs)}")
+    return failures
+
+
+def check(netlist, chains, liberty):
     failures = []
     flops = {name for name, cell in netlist.cells.items() if "SCD" in netlist.pins[name]}
     gates = {name for name, cell in netlist.cells.items() if GATE_CELLS.match(cell)}
+    listed = {instance for order in chains.values() for instance in order}
+    clones = {}
+    for name in flops:
+        match = CLONE.match(name)
+        if match and match.group(1) in flops and match.group(1) in listed:
+            clones[name] = match.group(1)
 
     # chains as wired
     traced = {}
@@ -194,7 +363,8 @@ def check(netlist, chains):
             continue
         while len(order) <= len(flops):
             pins, ports, _ = netlist.reach(net)
-            scan_pins = [(instance, parity) for instance, pin, parity in pins if pin == "SCD"]
+            scan_pins = [(instance, parity) for instance, pin, parity in pins
+                         if pin == "SCD" and instance not in clones]
             scan_ports = [(port, parity) for port, parity in ports if port.startswith("scan_out")]
             if len(scan_pins) + len(scan_ports) != 1:
                 failures.append(f"chain {chain}: net {net} after position {len(order) - 1} "
@@ -225,12 +395,15 @@ def check(netlist, chains):
     for order in traced.values():
         for instance in order:
             seen[instance] += 1
-    missing = sorted(flops - set(seen))
+    missing = sorted(flops - set(seen) - set(clones))
     doubled = sorted(name for name, count in seen.items() if count > 1)
     if missing:
         failures.append(f"{len(missing)} scan flops in no chain, such as {missing[0]}")
     if doubled:
         failures.append(f"{len(doubled)} flops in more than one chain, such as {doubled[0]}")
+
+    # clones beside the chains
+    failures.extend(check_clones(netlist, clones, liberty))
 
     # clock domain and chain ends
     for chain, order in traced.items():
@@ -284,7 +457,7 @@ def check(netlist, chains):
         clock = "axi_clk" if chain == AXI_CHAIN else "clk"
         ends = f"{order[0]} / {order[-1]}" if order else "-"
         print(f"{chain:>5}  {clock:<8} {len(order):>6}  {ends}")
-    print(f"scan flops {len(flops)}, in chains {sum(seen.values())}, clock gates {len(gates)}")
+    print(f"scan flops {len(flops)}, in chains {sum(seen.values())}, clones {len(clones)}, clock gates {len(gates)}")
     print(f"scan_en tree: {len(enables)} SCE pins, {buffers} buffers, {depth} levels, "
           f"largest fanout {widest} (limit {FANOUT})")
 
@@ -324,12 +497,14 @@ def main():
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--position", type=int, default=500)
     parser.add_argument("--output")
+    parser.add_argument("--liberty", default=os.path.join(os.environ.get("PDK_ROOT", ""), KIT_CELLS)
+                        if os.environ.get("PDK_ROOT") else None)
     arguments = parser.parse_args()
     try:
         netlist = Netlist(arguments.netlist)
         chains = read_chains(arguments.chains)
         if arguments.action == "check":
-            return check(netlist, chains)
+            return check(netlist, chains, arguments.liberty)
         if not arguments.output:
             raise ValueError("break needs --output")
         return break_chain(netlist, chains, arguments.chain, arguments.position, arguments.output)

@@ -41,7 +41,8 @@ def read_directions(paths):
             inputs = [pin for pin, direction in pins.items() if direction == "input"]
             functions = re.findall(r"function\s*:\s*\"([^\"]*)\"", body)
             if len(inputs) == 1 and len(functions) == 1 and \
-                    functions[0].replace(" ", "") in (inputs[0], "!" + inputs[0], "(!" + inputs[0] + ")"):
+                    functions[0].replace(" ", "") in (inputs[0], "!" + inputs[0], "(!" + inputs[0] + ")",
+                                                 "!(" + inputs[0] + ")"):
                 transparent.add(name)
     return directions, sequential, transparent
 

@@ -1,0 +1,17 @@
+# ============================================================================
+# clone.mk  Sinks per flop on the placed netlist
+# ============================================================================
+
+.PHONY: sinks-placed
+
+# The flow clones flops over the limit after global placement
+# (flow/clone.tcl), and every flop must then drive at most 24 sinks. By
+# default the check reads the netlist that scan-netlist writes from the
+# placed database; SINKS_NETLIST names any other.
+ifeq ($(origin SINKS_NETLIST),undefined)
+SINKS_NETLIST = $(SCAN_NETLIST)
+sinks-placed: scan-netlist
+endif
+
+sinks-placed:
+	python3 scripts/sinks_per_flop.py $(SINKS_NETLIST) $(SLOW_LIBERTY) --limit 24 --top 20
