@@ -232,7 +232,12 @@ proc clone_flop {block flop size} {
     }
     set number [clone_free_index $block $root]
     set clone [odb::dbInst_create $block $master "${root}_clone$number"]
-    clone_place $clone {*}[clone_mean $group]
+    lassign [clone_mean $group] x y
+    if {[clone_d_slack $root] < $::clone_slack_margin} {
+      set x [expr {($x + $flop_x) / 2}]
+      set y [expr {($y + $flop_y) / 2}]
+    }
+    clone_place $clone $x $y
     incr made
 
     # same nets on every input; SCE joins the clones' own scan_en tree
@@ -330,6 +335,27 @@ proc clone_drop_idle {block name} {
 }
 
 # largest sink count of each flop's outputs, as {count flop}, largest first
+# Setup slack at a flop's D pin on the placed wires, taken once per flop
+# before any clone is made. A clone whose D path is short of margin stands
+# halfway between its flop and its group, because at the group's centre
+# the wire to D made the worst paths of the lanes (s07_numb, R11).
+set ::clone_slack_margin 0.8
+array unset ::clone_slack
+proc clone_d_slack {name} {
+  if {![info exists ::clone_slack($name)]} {
+    set slack 1e9
+    set pins [get_pins -quiet "[get_full_name [get_cells -quiet $name]]/D"]
+    if {[llength $pins] == 1} {
+      set value [get_property $pins slack_max]
+      if {[string is double -strict $value]} {
+        set slack $value
+      }
+    }
+    set ::clone_slack($name) $slack
+  }
+  return $::clone_slack($name)
+}
+
 proc clone_sink_counts {block} {
   set counts {}
   foreach inst [$block getInsts] {
@@ -359,6 +385,7 @@ set ::clone_dropped 0
 set enables  {}
 set cloned   [dict create]
 set largest_before [lindex [clone_sink_counts $block] 0 0]
+estimate_parasitics -placement
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set over {}
   foreach entry [clone_sink_counts $block] {
@@ -370,6 +397,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   if {![llength $over]} {
     break
+  }
+  foreach entry $over {
+    clone_d_slack [[lindex $entry 1] getName]
   }
   foreach entry $over {
     lassign $entry count flop

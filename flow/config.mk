@@ -46,14 +46,21 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/stx_top.sdc
 export DIE_AREA  = 0 0 3808.32 1523.34
 export CORE_AREA = 7.68 7.56 3800.64 1515.78
 
-# The north band is 680 um deep, where 650 were planned. The queue stack
+# The north band is 760 um deep, where 650 were planned. The queue stack
 # and its halo take 374 um of it, and the strip above holds the channel
 # pipelines and the banks of channels 2 to 5 (376,000 um2 of cells at
-# LANES = 2), which at 60% need 302 um of depth between the stacks.
-export STX_NORTH_BAND = 680
-export STX_CHANNEL    = 80
+# LANES = 2), which at 60% need 302 um of depth between the stacks. At
+# 680 um the strip over the queue stack could not pass its wires out
+# sideways (GRT-1285, R10), so the band takes 80 um of the south band,
+# whose lanes stood at 54%.
+export STX_NORTH_BAND = 760
+export STX_CHANNEL    = 120
 export STX_HALO       = 20
 
+# The calibration channel is closed at the core's edge, so all its nets
+# leave by its inner end: 591 of them, where 80 um gave 450 tracks
+# (GRT-1285, R11). It is 120 um wide.
+#
 # The queue SRAMs stand back to back with their pins outward. A strip past
 # each pin edge's halo holds the read registers and tie cells.
 export STX_PIN_STRIP = 20
@@ -126,6 +133,11 @@ export STX_SDC                = $(SDC_FILE)
 # the largest gap between the mean insertion delays of clk and axi_clk, ns
 export STX_SRAM_LEAD  = 0.30 0.50
 export STX_TREE_MATCH = 0.05
+
+# The repairs may not clone gates: a gate cloned behind a flop adds to the
+# flop's sinks, which the cloning step after global placement has already
+# brought to at most 24 (requirement 11).
+export SKIP_GATE_CLONING = 1
 
 # Hold is repaired to a margin, which hold into the SRAMs needs.
 export HOLD_SLACK_MARGIN = 0.1
