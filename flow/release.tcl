@@ -81,6 +81,146 @@ foreach macro [$block getInsts] {
 puts "release: $placed registers put at their SRAM pins"
 
 # ----------------------------------------------------------------------------
+# Ties at the SRAM pins
+# ----------------------------------------------------------------------------
+
+# Synthesis drives the SRAMs' constant pins from a few tie cells through
+# buffer trees that belong to no region, and 252 of those nets crossed the
+# strip over the queue stack (R12). Each constant SRAM pin gets a tie of its
+# own in the row past the halo on its pin side, and the buffers and ties
+# left without loads are removed.
+proc pass_input {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+    return {}
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc constant_of {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_tiehi"} {
+      return [expr {1 ^ $inverted}]
+    }
+    if {$master eq "sg13g2_tielo"} {
+      return [expr {0 ^ $inverted}]
+    }
+    set input [pass_input $driver]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# A tie in a calibration channel joins the channel's region, which stays
+# closed to all other cells; the legalizer moved 141 of them out (R13).
+proc join_kept_region {inst x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        return
+      }
+    }
+  }
+}
+
+set tie_master(0) [[ord::get_db] findMaster sg13g2_tielo]
+set tie_master(1) [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_pin(0) L_LO
+set tie_pin(1) L_HI
+set tied 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set value [constant_of $net]
+    if {$value eq ""} {
+      continue
+    }
+    set name "sram_tie_$tied"
+    set tie [odb::dbInst_create $block $tie_master($value) $name]
+    set tie_net [odb::dbNet_create $block $name]
+    $iterm disconnect
+    $iterm connect $tie_net
+    [$tie findITerm $tie_pin($value)] connect $tie_net
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] < ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMin] - $halo - $row}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    set y [expr {$row0 + (($y - $row0) / $row) * $row}]
+    $tie setLocation [expr {$pin_x - [$tie_master($value) getWidth] / 2}] $y
+    $tie setPlacementStatus PLACED
+    join_kept_region $tie $pin_x $y
+    incr tied
+  }
+}
+
+set removed 0
+set idle 1
+while {$idle} {
+  set idle 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf_|inv_|tiehi|tielo)} $master]} {
+      continue
+    }
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set loaded 1
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+        set loaded 1
+      }
+    }
+    if {!$loaded} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set idle 1
+    }
+  }
+}
+global_connect
+puts "release: $tied SRAM pins tied at the pin, $removed idle buffers and ties removed"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
