@@ -100,7 +100,8 @@ names are given below in the order they run.
    ``PDN``                 ``flow/pdn.tcl``             power grid
    ``PRE_IO_PLACEMENT``    ``flow/pins.tcl``            pin edges and windows
    ``PRE_GLOBAL_PLACE``    ``flow/scan_hold.tcl``       ``scan_en`` held low for timing-driven placement
-   ``POST_GLOBAL_PLACE``   ``flow/release.tcl``         regions and blockages removed, registers put at SRAM pins
+   ``POST_GLOBAL_PLACE``   ``flow/release.tcl``         regions and blockages removed, registers and ties put at SRAM
+                                                        pins, chains stitched, flops cloned (``flow/clone.tcl``)
    ``POST_DETAIL_PLACE``   ``flow/place_repair.tcl``    calibration channels closed (``flow/channels.tcl``), setup
                                                         repair with ``scan_en`` held low, legalization, report
                                                         (``flow/timing.tcl``)
@@ -162,16 +163,18 @@ straps are the supply pins.
 4.2 Bands
 ---------
 
-The north band is 680 um deep, 30 um more than planned. The queue stack and
+The north band is 760 um deep, 110 um more than planned. The queue stack and
 its halo take 374 um of the band's depth, and the strip above it, between
 the calibration stacks, holds the eight channel pipelines and the banks of
 channels 2 to 5. These come to 376,000 um2 of cells. The strip is 2184 um
 wide, so at the 60% to which regions are sized it needs 302 um of depth.
 With 650 um the strip had 276 um, and the regions of channels 2 to 5 ended
-at 85 to 91% after placement.
+at 85 to 91% after placement. At 680 um the part of the strip over the
+queue stack could not pass its wires out sideways, because the SRAMs block
+Metal1 to Metal4 below it (run R10), so the band took another 80 um from
+the south band, whose lanes stood at 54%.
 
-The deeper north band leaves the south band 828 um deep. Both bands then
-hold their cells at about half of their free area (``make outline``).
+The south band is then 748 um deep.
 
 5 Floorplan
 ===========
@@ -190,20 +193,35 @@ in which the rows are cut.
    =================  =====================================  ======  ===================================================
    cal 0, cal 2       ``u_ingress.*[k]*``, 256x64            R0      north-west and north-east corners, flush with the
                                                                      core's north and side edges
-   cal 1, cal 3       ``u_ingress.*[k]*``, 256x64            MX      80 um under cal 0 and cal 2, pins facing theirs
-   queue 1            ``u_queue.*odd*``, 2P 256x32           MX      centred, at the foot of the north band
-   queue 0            ``u_queue.*even*``, 2P 256x32          R0      80 um over queue 1, pins facing its pins
+   cal 1, cal 3       ``u_ingress.*[k]*``, 256x64            MX      120 um under cal 0 and cal 2, pins facing theirs
+   queue 1            ``u_queue.*odd*``, 2P 256x32           R0      centred, 40 um over the foot of the north band,
+                                                                     pins south
+   queue 0            ``u_queue.*even*``, 2P 256x32          MX      20 um over queue 1, back to back, pins north
    template k         ``gen_lane[k].u_lane.*``, 1P 256x32    MX      on the south edge, centred in lane column k
    =================  =====================================  ======  ===================================================
+
+A channel between two SRAMs opens only at its ends, because the SRAMs block
+Metal1 to Metal4 and the grid's Metal5 straps cross them. The plan's queue
+stack faced its two SRAMs across an 80 um channel, and 1,542 nets had to
+leave that channel by its ends (run R08). The queue SRAMs therefore stand
+back to back with their pins outward, queue 1 facing the lanes and queue 0
+the channel pipelines, each with a 20 um strip past its halo for its read
+registers and ties (``STX_PIN_STRIP``). The calibration channels stay, as
+their SRAMs share the capture registers, but they are 120 um wide, since
+they are closed at the core's edge and 591 nets leave each by its inner end
+(run R11).
 
 5.2 Regions
 -----------
 
 Every cell of a unit is named after it in the netlist, which the regions go
 by. The south band is cut into columns whose widths follow the cell area of
-their units, the registers and pairing columns counting a quarter more for
-the port buffers and the roots of the reset and scan trees. Cells of no unit
-join the region of most of their neighbours.
+their units, the registers column counting a quarter more for the port
+buffers and the roots of the reset and scan trees. Cells of no unit join the
+region of most of their neighbours. The cells of the drain's multiplexers are
+traced from the bank registers, and each whose inputs come from one channel,
+or from the channels under one calibration stack, joins those banks'
+region, so that the bank select is made beside the banks (run R10).
 
 Regions are sized for their cells at 60% (``STX_REGION_FILL``). The repairs
 and legalization add some 5 to 10 points to what global placement leaves, and
@@ -220,7 +238,7 @@ the floorplan check allows at most 70%. The regions are listed below.
    ``banks_east``            fraction unit
    ``ingress_0`` to          strip between the stacks over the queue stack, in    channel pipelines; channels 2 to 5 with
    ``ingress_7``             channel order, widths by cell area, at least 40 um   their bank words
-   ``cfd_queue``             beside the queue stack and in its channel            constant-fraction unit, queue
+   ``cfd_queue``             beside the queue stack and in its pin strips         constant-fraction unit, queue
    ``regs``                  west end of the south band                           registers, AXI front end, synchronizers
    ``lane0`` to ``lane3``    lane column k, above and below its multiplier band   lane k
    ``mult0`` to ``mult3``    band across the middle of lane column k              logic in front of the stage 4 and stage 6
@@ -240,9 +258,10 @@ registers and tie cells firm, and covers the channel with a placement
 blockage, so that later repairs and the clock tree put their cells outside.
 
 Each multiplier band is covered by a partial blockage at 55%
-(``STX_MULT_DENSITY``, a whole percent), sized so that its cells fill 80% of
-that (``STX_MULT_FILL``). At 90% the setup repair took the band to 55.0% and
-past the blockage's own density. The blockage acts in global placement and
+(``STX_MULT_DENSITY``, a whole percent), sized so that its cells fill 75% of
+that (``STX_MULT_FILL``). At 90% the setup repair took the band to 55.0%,
+and at 80% the repairs and clones took it to 56% (run R13), past the
+blockage's own density. The blockage acts in global placement and
 is removed with the regions, as the legalizer would treat it as a full one.
 
 5.3 Pins
@@ -306,10 +325,58 @@ belongs to mode ``shift`` at 40 ns.
 Right after global placement, each register that takes an SRAM's output is
 put at its pin, in the two rows just past the halo on the pin side, so that
 no repair has a long wire to buffer between the SRAM and its register.
+Synthesis drives the SRAMs' constant pins from a few tie cells through
+buffer trees, whose nets crossed the strip over the queue stack (252 of them
+in run R12). Each constant SRAM pin then gets a tie of its own in the row
+past the halo, and the buffers and ties left without loads are removed.
 
 Every flop is a scan flop from the floorplan on. Its SCE pin takes
 ``scan_en`` and its SCD pin its own Q until the chains are stitched after a
 first global placement in a later stage.
+
+6.1 Flop cloning
+----------------
+
+No flop may drive more than 24 sinks after repair (specification, section
+8), a sink being a cell input reached through buffers and inverters.
+``flow/clone.tcl`` runs at the end of ``POST_GLOBAL_PLACE``, once the chains
+are stitched and before the repairs and legalization, and clones every flop
+over the limit by the placed positions of its sinks.
+
+The sinks of such a flop are cut into groups of at most 20 by halving along
+the longer side, which leaves the repairs room for four more. The original
+keeps the group nearest to it and the SCD pin of the next flop of its chain.
+Every other group gets a clone of the same cell, named ``<flop>_clone<k>``
+and driving a net of the same name, at the mean position of its sinks (at
+the pin for an SRAM). A clone whose D pin has less than 0.8 ns of setup
+slack on the placed wires stands halfway between its flop and its group
+instead, because at the group's centre the wire to D made the worst paths
+of the lanes (run R11). A clone takes the original's nets on D, CLK,
+RESET_B and SCD, so it captures and shifts the same value, and it is in no
+chain. Buffers and inverters between the flop and a group are copied once
+for the group, and those of the original left without loads are removed. A
+clone's D and SCD pins add sinks to the flops that drive them, so the counts
+are taken again until no flop is over the limit.
+
+The SCE pins of the clones get a tree of their own, built as the ``scan_en``
+tree in groups of eight and fed from that tree's root net, because its leaf
+nets already hold eight pins. The scan check accepts a flop outside the
+chains only under a clone's name, and only when every input comes from the
+same source as its flop's. The repairs clone no gates
+(``SKIP_GATE_CLONING``), as a gate cloned behind a flop adds to its sinks.
+
+.. table:: Flop cloning (run R12)
+
+   ==========================================  ===============
+   Figure                                      Value
+   ==========================================  ===============
+   Flops cloned                                426
+   Clones                                      1,014
+   Buffers and inverters copied                6,036
+   Buffers and inverters left idle, removed    899
+   Buffers of the clones' ``scan_en`` tree     146, 4 levels
+   Largest sink count before, after            968, 24
+   ==========================================  ===============
 
 7 Floorplan check
 =================
@@ -439,8 +506,11 @@ limits.
 ==========
 
 Signals route on Metal2 to Metal5. The capacity of each layer is reduced for
-global routing by 65% on Metal2, 50% on Metal3 and 15% on Metal4 and
-Metal5, so that the pin layer stays open for detailed routing. These are
+global routing by 65% on Metal2, 45% on Metal3 and 15% on Metal4 and
+Metal5, so that the pin layer stays open for detailed routing. Metal3 keeps
+more than the 50% first set, since it carries the wires out of the strip
+over the queue stack and out of the calibration channels, and it held half
+of the overflow in run R12. These are
 set ahead of global routing (``flow/route_layers.tcl``), not in the
 floorplan, where placement would read them too. Global routing repairs
 slew, setup and hold on its wires and inserts antenna diodes, and its

@@ -68,10 +68,11 @@ export STX_QUEUE_GAP = 20
 
 # Regions are sized for their cells at STX_REGION_FILL. The multiplier
 # bands take a partial blockage at STX_MULT_DENSITY percent, which the
-# multipliers fill to STX_MULT_FILL.
+# multipliers fill to STX_MULT_FILL. At 0.80 the repairs took the bands
+# to 56% (R13), over the blockage's own density.
 export STX_REGION_FILL  = 0.60
 export STX_MULT_DENSITY = 55
-export STX_MULT_FILL    = 0.80
+export STX_MULT_FILL    = 0.75
 
 export MAKE_TRACKS          = $(FLOW_SETTINGS)/tracks.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SETTINGS)/scan.tcl
@@ -146,6 +147,11 @@ export HOLD_SLACK_MARGIN = 0.1
 # Global routing
 # ----------------------------------------------------------------------------
 
+# No repair on the global routes. Their parasitics read setup and hold far
+# worse than the tree's estimate, and the hold repair there put 4,426
+# delay cells on the wires, one of them driving 0.63 pF into a calibration
+# SRAM (-6.76 ns, R14). The routed database is repaired by ECO instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SETTINGS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/groute_post.tcl
 

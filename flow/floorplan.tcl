@@ -116,8 +116,10 @@ put_macro $queue(0) $queue_x [snap [expr {$queue_y + $queue_h + $queue_gap}] 0.4
 # Registers and AXI at the west end, lanes in order, pairing at the east
 # end. Each column is as wide as its share of the band's cell area, so all
 # are placed at about the same density; a lane is never narrower than its
-# template and halos. The end columns count a quarter more, for the buffers
-# of the AXI and result ports and the roots of the reset and scan trees.
+# template and halos. The registers column counts a quarter more, for the
+# buffers of the AXI ports and the roots of the reset and scan trees. The
+# pairing column counted that too and ended at 48% after placement, while
+# the lanes, which take most clones and repair buffers, ended at 71% (R13).
 proc column_of {name} {
   if {[regexp {^gen_lane\[(\d+)\]\.} $name -> index]} {
     return lane$index
@@ -153,9 +155,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach column {regs pairing} {
-  set column_area($column) [expr {1.25 * $column_area($column)}]
-}
+set column_area(regs) [expr {1.25 * $column_area(regs)}]
 set south_area 0.0
 foreach column $columns {
   set south_area [expr {$south_area + $column_area($column)}]
