@@ -204,7 +204,11 @@ on any miss, or when it can't read its inputs.
    ===========================  ================================================================
    Chains                       16, each from ``scan_in[k]`` to ``scan_out[k]``, non-inverting
    Order                        as in the chain file, position by position
-   Membership                   every scan flop in exactly one chain
+   Membership                   every scan flop in exactly one chain, but the clones of
+                                flop cloning (flow document, section 6.1)
+   Clones                       named ``<chain flop>_clone<k>``, outside the chains, every
+                                input from the same source as its flop's through buffers and
+                                inverters, or the same function of it on 256 random patterns
    Clock                        chain 15 ``axi_clk`` only, chains 0 to 14 ``clk`` only
    Balance                      chains 0 to 14 differ by at most 1% of the longest
    Chain ends                   no chain ends on a synchronizer's first stage (section 2.3)

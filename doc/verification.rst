@@ -249,9 +249,65 @@ sign-off allows.
 
 The findings below are covered elsewhere, because the ports do not show
 them: R6 (a reset sweep across the ``axi_clk`` period) needs a gate-level
-simulation, and the loop latency of R5 is measured on the routed database.
-Template and calibration writes are checked by their effect on the results,
-because neither memory can be read.
+simulation (section 5.2), and the loop latency of R5 is measured on the
+netlist (section 5.1). Template and calibration writes are checked by their
+effect on the results, because neither memory can be read.
+
+5.1 Loop latency
+----------------
+
+``make loop-latency`` (``scripts/loop_latency.py``) measures the fit loop on
+a gate-level netlist named by ``LOOP_NETLIST``, the synthesized one by
+default and the routed one in ``make signoff``. It walks the register graph
+of each lane with ``scan_en`` low and takes the stage of each register from
+its prefix. The scheduler's count is the chain of last-sample flags from the
+issue registers to the write enable of the start-time register ``s28_t0``.
+The datapath count follows the paths that advance one stage at a time, with
+the dividers of stages 9 and 20 given their steps from the RTL, because a
+graph walk can't count a state register's iterations. The check fails when
+the datapath takes more than 32 cycles or differs from the scheduler, when
+the start time is written after the slot's next issue (33 cycles after its
+last sample) or read by another stage than stage 1, when a stage is skipped
+or repeated outside the trees that stages 6 and 7 share, and when it can't
+read the netlist. Both lanes of the synthesized netlist take 28 cycles.
+``make loop-latency-broken`` shortens one lane's flag chain and must see the
+check fail. The datapath count equals the start time's stage number whenever
+such a chain exists, so the independent count is the scheduler's.
+
+5.2 Gate-level resets
+---------------------
+
+Two runs check the resets on a netlist in the four-state simulator, with the
+kit's cell models and the SRAMs' functional models, named by
+``GATE_NETLIST`` (the synthesized netlist by default). The netlist runs
+without delays, so the testbench drives and samples on clocks that lead the
+block's by 1 ns.
+
+``make reset-xcheck`` starts every register and SRAM output at X and holds
+both resets for 8 ``clk`` cycles, with ``scan_en`` and ``test_mode`` at 0 and
+every input known. ``smp_ready``, ``res_valid`` and the ready and valid
+outputs of the AXI channels must be low during the reset, and known at every
+``clk`` edge from the second edge of their own clock after the release,
+through 64 cycles and one read of ``ID``. On the synthesized netlist all
+seven are known; only ``res_data``, which has no reset, stays X.
+``make reset-xcheck-broken`` leaves the reset pin of the ``s_axi_bvalid`` flop
+open, and the run must fail naming that output.
+
+``make reset-sweep`` covers R6. Each reset (``axi_rst_n``, then ``rst_n``)
+falls at 134 offsets, 0 to 13.3 ns in 100 ps steps, after the ``axi_clk``
+edge on which a request passes to the ``clk`` domain, once during a write of
+1 to ``CTRL`` and once during a read of ``CHI_THR``, with both resets pulsed
+and every register programmed before each case. All 18 registers are then
+read back. After ``rst_n`` each must hold its reset value and the cut access
+must answer SLVERR; after ``axi_rst_n`` each must hold its programmed value
+and the access must get no answer. All 536 cases pass on the synthesized
+netlist in under a minute. A copy whose ``req_wdata[0]`` is cleared
+asynchronously by the ``axi_clk`` reset misses 67 cases, every write with
+the reset at 6.7 ns or later, with ``CTRL`` read as 0. Without delays only
+the order of the reset against the ``clk`` edges matters, so the 100 ps
+steps fall into two classes; with the delays of the synthesized netlist
+(an SDF written by hand, not by a make target) all 536 cases passed in
+55 minutes.
 
 6 Mutants
 =========
