@@ -26,13 +26,26 @@ equiv_reference = gatesyn ref --top stx_top $(addprefix --lib ,$(EQUIV_LIBS)) --
   -o $(1)/inputs/reference.v --findings $(1)/inputs/reference.found $(2) $(FLOW_RTL) \
   > $(1)/reference.log 2>&1
 
-# scan outputs, which the RTL ties low and the flow connects to the chains
-EQUIV_SCAN_REMOVED := --remove-port scan_out
+# The RTL ties the scan outputs low and the flow connects them to the
+# chains. The netlist copies keep scan_out as an internal bus, so the
+# chain-end buffers still have a net to drive.
+equiv_drop_scan_out = python3 tools/equiv/drop_port.py $(1) $(2) --port scan_out
 
-# The netlist copy keeps scan_out as an internal bus, so the chain-end
-# buffers still have a net to drive.
-equiv_drop_scan_out = sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(1) > $(2) && \
-  ! grep -q '^ *output .*scan_out' $(2)
+# ----------------------------------------------------------------------------
+# Layout netlist copies
+# ----------------------------------------------------------------------------
+
+# Fill, decap, tap and antenna cells drive nothing. The copy goes without
+# them, so that the checker reads only cells with a function.
+equiv_strip_cells = python3 tools/equiv/strip_cells.py $(1) $(2) $(addprefix --lib ,$(EQUIV_LIBS))
+
+# Paired by name, a clone (NAME_cloneK) has no partner, and with free
+# registers the checker merged some clones and found none for others, also
+# with both resets named. Each clone is therefore folded into its original
+# once every input is seen to come from the original's net, through buffers
+# and inverters alike (the clones have a scan_en tree of their own). A clone
+# that fails this stops the run.
+equiv_fold_clones = python3 tools/equiv/fold_clones.py $(1) $(2) $(addprefix --lib ,$(EQUIV_LIBS))
 
 # ----------------------------------------------------------------------------
 # Checker run
@@ -60,3 +73,4 @@ equiv_summary = grep -h 'Verdict:' $(1)/eqcheck.out | sed 's/^.*\] //' | cut -c1
 # exit 1 is a proved difference; 2 (no answer), 3 to 5 (refused or not run)
 # say nothing about the netlist
 EQUIV_DIFFERENT := 1
+equiv_differences_named = grep -q '"differences_found": *[1-9]' $(1)/report.json
