@@ -9,28 +9,39 @@ Omegna-STX netlist equivalence
 1 Checks
 ========
 
-The synthesized netlist, and the placed netlist with its stitched scan
-chains, are each compared with the RTL (``rtl/stx_pkg.sv``, then the other
-files of ``rtl/`` in name order) by the equivalence checker. The reference is
-the RTL read flat and unoptimized. Registers are matched by the checker and
-need not pair one to one, and the eight SRAM macros are compared at their
-pins. The stages that synthesis writes beside the netlist guide the search,
-but nothing in them is taken on trust. The checks are listed below.
+The synthesized netlist is compared with the RTL (``rtl/stx_pkg.sv``, then
+the other files of ``rtl/`` in name order) by the equivalence checker. The
+reference is the RTL read flat and unoptimized. Registers are matched by the
+checker and need not pair one to one, and the eight SRAM macros are
+compared at their pins. The stages that synthesis writes beside the netlist
+guide the search, but nothing in them is taken on trust.
+
+The placed and the final routed netlists are each compared with the copy of
+the synthesized netlist that ``equiv-synth`` has just proved, register by
+register, so that the two proofs chain to the RTL. Their copies go without
+``scan_out``, without the cells that drive nothing (fill, tap, antenna), and
+with each clone of the cloning step folded into its original, which is done
+only where every input of the clone comes from its original's nets through
+buffers and inverters. The checks are listed below.
 
 .. table:: Equivalence checks
 
    =================  ===================================  ===========================
-   Target             Netlist                              Inputs held
+   Target             Netlist, compared with               Inputs held
    =================  ===================================  ===========================
-   ``equiv-synth``    ``build/flow/synth/stx_top.v``       none
-   ``equiv-placed``   ``build/scan/3_place.v``, without    ``scan_en`` = 0,
-                      ``scan_out``                         ``test_mode`` = 0
+   ``equiv-synth``    ``build/flow/synth/stx_top.v``,      none
+                      the RTL
+   ``equiv-placed``   ``build/scan/3_place.v``, the        ``scan_en`` = 0,
+                      proved synthesized netlist           ``test_mode`` = 0
+   ``equiv-final``    ``6_final.v`` of the flow, the       ``scan_en`` = 0,
+                      proved synthesized netlist           ``test_mode`` = 0
    =================  ===================================  ===========================
 
 A check passes only when the checker proves the two designs equal. A
-difference, an undecided point, a run past its one-hour budget and a tool
-that cannot run all fail the target. Each run is kept in ``build/equiv``
-under the target's name. The tool commands are in ``tools/equiv.mk``.
+difference, an undecided point, a run past its one-hour budget, a clone that
+can't be folded and a tool that cannot run all fail the target. Each run is
+kept in ``build/equiv`` under the target's name. The tool commands are in
+``tools/equiv.mk``.
 
 2 What is not proved
 ====================
@@ -52,33 +63,89 @@ read.
 3 Failing cases
 ===============
 
-``equiv-synth-broken`` and ``equiv-placed-broken`` swap the two inputs of
-the first ``sg13g2_nand2b_1`` that drives a flop's D pin in a copy of the
-netlist. They pass only if the checker proves that copy different.
+``equiv-synth-broken``, ``equiv-placed-broken`` and ``equiv-final-broken``
+swap the two inputs of the first ``sg13g2_nand2b_1`` that drives a flop's D
+pin in a copy of the netlist. They pass only if the checker proves that copy
+different. Folding a clone skips the first cycle after power-up of a clone
+whose flop has no reset, where clone and original may differ.
 
 4 Results
 =========
 
-The results of run R07, on the synthesized netlist of commit 2eefd4c's RTL
-and the placed netlist of run R06, are given below.
+The results below were taken on the netlists of the flow run on commit
+2eefd4c's RTL: the synthesized netlist, and the placed netlist with its
+stitched chains that the placement of that run wrote. The reference was
+read from the same RTL, because the register block has changed since. Each
+check ran on four threads, on a machine shared with other runs.
 
-.. table:: Equivalence results (R07)
+The placed netlist was first compared with the RTL directly, with the
+synthesis stages as hints. The stages describe the way from the RTL to the
+synthesized netlist alone. Against the placed netlist (scan flops, the
+``scan_en`` tree, repair buffers and resized cells) they spent their share
+of the run and left 5,132 points undecided, and the checker then found no
+relation between the registers in 291 s. The same ending was seen with the
+synthesized netlist placed among the hints (1,411 s), and a run with no
+hints was stopped after 18 minutes. A run with both resets named had given
+no answer after 15 minutes.
 
-   =======================  =========================  ========  =============
-   Run                      Result                     Wall      Peak memory
-   =======================  =========================  ========  =============
-   ``equiv-synth``          proved, 2,536 points       70 s      2.6 GB
-   ``equiv-placed``         undecided, no relation     291 s     2.6 GB
-                            between the registers
-   ``equiv-synth-broken``   undecided, no difference   964 s     3.0 GB
-                            shown
-   =======================  =========================  ========  =============
+The placed netlist is now compared with the copy of the synthesized netlist
+that ``equiv-synth`` proves equal to the RTL in the same make call, so the
+two proofs chain. The layout keeps every register and its instance name, so
+this step is register by register, and it takes seconds. The final netlist
+is checked the same way, after its fill, decap, tap and antenna cells are
+taken out of the copy.
 
-The synthesized netlist is proved equal to the RTL, and ``equiv-synth`` runs
-in CI. The placed netlist is not yet proved: with no reset named, the checker
-found no match between the registers of the two designs, and a run with both
-resets named had not finished after 15 minutes. It stays open. On the broken
-copy of the synthesized netlist the checker gave no answer rather than the
-difference, so ``equiv-synth`` fails on that copy, but the failing case does
-not show which gate differs, and a real fault can likewise end without an
-answer.
+Clones were tried on copies of the placed netlist made by a script, one of
+them with its SCE pin on a ``scan_en`` buffer of its own, as the flow's
+clones have. In the
+comparison with the synthesized netlist, with registers free, the checker
+merged some clones into their originals and found no partner for others,
+also with both resets named. Register by register, a clone has no partner
+at all. A clone named ``<original>_clone<k>`` is
+therefore folded into its original in the copy when its cell differs at
+most in drive strength and each of its inputs comes from the original's net
+through buffers and inverters alike. Buffer and inverter copies on the way
+to a clone's loads are folded the same way. Any other clone stops the check.
+
+The results are given below.
+
+.. table:: Equivalence results
+
+   ==========================  ==================================  ======================  ======  ========
+   Target                      Netlist                             Result                  Wall    Memory
+   ==========================  ==================================  ======================  ======  ========
+   ``equiv-synth``             synthesized                         proved, 2,536 points    77 s    2.5 GB
+   ``equiv-placed``            placed                              proved, 79,731 points,  3 s     0.4 GB
+                                                                   register by register
+   ``equiv-placed``            placed, 7 flop clones and one       proved, 8 clones        3 s     0.4 GB
+                               inverter copy                       folded
+   ``equiv-final``             clock tree netlist, 5 flop clones,  proved, 65 cells        4 s     0.5 GB
+                               65 fill, decap and antenna cells    dropped, 5 clones
+                                                                   folded
+   ``equiv-placed-broken``     placed, one gate's inputs swapped   different, 1 point      3 s     0.4 GB
+   ``equiv-final-broken``      as ``equiv-final``, one gate's      different, 1 point      3 s     0.4 GB
+                               inputs swapped
+   ==========================  ==================================  ======================  ======  ========
+
+The wall times of the layout checks do not include ``equiv-synth``, which
+runs first, so ``equiv-placed`` takes about 90 s in all. Memory is the peak
+resident size of the checker.
+
+``equiv-final`` was also run on the broken copy as its netlist, and failed
+as it should. The checker proved the copy different (exit 1), with the data
+pin of ``gen_lane[0].u_lane.s05_sfd[12]`` as the one point that differs and
+the swapped gate (``gen_lane[0].u_lane._26980_``) named first among the
+cells to mend.
+
+A copy in which one clone took its D pin from another flop stopped before
+the checker ran, with ``cannot fold u_cfd.threshold_q[7]$_DFFE_PP__clone1:
+D not from the nets of u_cfd.threshold_q[7]$_DFFE_PP_``.
+
+No final netlist of the flow existed yet, so ``equiv-final`` was run on the
+netlist of the clock tree database of the same run, with the cells and
+clones above added by a script. The flow's own clones, its routed netlist
+and the proofs on the present RTL are still to be run. Folding takes each
+clone to power up as its original does, so the first cycle after power-up
+of a clone without a reset is not compared. The failing case of the
+synthesized netlist was not run again, and on that copy the checker had
+given no answer after 964 s.
