@@ -6,6 +6,7 @@
     "rtl/stx_cfd.sv",
     "rtl/stx_cfd_divider.sv",
     "rtl/stx_clock_gate.sv",
+    "rtl/stx_drain_select.sv",
     "rtl/stx_fit_chi.sv",
     "rtl/stx_fit_divider.sv",
     "rtl/stx_fit_lane.sv",

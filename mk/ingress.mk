@@ -16,6 +16,7 @@ INGRESS_RTL := \
   rtl/stx_ingress_bank.sv \
   rtl/stx_ingress.sv \
   rtl/stx_cfd_divider.sv \
+  rtl/stx_drain_select.sv \
   rtl/stx_cfd.sv
 
 INGRESS_MODELS := \

@@ -143,8 +143,53 @@ module stx_cfd
       mux_chan <= search_chan;
   end
 
-  assign mux_sample = drn_sample[mux_chan*N*SAMPLE_W +: N*SAMPLE_W];
-  assign mux_time   = drn_time[mux_chan*N*TIME_W +: N*TIME_W];
+  // The banks of channels 0 and 1 lie under the west calibration stack,
+  // those of 6 and 7 under the east one and those of 2 to 5 over the queue
+  // stack. Each side selects its own channel first, and the unit chooses
+  // among the three words.
+  localparam int WORD_BITS = N * (SAMPLE_W + TIME_W);
+
+  logic [CHANNELS*WORD_BITS-1:0] drn_word;
+  logic [WORD_BITS-1:0]          side_word [3];
+  logic [1:0]                    middle_select;
+  logic [WORD_BITS-1:0]          mux_word;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_drain
+    assign drn_word[c*WORD_BITS +: WORD_BITS] = {drn_time[c*N*TIME_W +: N*TIME_W],
+                                                 drn_sample[c*N*SAMPLE_W +: N*SAMPLE_W]};
+  end
+
+  assign middle_select = 2'(mux_chan - 3'd2);
+
+  stx_drain_select #(.WAYS(2), .WIDTH(WORD_BITS)) u_select_west (
+    .select (mux_chan[0]),
+    .word   (drn_word[0 +: 2*WORD_BITS]),
+    .chosen (side_word[0])
+  );
+
+  stx_drain_select #(.WAYS(4), .WIDTH(WORD_BITS)) u_select_middle (
+    .select (middle_select),
+    .word   (drn_word[2*WORD_BITS +: 4*WORD_BITS]),
+    .chosen (side_word[1])
+  );
+
+  stx_drain_select #(.WAYS(2), .WIDTH(WORD_BITS)) u_select_east (
+    .select (mux_chan[0]),
+    .word   (drn_word[6*WORD_BITS +: 2*WORD_BITS]),
+    .chosen (side_word[2])
+  );
+
+  always_comb begin
+    if (mux_chan < 3'd2)
+      mux_word = side_word[0];
+    else if (mux_chan > 3'd5)
+      mux_word = side_word[2];
+    else
+      mux_word = side_word[1];
+  end
+
+  assign mux_sample = mux_word[0 +: N*SAMPLE_W];
+  assign mux_time   = mux_word[N*SAMPLE_W +: N*TIME_W];
 
   for (genvar i = 0; i < N; i++) begin : g_word
     assign mux_y[i] = mux_sample[i*SAMPLE_W +: SAMPLE_W];
