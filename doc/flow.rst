@@ -222,6 +222,12 @@ region of most of their neighbours. The cells of the drain's multiplexers are
 traced from the bank registers, and each whose inputs come from one channel,
 or from the channels under one calibration stack, joins those banks'
 region, so that the bank select is made beside the banks (run R10).
+The constant-fraction unit selects each side's channel in a module of its
+own (``stx_drain_select``, kept whole by synthesis), so that only three
+words of 480 bits reach the unit. Left to itself, synthesis joined the
+selects of channels from both sides of the queue stack in ``nand4`` gates,
+which drew 1,920 wires to the stack's north-west corner, where the router
+left most of its markers (runs R15 and R16).
 
 Regions are sized for their cells at 60% (``STX_REGION_FILL``). The repairs
 and legalization add some 5 to 10 points to what global placement leaves, and
