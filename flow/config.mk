@@ -161,4 +161,5 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/groute_post.tcl
 
 # Decap cells break rule M1.b next to some cells, so fill is fill alone.
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)/route_fill.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SETTINGS)/route_fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)/route_eco.tcl

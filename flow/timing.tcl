@@ -8,7 +8,9 @@ if {[info exists ::timing_report]} {
 }
 set report [file join $::env(REPORTS_DIR) $report_name]
 if {[info exists ::timing_parasitics]} {
-  estimate_parasitics $::timing_parasitics
+  if {$::timing_parasitics ne "none"} {
+    estimate_parasitics $::timing_parasitics
+  }
 } else {
   estimate_parasitics -placement
 }

@@ -35,7 +35,7 @@ PLACE_INPUTS     := $(FLOORPLAN_INPUTS) flow/pins.tcl flow/scan_hold.tcl flow/re
                     flow/place_repair.tcl flow/channels.tcl flow/timing.tcl
 CTS_INPUTS       := tools/flow.mk flow/cts_post.tcl flow/clock_taps.tcl
 GROUTE_INPUTS    := flow/route_layers.tcl flow/groute_post.tcl
-ROUTE_INPUTS     := flow/route_fill.tcl
+ROUTE_INPUTS     := flow/route_fill.tcl flow/route_eco.tcl tools/eco.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis

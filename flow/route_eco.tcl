@@ -1,0 +1,25 @@
+# ============================================================================
+# route_eco.tcl  Timing repair on the detailed routes
+# ============================================================================
+
+# Once the router and its antenna rounds are done, setup and hold are
+# repaired on extracted wires by the layout tool's routed repair
+# (LAYOUT_ECO_TCL), which routes and extracts again after each round. The
+# database before it is kept, and the timing after it is reported.
+set ::eco_rules $::env(RCX_RULES)
+set ::eco_hold_margin $::env(HOLD_SLACK_MARGIN)
+write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+
+if {![info exists ::env(LAYOUT_ECO_TCL)]} {
+  error "route_eco: no routed repair for this layout tool (LAYOUT_ECO_TCL)"
+}
+# The fill cells go first, so that the repair has room for its buffers, and
+# the fill step after this one fills the rows again.
+remove_fillers
+define_process_corner -ext_model_index 0 X
+source $::env(LAYOUT_ECO_TCL)
+
+extract_parasitics -ext_model_file $::eco_rules
+set ::timing_report 5_eco_timing.rpt
+set ::timing_parasitics none
+source [file join [file dirname [info script]] timing.tcl]
