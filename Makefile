@@ -9,11 +9,14 @@ BUILD := $(ROOT)/build
 .PHONY: all test
 all: test
 
-# the test command: unit benches, sign-off of the function, then the flow
-# through placement with its checks; a stage needs the ones before it
+# the test command: unit benches, sign-off of the function, the flow
+# through placement with its checks, then detailed routing with the
+# sign-off checks of the routed layout and the proof of its netlist; a stage
+# needs the ones before it
 TEST_STAGES := model-test ingress-sim queue-sim lane-sim axi-sim \
-               signoff-function synth sinks equiv-synth flow scan-check \
-               scan-shift early
+               signoff-function synth sinks equiv-synth reset-xcheck reset-sweep \
+               flow scan-check scan-shift early sinks-placed \
+               route routed-check equiv-final sinks-final scan-check-final
 
 test:
 	@bash scripts/stages.sh $(TEST_STAGES)

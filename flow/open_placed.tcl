@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Both corners, the DEF named by PLACED_DEF, the SDC in mode func (scan_en
-# and test_mode held low) and wires estimated from the placement.
+# and test_mode held low) and wires estimated from the placement, or
+# extracted from a routed DEF where PLACED_EXTRACT is 1.
 set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
@@ -26,4 +27,9 @@ set ::SIGNOFF_MODE func
 read_sdc $::env(PLACED_SDC)
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PLACED_EXTRACT)] && $::env(PLACED_EXTRACT)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}

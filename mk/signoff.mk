@@ -23,9 +23,14 @@ signoff-function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off on the final layout
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/stx_top
+# The whole sign-off on the final layout, built to GDS first, and then the
+# project's own checks of the routed database. Both run to their end, and
+# the target fails if either does.
+signoff: gds final-netlist
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/stx_top; verdict=$$?; \
+	  $(MAKE) --no-print-directory final-checks; checks=$$?; \
+	  echo "signoff: command exit $$verdict, own checks exit $$checks"; \
+	  [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Own checks

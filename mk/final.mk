@@ -1,0 +1,73 @@
+# ============================================================================
+# final.mk  Own checks on the routed database
+# ============================================================================
+
+.PHONY: final-netlist routed-check scan-check-final scan-shift-final sinks-final \
+        loop-latency-final stage-balance-final utilization-final clock-report-final \
+        reset-xcheck-final final-checks
+
+FINAL_DIR     := $(BUILD)/final
+FINAL_NETLIST := $(FINAL_DIR)/6_final.v
+FINAL_DEF     := $(FLOW_RESULTS)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Netlist of the routed database
+# ----------------------------------------------------------------------------
+
+final-netlist: route
+	mkdir -p $(FINAL_DIR)
+	$(call scan_netlist_run,$(FLOW_RESULTS)/6_final.odb,$(FINAL_NETLIST),$(FINAL_DIR)/netlist.log) \
+	  || { tail -20 $(FINAL_DIR)/netlist.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off checks of the routed layout
+# ----------------------------------------------------------------------------
+
+# Placement, macros, supplies, routing and antennas, constraints and slack
+# in both modes at both corners. A failure that signoff/pending lists leaves
+# the verdict OPEN, and only an unlisted one fails the target.
+ROUTED_CHECKS := placement,macros,grid,routing,antenna,slack,constrained,exceptions,sdc
+
+routed-check: route
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/routed
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+scan-check-final: final-netlist
+	python3 scripts/scan_chains.py check $(FINAL_NETLIST) $(SCAN_CHAINS)
+
+scan-shift-final: final-netlist
+	@$(call scan_shift_run,$(FINAL_DIR)/shift,$(SCAN_MODELS) $(FINAL_NETLIST) $(SCAN_BENCH),\
+	  +chains=$(SCAN_CHAINS) +seed=$(SCAN_SEED),$(FINAL_DIR)/shift.log); \
+	  status=$$?; grep 'scan:' $(FINAL_DIR)/shift.log || tail -20 $(FINAL_DIR)/shift.log; exit $$status
+
+sinks-final: final-netlist
+	python3 scripts/sinks_per_flop.py $(FINAL_NETLIST) $(SLOW_LIBERTY) --limit 24 --top 20
+
+loop-latency-final: final-netlist
+	$(MAKE) --no-print-directory loop-latency LOOP_NETLIST=$(FINAL_NETLIST)
+
+utilization-final: route
+	$(MAKE) --no-print-directory utilization UTIL_DEF=$(FINAL_DEF)
+
+reset-xcheck-final: final-netlist
+	$(MAKE) --no-print-directory reset-xcheck GATE_NETLIST=$(FINAL_NETLIST)
+
+stage-balance-final: route
+	rm -f $(FINAL_DIR)/stage_balance.rpt
+	mkdir -p $(FINAL_DIR)
+	PLACED_DEF=$(FINAL_DEF) PLACED_SDC=$(FLOW_SDC) PLACED_EXTRACT=1 STAGE_REPORT=$(FINAL_DIR)/stage_balance.rpt \
+	  $(STA_RUN) scripts/stage_balance.tcl > $(FINAL_DIR)/stage_balance.log 2>&1; \
+	  status=$$?; cat $(FINAL_DIR)/stage_balance.rpt 2>/dev/null || tail -5 $(FINAL_DIR)/stage_balance.log; exit $$status
+
+clock-report-final: route
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FINAL_DEF)
+
+# every own check of the routed database, each run whatever the others give
+FINAL_CHECKS := scan-check-final scan-shift-final sinks-final loop-latency-final stage-balance-final \
+                utilization-final clock-report-final reset-xcheck-final reset-sweep
+
+final-checks: final-netlist
+	@bash scripts/stages.sh $(FINAL_CHECKS)
