@@ -12,8 +12,12 @@ Runs
 Every run that decided something is listed below with the stage it reached.
 Timing is at the slow corner (1.08 V, 125 C) in ``func`` with 5% derate and
 0.2 ns setup uncertainty, under ideal clocks and placement parasitics until
-the clock tree is built. Area is the standard-cell area without macros. A
-dash marks a figure that the stage does not give.
+the clock tree is built. From R09 on, WNS, TNS and hold (fast corner) are
+those after the tree, because the global routes were either overflowed or
+not repaired, and overflow is the router's count against the reduced layer
+capacities. DRC is the detailed router's marker count. Area is the
+standard-cell area without macros. A dash marks a figure that the stage
+does not give.
 
 .. table:: Runs
 
@@ -28,6 +32,16 @@ dash marks a figure that the stage does not give.
    R06    R05 with stitched chains     placement    -0.051    -0.231      -0.400    -         -      2,728,116       ``r06_scan_stitched.rst``
    R07    R06 netlists                 equivalence  -         -           -         -         -      -               equivalence document, section 4
    R08    R06 with clock trees         global rt.   -0.344    -16.53      +0.100    214,594   -      -               ``r08_clock_tree.rst``
+   R09    queue pins out, events reg.  global rt.   -0.003    -0.003      +0.088    161,874   -      2,835,481       ``r09_queue_pins_out.rst``
+   R10    drain cells with banks       global rt.   -0.022    -0.038      +0.100    97,187    -      2,914,306       ``r10_drain_with_banks.rst``
+   R11    band 760, clones             global rt.   -0.150    -1.044      +0.100    76,029    -      2,900,673       ``r11_band_760.rst``
+   R12    channel 120, clone places    global rt.   -0.065    -0.173      +0.100    63,802    -      -               ``r12_clone_placement.rst``
+   R13    ties at SRAM pins            global rt.   -0.067    -0.668      +0.100    48,537    -      -               ``r13_sram_ties.rst``
+   R14    columns, soft channels       detail rt.   -0.166    -1.775      +0.100    0 short   1,208  -               ``r14_first_route.rst``
+   R15    corner blockages             detail rt.   -0.090    -0.303      +0.100    75,887    968    -               ``r15_corner_blockage.rst``
+   R16    drain nand4 split            detail rt.   -0.168    -1.385      +0.100    52,583    3,008  -               ``r16_nand4_split.rst``
+   R17    select by side (RTL)         detail rt.   +0.019    0           +0.100    52,241    328    -               ``r17_select_by_side.rst``
+   R18    middle select in channel 3   detail rt.   -0.342    -15.57      +0.100    51,744    -      -               ``r17_select_by_side.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 2 Checks seen failing
