@@ -21,6 +21,10 @@ TEST_STAGES := model-test ingress-sim queue-sim lane-sim axi-sim \
 test:
 	@bash scripts/stages.sh $(TEST_STAGES)
 
+# The layout's results repeat exactly only at one thread count, and the
+# runs of the records used eight.
+FLOW_THREADS ?= 8
+
 # tool commands, then one include per area
 -include tools/*.mk
 -include mk/*.mk
