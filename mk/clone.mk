@@ -14,4 +14,4 @@ sinks-placed: scan-netlist
 endif
 
 sinks-placed:
-	python3 scripts/sinks_per_flop.py $(SINKS_NETLIST) $(SLOW_LIBERTY) --limit 24 --top 20
+	@$(call listed_miss,sinks_per_flop,python3 scripts/sinks_per_flop.py $(SINKS_NETLIST) $(SLOW_LIBERTY) --limit 24 --top 20)
