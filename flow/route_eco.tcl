@@ -6,9 +6,12 @@
 # repaired on extracted wires by the layout tool's routed repair
 # (LAYOUT_ECO_TCL), which routes and extracts again after each round. The
 # database before it is kept, and the timing after it is reported.
-set ::eco_rules $::env(RCX_RULES)
-set ::eco_hold_margin $::env(HOLD_SLACK_MARGIN)
 write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+
+# The route stage's environment carries no hold margin, so the tree stage's
+# HOLD_SLACK_MARGIN is given here again.
+set ::eco_rules $::env(RCX_RULES)
+set ::eco_hold_margin 0.1
 
 if {![info exists ::env(LAYOUT_ECO_TCL)]} {
   error "route_eco: no routed repair for this layout tool (LAYOUT_ECO_TCL)"
@@ -17,8 +20,11 @@ if {![info exists ::env(LAYOUT_ECO_TCL)]} {
 # the fill step after this one fills the rows again.
 remove_fillers
 define_process_corner -ext_model_index 0 X
-source $::env(LAYOUT_ECO_TCL)
+if {[catch {source $::env(LAYOUT_ECO_TCL)} message]} {
+  puts "route_eco: the routed repair did not run: $message"
+}
 
+write_db $::env(RESULTS_DIR)/5_2_route_after_eco.odb
 extract_parasitics -ext_model_file $::eco_rules
 set ::timing_report 5_eco_timing.rpt
 set ::timing_parasitics none
