@@ -107,8 +107,11 @@ names are given below in the order they run.
                                                         (``flow/timing.tcl``)
    ``POST_CTS``            ``flow/cts_post.tcl``        SRAM clock taps and tree matching (``flow/clock_taps.tcl``),
                                                         SDC read again, setup and hold repair, report
-   ``PRE_GLOBAL_ROUTE``    ``flow/route_layers.tcl``    signal layers and their capacity
+   ``PRE_GLOBAL_ROUTE``    ``flow/route_layers.tcl``    signal layers and their capacity, calibration channels' blockages
+                                                        made soft
    ``POST_GLOBAL_ROUTE``   ``flow/groute_post.tcl``     report on the global routes
+   ``PRE_DETAIL_ROUTE``    ``flow/route_fill.tcl``      fill cells, router rounds
+   ``POST_DETAIL_ROUTE``   ``flow/route_eco.tcl``       routed timing repair (``tools/eco.tcl``), report
    ======================  ===========================  ===============================================================
 
 The technology LEF is the ORFS platform's, as sign-off reads the layout
@@ -522,11 +525,26 @@ floorplan, where placement would read them too. Global routing repairs
 slew, setup and hold on its wires and inserts antenna diodes, and its
 timing is reported in ``5_timing.rpt``.
 
+Global routing repairs nothing (``SKIP_INCREMENTAL_REPAIR``). Its
+parasitics read setup and hold far worse than the tree's estimate, and its
+hold repair put 4,426 delay cells on the wires in run R14, one of them
+driving 0.63 pF into a calibration SRAM.
+
 Fill cells are placed ahead of detailed routing (``flow/route_fill.tcl``),
 as they then come out clean. They are fill cells alone, because decap cells
-break rule M1.b next to some cells. Detailed routing repairs antennas in up
-to five rounds, and the final report and the GDS merged with the SRAMs'
-GDS follow.
+break rule M1.b next to some cells. The detailed router's rounds end at 24:
+in run R17 its markers stayed between 270 and 350 from round 10 to round 20,
+all at the queue stack's north-west corner, and the rounds that follow each
+antenna repair cleared most of what was left. Detailed routing repairs
+antennas in up to five rounds.
+
+Setup and hold are then repaired on the routed database with extracted
+wires (``flow/route_eco.tcl``): the fill cells are taken out, the layout
+tool's routed repair (``tools/eco.tcl``) resizes and buffers in rounds that
+it routes and extracts again, and undoes a round that makes timing worse,
+with a hold margin of 0.1 ns. The databases before and after it are kept,
+and its timing is reported in ``5_eco_timing.rpt``. The fill step, the
+final report and the GDS merged with the SRAMs' GDS follow.
 
 ``scripts/congestion_map.py`` draws the overflow of the global routes from
 the congestion report over the die and the SRAMs, from yellow at one track
