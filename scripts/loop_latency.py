@@ -41,6 +41,7 @@ from sinks_per_flop import parse, read_directions  # noqa: E402
 
 LANE = re.compile(r"^gen_lane\[(\d+)\]\.u_lane\.")
 STAGE = re.compile(r"^gen_lane\[\d+\]\.u_lane\.(?:[^.]*\.)*?s(\d\d)_")
+CLONE = re.compile(r"^(.*)_clone\d+$")
 POWER = {"VDD", "VSS", "VPWR", "VGND"}
 
 
@@ -187,9 +188,10 @@ def inputs_of(cell, pins, directions, find, only=None):
     return nets
 
 
-def predecessors(instances, members, driver, find, directions, registers):
+def predecessors(instances, members, driver, find, directions, registers, clone_of=None):
     """{register instance: bit set of the members feeding its data pins}."""
     cone, opened = {}, set()
+    clone_of = clone_of or {}
 
     def support(net):
         # members reaching a net through combinational cells, walked without recursion
@@ -204,6 +206,7 @@ def predecessors(instances, members, driver, find, directions, registers):
                 continue
             cell, name, pins = instances[index]
             if cell in registers:
+                index = clone_of.get(index, index)
                 cone[current] = 1 << members[index] if index in members else 0
                 continue
             nets = inputs_of(cell, pins, directions, find)
@@ -285,9 +288,20 @@ def components(nodes, successors):
 def measure_lane(lane, instances, driver, find, directions, registers, rtl, options):
     prefix = f"gen_lane[{lane}].u_lane."
     issue, target, flags, stage = set(), set(), set(), {}
+
+    # A clone of the cloning step counts as its flop: it takes the same data
+    # and drives a share of the flop's loads.
+    by_name = {name.lstrip("\\"): index for index, (cell, name, pins) in enumerate(instances)
+               if cell in registers}
+    clone_of = {}
+    for bare, index in by_name.items():
+        found = CLONE.match(bare)
+        if found and found.group(1) in by_name:
+            clone_of[index] = by_name[found.group(1)]
+
     for index, (cell, name, pins) in enumerate(instances):
         bare = name.lstrip("\\")
-        if cell not in registers or not bare.startswith(prefix):
+        if cell not in registers or not bare.startswith(prefix) or index in clone_of:
             continue
         local = register_name(bare)[len(prefix):]
         found = STAGE.match(bare)
@@ -308,7 +322,7 @@ def measure_lane(lane, instances, driver, find, directions, registers, rtl, opti
 
     order = sorted(stage)
     members = {index: position for position, index in enumerate(order)}
-    feeding = predecessors(instances, members, driver, find, directions, registers)
+    feeding = predecessors(instances, members, driver, find, directions, registers, clone_of)
     successors = defaultdict(set)
     for index, value in feeding.items():
         while value:
