@@ -16,7 +16,7 @@ all: test
 TEST_STAGES := model-test ingress-sim queue-sim lane-sim axi-sim \
                signoff-function synth sinks equiv-synth reset-xcheck reset-sweep \
                flow scan-check scan-shift early sinks-placed \
-               route routed-check equiv-final sinks-final scan-check-final
+               route routed-check equiv-final-listed sinks-final scan-check-final
 
 test:
 	@bash scripts/stages.sh $(TEST_STAGES)

@@ -2,7 +2,7 @@
 # final.mk  Own checks on the routed database
 # ============================================================================
 
-.PHONY: final-netlist routed-check scan-check-final scan-shift-final sinks-final \
+.PHONY: final-netlist routed-check equiv-final-listed scan-check-final scan-shift-final sinks-final \
         loop-latency-final stage-balance-final utilization-final clock-report-final \
         reset-xcheck-final final-checks
 
@@ -70,6 +70,10 @@ stage-balance-final: route
 
 clock-report-final: route
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FINAL_DEF)
+
+# the proof of the routed netlist, or its listed miss
+equiv-final-listed:
+	@$(call listed_miss,equiv_final,$(MAKE) --no-print-directory equiv-final)
 
 # every own check of the routed database, each run whatever the others give
 FINAL_CHECKS := scan-check-final scan-shift-final sinks-final loop-latency-final stage-balance-final \

@@ -96,7 +96,8 @@ picture:
 	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_PICTURE) $(PICTURE_RUN)
 
 route-picture:
-	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_DIR)/stx_top_route.png $(PICTURE_RUN)
+	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_DIR)/stx_top_route.png PICTURE_RESOLUTION=4.0 \
+	  $(PICTURE_RUN)
 
 congestion-map:
 	python3 scripts/congestion_map.py --report $(FLOW_REPORTS)/congestion.rpt \
