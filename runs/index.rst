@@ -17,7 +17,8 @@ those after the tree, because the global routes were either overflowed or
 not repaired, and overflow is the router's count against the reduced layer
 capacities. DRC is the detailed router's marker count. Area is the
 standard-cell area without macros. A dash marks a figure that the stage
-does not give.
+does not give. R17's timing is the sign-off command's on the routed,
+extracted layout (setup at the slow corner, hold at the fast one).
 
 .. table:: Runs
 
@@ -40,7 +41,7 @@ does not give.
    R14    columns, soft channels       detail rt.   -0.166    -1.775      +0.100    0 short   1,208  -               ``r14_first_route.rst``
    R15    corner blockages             detail rt.   -0.090    -0.303      +0.100    75,887    968    -               ``r15_corner_blockage.rst``
    R16    drain nand4 split            detail rt.   -0.168    -1.385      +0.100    52,583    3,008  -               ``r16_nand4_split.rst``
-   R17    select by side (RTL)         detail rt.   +0.019    0           +0.100    52,241    328    -               ``r17_select_by_side.rst``
+   R17    select by side (RTL)         routed       -1.417    -117.3      -0.017    52,241    0      3,123,490       ``r17_select_by_side.rst``
    R18    middle select in channel 3   detail rt.   -0.342    -15.57      +0.100    51,744    -      -               ``r17_select_by_side.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 

@@ -10,55 +10,63 @@ sends hit time and position on a result stream. Eight SRAMs at two lanes
 hold the calibration, the pulse queue and the templates; an AXI4-Lite port
 on a clock of half the rate loads them and reads the counters.
 
-![Placed layout of stx_top](doc/images/stx_top_place.png)
+![Routed layout of stx_top](doc/images/stx_top_route.png)
 
-*Placed layout from run R06: calibration stacks in the north corners, the
-queue stack at the centre of the north band, two lanes with their templates
-on the south edge. Pins: samples north, results east, AXI and clocks west.*
+*Routed layout from run R17, drawn by `make route-picture`: the Metal5
+wiring covers most of the die, the calibration stacks show in the north
+corners and the templates on the south edge, and the queue SRAMs stand
+back to back under the wires at the centre of the north band. Pins:
+samples north, results east, AXI and clocks west.*
 
 ## Targets and measured results
 
-The figures of R06 come from commit cf90943 and those of R08 from commit
-5221901. Timing is at the slow corner (1.08 V, 125 C) in `func` with 5%
-derate and 0.2 ns uncertainty, with placement parasitics because nothing is
-routed yet: R06 under ideal clocks, R08 with the clock trees built.
+Figures are those of run R17 (commit 92db7fd) unless the run column says
+otherwise. Timing is at the slow corner (1.08 V, 125 C) in `func` with 5%
+derate and 0.2 ns uncertainty. The routed figures come from the layout
+tool's extraction after the routed repair, or from the sign-off command's
+routed checks where they say so; the whole sign-off has not been run on
+this layout yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 6.667 ns at the slow corner, WNS no worse than -0.33 ns at placement | setup WNS -0.051 ns (clk), +2.641 ns (axi_clk), after placement with scan chains | R06 |
+| Core clock | 6.667 ns at the slow corner, setup met in every mode and corner | setup WNS -1.417 ns, 217 of 55,311 ends, sign-off's routed slack check; -0.162 ns before and +0.003 ns after the routed repair on the layout tool's extraction | R17 |
+| Hold | met at the slow and fast corners, 50 ps uncertainty | -0.017 ns on 3 ends at the fast corner in func and shift; met at the slow corner | R17 |
 | Throughput | hit interval x lanes at most 96 | 48.00 x 2 = 96.0 | sign-off bench, workload run |
 | Lanes | 2 to 5, placed count nearest 105,000 | 2 | R01, R04 |
-| Placed cells | about 105,000 (ceiling 210,000) | 144,103, ties included, before the clock tree | R06 |
+| Placed cells | about 105,000 (ceiling 210,000) | 150,254 placed; 166,948 routed without fill | R17 |
 | Outline | 2.5:1, long side north | 3808.32 x 1523.34 um die, 2.5000:1 | R03 |
-| Utilization | 66% after tree and repair | 59.3% after placement | R06 |
-| Loop latency | at most 32 cycles | 28 cycles by design, lane bench | lane unit bench |
-| Stage balance | every loop stage within 1.5 ns of the worst | 0.718 ns from the worst to the shortest stage, after placement | R06 |
-| Sinks per flop | at most 24 after repair | queue fill-bus registers 3 at synthesis; 135 other flop outputs over 24 wait for the cloning step | R05 |
-| Hold | met at slow and fast corners | +0.209 ns slow, +0.100 ns fast after the tree and repair | R08 |
-| Core clock after the tree | 6.667 ns at the slow corner | setup WNS -0.344 ns after tree and repair, placement parasitics | R08 |
-| Clock trees | within 150 ps of each other; SRAM clock 0.3 to 0.5 ns ahead | 0.108 ns apart; SRAM leads 0.334 to 0.464 ns | R08 |
-| Scan | 16 chains, each in one clock domain | 16 chains stitched by location, shift test passes on every chain | R06 |
-| Routing, IR drop, DRC, LVS, antennas | sign-off | not measured: global routing overflows 214,594 tracks around the queue stack, so nothing is routed yet | R08 |
+| Utilization | 66% after tree and repair | 66.2% routed, without fill; 66% would need a 3817.44 x 1527.12 um die | R17 |
+| Loop latency | at most 32 cycles | 28 cycles in both lanes of the routed netlist | R17 |
+| Stage balance | every loop stage within 1.5 ns of the worst | 0 misses, routed and extracted; worst stage 5.084 ns | R17 |
+| Sinks per flop | at most 24 after repair | 20 flop outputs over 24, largest 32 (1,499 clones) | R17 |
+| Clock trees | within 150 ps of each other; SRAM clock 0.3 to 0.5 ns ahead | 0.759 ns apart on the routed layout; SRAM leads 0.175 to 0.413 ns | R17 |
+| Scan | 16 chains, each in one clock domain | chain check and shift test pass on the routed netlist | R17 |
+| Routing | no violation | 0 router markers, 0 antenna violations; sign-off's placement, grid, macro and antenna checks pass | R17 |
+| IR drop, DRC, LVS, power | sign-off | not run on this layout | - |
 | Mutants | 26 of 30 and 14 of 20 caught | pass (survivors in `doc/verification.rst`) | sign-off mutants run |
-| Equivalence | netlists equal to the RTL | synthesized netlist proved; placed netlist with scan chains undecided | R07 |
+| Equivalence | netlists equal to the RTL | synthesized netlist proved; placed netlist proved through it; routed netlist not proved (clone fold) | R17 |
+| Reset | no control output unknown after reset; R6 sweep | routed netlist known after reset; 536 sweep cases pass on the synthesized netlist | R17 |
 
-The design is not signed off. Setup after the clock tree, the queue stack's
-routing congestion, cloning, routing, GDS and the full sign-off in both
-modes are the next step, and their misses will stand in `signoff/pending`.
+The design is not signed off. The misses are listed in `signoff/pending`
+with their figures and causes; the whole sign-off (`make signoff`: DRC,
+LVS, IR drop, power, the netlist benches and coverage on this layout) is
+the next step.
 
 ## Using the repository
 
 `make test` is the test command, and CI runs it: the model's unit tests,
 the unit testbenches, the sign-off command's lock, design, bench and mutant
 checks, synthesis with the sinks-per-flop check and the equivalence proof
-of the synthesized netlist against the RTL, the flow through placement
-with the floorplan check, the scan chain check and shift test on the placed
-netlist, and the early sign-off of the constraints on the placed layout.
-`make bench` runs the top-level testbench alone, `make flow` the flow
-through placement, and `make timing` and `make stage-balance` report the
-placed timing by path group and by loop stage. `make cts`,
-`make clock-report` and `make groute` build and check the clock trees and
-route globally; they are not yet part of the test command.
+of the synthesized netlist, the gate-level reset checks, the flow through
+placement with the floorplan, scan chain and shift checks and the early
+sign-off, then the clock tree, routing and the routed repair, the sign-off
+command's placement, macro, grid, routing, antenna, slack and constraint
+checks on the routed layout, the proof of the routed netlist and its sinks
+and scan checks. A failure passes only where `signoff/pending` lists it. The
+whole run takes about two hours, most of it in detailed routing.
+`make signoff` builds to GDS and runs the whole sign-off and every check of
+the project on the routed database. `make bench` runs the top-level
+testbench alone, and `make flow` the flow through placement.
 
 The sign-off command `signoff` and the tools named in [tools/](tools/) must
 be installed. Synthesis, placement, simulation and equivalence use the tools
