@@ -45,14 +45,20 @@ The sign-off command's routed checks read otherwise:
    PASS  antenna      1 of 1 items passed
    PASS  grid         7 of 7 items passed
    PASS  macros       15 of 15 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
    FAIL  slack        36 of 39 items passed
      fail setup/func/slow_1p08V_125C: -1.4168 ns, u_cfd.pending[5]$_DFFE_PN0P_/Q
           to u_cfd.peak_q[10]$_DFFE_PP__clone1/D; 217 of 55311 endpoints miss
      fail hold/func/fast_1p32V_m40C: -0.016562 ns; 3 of 55309 endpoints miss
      fail hold/shift/fast_1p32V_m40C: -0.016566 ns; 3 of 55309 endpoints miss
 
-The routing, constraint and exception checks of that run had not ended
-when this record was written (``evidence/r17_routed_checks.txt``).
+The routing (6 of 6 items, no marker, open or short), exception,
+constraint and SDC checks of the same run pass
+(``evidence/r17_routed_checks.txt``). The run gave SIGNOFF FAIL, as the
+pending list did not exist yet; its slack items are listed there now.
 
 The setup misses run from the constant-fraction unit's channel state and
 the bank select through the selects of both sides of the queue stack back

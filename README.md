@@ -41,7 +41,7 @@ this layout yet.
 | Sinks per flop | at most 24 after repair | 20 flop outputs over 24, largest 32 (1,499 clones) | R17 |
 | Clock trees | within 150 ps of each other; SRAM clock 0.3 to 0.5 ns ahead | 0.759 ns apart on the routed layout; SRAM leads 0.175 to 0.413 ns | R17 |
 | Scan | 16 chains, each in one clock domain | chain check and shift test pass on the routed netlist | R17 |
-| Routing | no violation | 0 router markers, 0 antenna violations; sign-off's placement, grid, macro and antenna checks pass | R17 |
+| Routing | no violation | 0 router markers, 0 antenna violations; sign-off's placement, grid, macro, routing, antenna and constraint checks pass | R17 |
 | IR drop, DRC, LVS, power | sign-off | not run on this layout | - |
 | Mutants | 26 of 30 and 14 of 20 caught | pass (survivors in `doc/verification.rst`) | sign-off mutants run |
 | Equivalence | netlists equal to the RTL | synthesized netlist proved; placed netlist proved through it; routed netlist not proved (clone fold) | R17 |
