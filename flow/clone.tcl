@@ -5,8 +5,13 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-set sink_limit 24
-set group_size 20
+# Flops over clone_limit sinks are cloned into groups of group_size, under
+# the limit of 24 (requirement 11) by a third: the repairs after this step
+# rebuild logic, and in R17, with clones of 20 and flops up to 24 left as
+# they were, they took 20 flop outputs to 25 to 32 sinks.
+set sink_limit  24
+set clone_limit 20
+set group_size  16
 set max_rounds 8
 
 # ----------------------------------------------------------------------------
@@ -390,7 +395,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set over {}
   foreach entry [clone_sink_counts $block] {
     lassign $entry count inst
-    if {$count <= $sink_limit} {
+    if {$count <= $clone_limit} {
       break
     }
     lappend over $entry

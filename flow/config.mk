@@ -37,6 +37,9 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 
 export SDC_FILE = $(PROJECT_ROOT)/constraints/stx_top.sdc
 
+# Wire values of the estimates in every stage (flow/set_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_SETTINGS)/set_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -151,6 +151,7 @@ set tie_master(1) [[ord::get_db] findMaster sg13g2_tiehi]
 set tie_pin(0) L_LO
 set tie_pin(1) L_HI
 set tied 0
+set ::sram_ties {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -165,9 +166,11 @@ foreach macro [$block getInsts] {
     if {$value eq ""} {
       continue
     }
-    set name "sram_tie_$tied"
-    set tie [odb::dbInst_create $block $tie_master($value) $name]
-    set tie_net [odb::dbNet_create $block $name]
+    # The cell and its net take different names: a netlist in which a wire
+    # and an instance share one name can't be read by the sign-off's
+    # synthesis (R17: "Failed to detect width for identifier sram_tie_96").
+    set tie [odb::dbInst_create $block $tie_master($value) "sram_tie_$tied"]
+    set tie_net [odb::dbNet_create $block "sram_tie_net_$tied"]
     $iterm disconnect
     $iterm connect $tie_net
     [$tie findITerm $tie_pin($value)] connect $tie_net
@@ -182,8 +185,18 @@ foreach macro [$block getInsts] {
     $tie setLocation [expr {$pin_x - [$tie_master($value) getWidth] / 2}] $y
     $tie setPlacementStatus PLACED
     join_kept_region $tie $pin_x $y
+    lappend ::sram_ties "sram_tie_$tied"
     incr tied
   }
+}
+
+# The repairs would take these ties for loads of a shared constant: the
+# routed repair of R17 put 39 new ties in their place, some on the far side
+# of their SRAM, whose wires went round it (up to 1.40 ns of slew at the
+# BIST pins against 0.60). Kept as placed, they keep their one short wire.
+foreach name $::sram_ties {
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets [string map {sram_tie_ sram_tie_net_} $name]]
 }
 
 set removed 0

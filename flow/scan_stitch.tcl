@@ -204,11 +204,14 @@ proc scan_tree_buffer {block master name x y} {
   list $buffer $net
 }
 
-set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+# The leaves are buf_4: the buf_2 leaves in the calibration channels gave
+# SCE pins 2.59 ns of slew against the limit of 2.51 (R17).
+set tree_cells {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set level 0
 set nodes [lmap iterm $loads {concat [scan_center [$iterm getInst]] [list $iterm]}]
 set tree_levels {}
 set tree_parts {}
+set upper_parts {}
 while {[llength $nodes] > 1} {
   incr level
   set master [$db findMaster [lindex $tree_cells [expr {min($level, [llength $tree_cells]) - 1}]]]
@@ -219,7 +222,11 @@ while {[llength $nodes] > 1} {
     set x [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 0}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / double([llength $group]))}]
     lassign [scan_tree_buffer $block $master "scan_en_L${level}_$index" $x $y] buffer net
-    lappend tree_parts $buffer $net
+    if {$level <= 2} {
+      lappend tree_parts $buffer $net
+    } else {
+      lappend upper_parts $buffer $net
+    }
     foreach node $group {
       [lindex $node 2] connect $net
       set longest [expr {max($longest, [scan_distance $node [list $x $y]])}]
@@ -236,18 +243,22 @@ set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
 set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
 set master [$db findMaster sg13g2_buf_8]
 lassign [scan_tree_buffer $block $master scan_en_port $x $y] buffer net
-lappend tree_parts $buffer $net
+lappend upper_parts $buffer $net
 [lindex $nodes 0 2] connect $net
 [$buffer findITerm A] connect $scan_en_net
 lappend tree_levels [list port [$master getName] 1 [scan_distance [lindex $nodes 0] [list $x $y]]]
 
-# The repairs rebuilt the tree into chains over 40 buffers deep, so it is
-# kept from them. Its cells are sized for the Liberty limits here.
+# The repairs rebuilt the tree into chains over 40 buffers deep, so its two
+# lower levels are kept from them, sized for the Liberty limits here. The
+# upper levels are left to the repair of slew and load: their legs run up
+# to 2.1 mm, and in R17, kept as built, the buf_8 of level 4 gave level 3's
+# inputs 2.81 ns of slew against 2.51.
 foreach part $tree_parts {
   $part setDoNotTouch 1
 }
 
-puts "scan: scan_en tree, [llength $loads] loads, [expr {[llength $tree_parts] / 2}] buffers"
+puts "scan: scan_en tree, [llength $loads] loads, [expr {([llength $tree_parts] + [llength $upper_parts]) / 2}] buffers,\
+[expr {[llength $upper_parts] / 2}] of them above level 2 left to the repairs"
 puts [format "scan: %-6s %-14s %8s %16s" level cell buffers "longest_leg_um"]
 foreach entry $tree_levels {
   lassign $entry level master count longest
