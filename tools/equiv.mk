@@ -43,9 +43,14 @@ equiv_strip_cells = python3 tools/equiv/strip_cells.py $(1) $(2) $(addprefix --l
 # registers the checker merged some clones and found none for others, also
 # with both resets named. Each clone is therefore folded into its original
 # once every input is seen to come from the original's net, through buffers
-# and inverters alike (the clones have a scan_en tree of their own). A clone
-# that fails this stops the run.
-equiv_fold_clones = python3 tools/equiv/fold_clones.py $(1) $(2) $(addprefix --lib ,$(EQUIV_LIBS))
+# and inverters alike (the clones have a scan_en tree of their own). Where
+# the repairs rebuilt a clone's D logic, the clone stays in the copy with its
+# output open, and the golden copy gets the original's cell under the
+# clone's name, so the checker proves the two D pins equal. A clone whose
+# clock or reset differs stops the run.
+# $(call equiv_fold_clones,NETLIST,OUTPUT,GOLDEN,GOLDEN_OUTPUT)
+equiv_fold_clones = python3 tools/equiv/fold_clones.py $(1) $(2) $(addprefix --lib ,$(EQUIV_LIBS)) \
+  --witness $(3) $(4)
 
 # ----------------------------------------------------------------------------
 # Checker run
