@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: equiv equiv-synth equiv-placed equiv-final \
-        equiv-synth-broken equiv-placed-broken equiv-final-broken
+        equiv-synth-broken equiv-placed-broken equiv-final-broken equiv-final-clone-broken
 
 EQUIV_SYNTH_DIR  := $(EQUIV_DIR)/synth
 EQUIV_PLACED_DIR := $(EQUIV_DIR)/placed
@@ -35,26 +35,32 @@ define equiv_layout_inputs
 rm -rf $(1) && mkdir -p $(1)/inputs $(1)/copy && \
 { [ -f $(2) ] || { echo "no netlist $(2)"; exit 1; }; } && \
 { [ -f $(EQUIV_SYNTH_DIR)/proved ] || { echo "no proof of the synthesized netlist in $(EQUIV_SYNTH_DIR)"; exit 1; }; } && \
-$(call equiv_drop_scan_out,$(EQUIV_SYNTH_DIR)/inputs/stx_top.v,$(1)/inputs/synth.v) && \
+$(call equiv_drop_scan_out,$(EQUIV_SYNTH_DIR)/inputs/stx_top.v,$(1)/copy/synth.v) && \
 $(call equiv_job,tools/equiv/placed.yaml,$(1)/job.yaml)
 endef
 
-# placed netlist: scan outputs off, clones folded
-equiv_placed_netlist = $(call equiv_drop_scan_out,$(EQUIV_PLACED_NETLIST),$(1)/copy/ports.v) && \
-  $(call equiv_fold_clones,$(1)/copy/ports.v,$(1)/inputs/stx_top.v) > $(1)/copy/clones.log && \
-  tail -1 $(1)/copy/clones.log
+# placed netlist: scan outputs off
+equiv_placed_netlist = $(call equiv_drop_scan_out,$(EQUIV_PLACED_NETLIST),$(1)/copy/layout.v)
 
 # final netlist: also without the cells that drive nothing
 equiv_final_netlist = $(call equiv_drop_scan_out,$(EQUIV_FINAL_NETLIST),$(1)/copy/ports.v) && \
-  $(call equiv_strip_cells,$(1)/copy/ports.v,$(1)/copy/cells.v) > $(1)/copy/cells.log && \
-  tail -1 $(1)/copy/cells.log && \
-  $(call equiv_fold_clones,$(1)/copy/cells.v,$(1)/inputs/stx_top.v) > $(1)/copy/clones.log && \
-  tail -1 $(1)/copy/clones.log
+  $(call equiv_strip_cells,$(1)/copy/ports.v,$(1)/copy/layout.v) > $(1)/copy/cells.log && \
+  tail -1 $(1)/copy/cells.log
+
+# clones folded, into the netlist and the golden copy that the check reads
+equiv_fold = $(call equiv_fold_clones,$(1)/copy/layout.v,$(1)/inputs/stx_top.v,$(1)/copy/synth.v,$(1)/inputs/synth.v) \
+  > $(1)/copy/clones.log && tail -1 $(1)/copy/clones.log
 
 # one gate's inputs swapped in the copy that the check reads
 equiv_break = mv $(1)/inputs/stx_top.v $(1)/inputs/intact.v && \
   python3 tools/equiv/break_netlist.py $(1)/inputs/intact.v $(1)/inputs/stx_top.v > $(1)/broken.txt && \
   rm $(1)/inputs/intact.v && cat $(1)/broken.txt
+
+# one register clone's D pin moved to another register's D net, before the
+# fold, which then leaves that pin to the checker
+equiv_break_clone = mv $(1)/copy/layout.v $(1)/copy/intact.v && \
+  python3 tools/equiv/break_netlist.py $(1)/copy/intact.v $(1)/copy/layout.v --clone-pin D > $(1)/broken.txt && \
+  rm $(1)/copy/intact.v && cat $(1)/broken.txt
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -95,12 +101,14 @@ equiv-synth: synth
 equiv-placed: equiv-synth scan-netlist
 	@$(call equiv_layout_inputs,$(EQUIV_PLACED_DIR),$(EQUIV_PLACED_NETLIST))
 	@$(call equiv_placed_netlist,$(EQUIV_PLACED_DIR))
+	@$(call equiv_fold,$(EQUIV_PLACED_DIR))
 	@$(call equiv_check,$(EQUIV_PLACED_DIR),equiv-placed)
 
 # The flow writes the final netlist; this target does not run the flow.
 equiv-final: equiv-synth
 	@$(call equiv_layout_inputs,$(EQUIV_FINAL_DIR),$(EQUIV_FINAL_NETLIST))
 	@$(call equiv_final_netlist,$(EQUIV_FINAL_DIR))
+	@$(call equiv_fold,$(EQUIV_FINAL_DIR))
 	@$(call equiv_check,$(EQUIV_FINAL_DIR),equiv-final)
 
 # ----------------------------------------------------------------------------
@@ -116,11 +124,20 @@ equiv-synth-broken: synth
 equiv-placed-broken: equiv-synth scan-netlist
 	@$(call equiv_layout_inputs,$(EQUIV_PLACED_DIR)_broken,$(EQUIV_PLACED_NETLIST))
 	@$(call equiv_placed_netlist,$(EQUIV_PLACED_DIR)_broken)
+	@$(call equiv_fold,$(EQUIV_PLACED_DIR)_broken)
 	@$(call equiv_break,$(EQUIV_PLACED_DIR)_broken)
 	@$(call equiv_check_broken,$(EQUIV_PLACED_DIR)_broken,equiv-placed-broken)
 
 equiv-final-broken: equiv-synth
 	@$(call equiv_layout_inputs,$(EQUIV_FINAL_DIR)_broken,$(EQUIV_FINAL_NETLIST))
 	@$(call equiv_final_netlist,$(EQUIV_FINAL_DIR)_broken)
+	@$(call equiv_fold,$(EQUIV_FINAL_DIR)_broken)
 	@$(call equiv_break,$(EQUIV_FINAL_DIR)_broken)
 	@$(call equiv_check_broken,$(EQUIV_FINAL_DIR)_broken,equiv-final-broken)
+
+equiv-final-clone-broken: equiv-synth
+	@$(call equiv_layout_inputs,$(EQUIV_FINAL_DIR)_clone_broken,$(EQUIV_FINAL_NETLIST))
+	@$(call equiv_final_netlist,$(EQUIV_FINAL_DIR)_clone_broken)
+	@$(call equiv_break_clone,$(EQUIV_FINAL_DIR)_clone_broken)
+	@$(call equiv_fold,$(EQUIV_FINAL_DIR)_clone_broken)
+	@$(call equiv_check_broken,$(EQUIV_FINAL_DIR)_clone_broken,equiv-final-clone-broken)
