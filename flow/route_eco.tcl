@@ -13,6 +13,11 @@ write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 set ::eco_rules $::env(RCX_RULES)
 set ::eco_hold_margin 0.1
 
+# The repair's own extraction read the worst R19 paths about 0.5 ns better
+# than the sign-off extraction, with vias at the same resistance, so setup
+# is repaired to a margin.
+set ::eco_setup_margin 0.3
+
 if {![info exists ::env(LAYOUT_ECO_TCL)]} {
   error "route_eco: no routed repair for this layout tool (LAYOUT_ECO_TCL)"
 }
@@ -25,7 +30,7 @@ if {[catch {source $::env(LAYOUT_ECO_TCL)} message]} {
 }
 
 write_db $::env(RESULTS_DIR)/5_2_route_after_eco.odb
-extract_parasitics -ext_model_file $::eco_rules
+eco_extract
 set ::timing_report 5_eco_timing.rpt
 set ::timing_parasitics none
 source [file join [file dirname [info script]] timing.tcl]
