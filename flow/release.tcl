@@ -242,3 +242,4 @@ puts "release: $tied SRAM pins tied at the pin, $removed idle buffers and ties r
 # scan_en tree's buffers can stand among their loads.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] clone.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]

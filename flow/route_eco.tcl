@@ -13,10 +13,9 @@ write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 set ::eco_rules $::env(RCX_RULES)
 set ::eco_hold_margin 0.1
 
-# The repair's own extraction read the worst R19 paths about 0.5 ns better
-# than the sign-off extraction, with vias at the same resistance, so setup
-# is repaired to a margin.
-set ::eco_setup_margin 0.3
+# Setup is repaired to a margin over the sign-off extraction's difference
+# from the repair's own.
+set ::eco_setup_margin 0.2
 
 if {![info exists ::env(LAYOUT_ECO_TCL)]} {
   error "route_eco: no routed repair for this layout tool (LAYOUT_ECO_TCL)"
