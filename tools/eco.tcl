@@ -11,7 +11,13 @@ proc eco_extract {} {
   extract_parasitics -for_timing -ext_model_file $::eco_rules
 }
 
+# The sign-off extraction reads the slow corner's wire capacitance 12% over
+# the rules' nominal value, which a fill share of 0.012 puts on the wires
+# near the target; the 80 ps that it also keeps in hand count in the
+# margin. Three rounds were all used in R20.
 repair_routed_timing \
+  -rounds 6 \
+  -fill_share 0.012 \
   -setup_margin $::eco_setup_margin \
   -hold_margin $::eco_hold_margin \
   -extract_args [list -ext_model_file $::eco_rules]
