@@ -26,10 +26,45 @@ read_def $::env(PLACED_DEF)
 set ::SIGNOFF_MODE func
 read_sdc $::env(PLACED_SDC)
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-if {[info exists ::env(PLACED_EXTRACT)] && $::env(PLACED_EXTRACT)} {
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# A caller that sets extract_routed has the DEF extracted if its clock nets
+# are routed, and estimated if not.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+    set routed [expr {[$net getWire] ne "NULL"}]
+    break
+  }
+}
+set extract [expr {[info exists ::env(PLACED_EXTRACT)] && $::env(PLACED_EXTRACT)}]
+if {[info exists ::extract_routed] && $::extract_routed} {
+  set extract $routed
+}
+if {$extract && !$routed} {
+  error "$::env(PLACED_DEF) has no routed clock net to extract"
+}
+
+# The extraction stays in the database, where the timer does not look, so
+# it is handed over through a SPEF per corner. The rules are nominal, and
+# the capacitance is scaled by the spread of the kit's magic rule sets
+# (1.12 slow, 0.88 fast) as at sign-off. Each adjust_rc factor applies to
+# the extracted values, not to those of the call before.
+if {$extract} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    close [file tempfile spef stx_top.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
 } else {
+  # setRC.tcl sets the vias to a tenth of the LEF's resistance, which an
+  # extraction would take up, so it is read for estimates only.
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
 }

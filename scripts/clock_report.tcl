@@ -3,26 +3,15 @@
 # ============================================================================
 
 set ::clock_tree_built 1
+set ::extract_routed 1
 source [file join [file dirname [info script]] .. flow open_placed.tcl]
 set_propagated_clock [all_clocks]
 
-# A routed layout is extracted. On a placed one the clock nets are priced
-# as Metal4, where their trunks will run: the platform's own clock value
-# put the 3.8 mm trunks of clk 0.75 ns later than the layout tool's
-# estimate by routing layer.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
-    if {[$net getWire] ne "NULL"} {
-      set routed 1
-    }
-    break
-  }
-}
-if {$routed} {
+# On a placed layout the clock nets are priced as Metal4, where their trunks
+# will run: the platform's own clock value put the 3.8 mm trunks of clk
+# 0.75 ns later than the layout tool's estimate by routing layer.
+if {$extract} {
   set wires "extracted"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 } else {
   set wires "estimated from the placement, clock nets as Metal4"
   set_wire_rc -clock -layer Metal4
