@@ -29,10 +29,11 @@ final-netlist: route
 # Sign-off checks of the routed layout
 # ----------------------------------------------------------------------------
 
-# Placement, macros, supplies, routing and antennas, constraints and slack
-# in both modes at both corners. A failure that signoff/pending lists leaves
-# the verdict OPEN, and only an unlisted one fails the target.
-ROUTED_CHECKS := placement,macros,grid,routing,antenna,slack,constrained,exceptions,sdc
+# Placement, macros, supplies, routing and antennas, constraints, slack and
+# the slew, load and fanout limits in both modes at both corners. A failure
+# that signoff/pending lists leaves the verdict OPEN, and only an unlisted
+# one fails the target.
+ROUTED_CHECKS := placement,macros,grid,routing,antenna,slack,electrical,constrained,exceptions,sdc
 
 routed-check: route
 	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)/routed
