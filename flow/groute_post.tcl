@@ -21,6 +21,21 @@ if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
 set_propagated_clock [all_clocks]
 source [file join $flow_dir scan_hold.tcl]
 
+# The scan_en tree's leaves were grouped on the global placement, and some
+# loads stand far from them now: a leaf of R21 reached clock gates 1.6 mm
+# away (3.96 ns of slew). The tree is released to the repair of slew and
+# load, which scan_en's case analysis keeps out of the setup repair.
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match scan_en_* [$net getName]] && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 0
+      }
+    }
+  }
+}
+
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental

@@ -67,10 +67,11 @@ foreach macro [$block getInsts] {
       set offset [expr {$index % 2}]
       if {$south} {
         set y [expr {[$box yMin] - $halo - ($offset + 1) * $row}]
+        set y [expr {$row0 + (($y - $row0) / $row) * $row}]
       } else {
         set y [expr {[$box yMax] + $halo + $offset * $row}]
+        set y [expr {$row0 + (($y - $row0 + $row - 1) / $row) * $row}]
       }
-      set y [expr {$row0 + (($y - $row0) / $row) * $row}]
       set x [expr {$pin_x - [[$register getMaster] getWidth] / 2}]
       $register setLocation $x $y
       incr index
@@ -176,12 +177,17 @@ foreach macro [$block getInsts] {
     [$tie findITerm $tie_pin($value)] connect $tie_net
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    # Rows round away from the SRAM, as a row rounded towards it lies in
+    # the halo, outside the calibration channel's region: in R21, 228 ties
+    # of the two SRAMs whose pins face north ended on their far side, with
+    # wires of up to 3 mm round them (1.05 ns of slew at the fast corner).
     if {[$pin yMin] < ([$box yMin] + [$box yMax]) / 2} {
       set y [expr {[$box yMin] - $halo - $row}]
+      set y [expr {$row0 + (($y - $row0) / $row) * $row}]
     } else {
       set y [expr {[$box yMax] + $halo}]
+      set y [expr {$row0 + (($y - $row0 + $row - 1) / $row) * $row}]
     }
-    set y [expr {$row0 + (($y - $row0) / $row) * $row}]
     $tie setLocation [expr {$pin_x - [$tie_master($value) getWidth] / 2}] $y
     $tie setPlacementStatus PLACED
     join_kept_region $tie $pin_x $y
