@@ -19,7 +19,7 @@ their versions and the way they are called are given in
 of the same flow.
 
 Every stage keeps its database, and a DEF copy of it, in
-``build/flow/results/ihp-sg13g2/stx_top/base``. Runs use four threads
+``build/flow/results/ihp-sg13g2/stx_top/base``. Runs use eight threads
 (``FLOW_THREADS``), and detailed routing runs eight (``ROUTE_THREADS``).
 Results repeat exactly only at the same thread counts.
 
@@ -324,6 +324,13 @@ that it cannot meet, with the placer's own setting for that in ``tools/``.
 Hold is left to the stages after the clock tree. Signals route on Metal2 to
 Metal5.
 
+Every stage estimates its wires by the platform's extraction rules, which
+the sign-off extraction reads too, and prices each via at the technology
+LEF's resistance (``flow/set_rc.tcl``). On the platform's wire values alone
+the tree's estimate of run R17 read setup at +0.019 ns where the sign-off
+extraction gave -1.417 ns, and the platform gives each cut a tenth of the
+LEF's 20 ohms, which hid a routed path with 111 Via4 cuts (run R19).
+
 Timing-driven placement and the setup repair run with ``scan_en`` held low
 (``flow/scan_hold.tcl``), and the placement hook frees it again before the
 database is written. Left free at the functional period, the ``scan_en`` net
@@ -352,8 +359,10 @@ No flop may drive more than 24 sinks after repair (specification, section
 are stitched and before the repairs and legalization, and clones every flop
 over the limit by the placed positions of its sinks.
 
-The sinks of such a flop are cut into groups of at most 20 by halving along
-the longer side, which leaves the repairs room for four more. The original
+Every flop over 20 sinks is cloned, and its sinks are cut into groups of at
+most 16 by halving along the longer side. The repairs after this step
+rebuild logic, and with groups of 20 and flops of up to 24 sinks left as
+they were, they took 20 flop outputs to 25 to 32 sinks (run R17). The original
 keeps the group nearest to it and the SCD pin of the next flop of its chain.
 Every other group gets a clone of the same cell, named ``<flop>_clone<k>``
 and driving a net of the same name, at the mean position of its sinks (at
@@ -374,18 +383,31 @@ chains only under a clone's name, and only when every input comes from the
 same source as its flop's. The repairs clone no gates
 (``SKIP_GATE_CLONING``), as a gate cloned behind a flop adds to its sinks.
 
-.. table:: Flop cloning (run R12)
+.. table:: Flop cloning (run R19)
 
    ==========================================  ===============
    Figure                                      Value
    ==========================================  ===============
-   Flops cloned                                426
-   Clones                                      1,014
-   Buffers and inverters copied                6,036
-   Buffers and inverters left idle, removed    899
-   Buffers of the clones' ``scan_en`` tree     146, 4 levels
-   Largest sink count before, after            968, 24
+   Flops cloned                                462
+   Clones                                      2,037
+   Buffers and inverters copied                16,959
+   Buffers and inverters left idle, removed    1,157
+   Largest sink count before, after            7,763, 20
    ==========================================  ===============
+
+6.2 Reset tree
+--------------
+
+The synchronized reset of ``clk`` leaves the bypass multiplexer of
+``u_rst_sync_clk`` for about 2,100 reset pins, clones included. The
+repairs strung it out as chains of up to 25 buffers and inverters, and its
+recovery checks then missed by up to 0.91 ns at sign-off (runs R20 and
+R21). After cloning, ``flow/reset_tree.tcl`` removes the buffers and
+inverters behind the multiplexer and builds a tree by location in groups of
+eight, as the ``scan_en`` tree is built, with ``buf_4`` cells on its two
+lower levels, which are kept from the repairs, and ``buf_8`` and ``buf_16``
+above. Pins behind an odd number of inverters would take a tree of their
+own behind one inverter. On run R22 the tree has four levels.
 
 7 Floorplan check
 =================
@@ -470,7 +492,10 @@ to 0.5 ns (``STX_SRAM_LEAD``) ahead of the mean arrival at the registers
 that exchange data with the SRAM. These are the registers that take its
 read data and those whose outputs reach its inputs through logic. Nets that
 already drive eight pins are passed over, and where the lead then exceeds
-0.42 ns, small buffers go between the tap and the pins. The taps aim at the
+0.42 ns, ``buf_8`` delay buffers go between the tap and the pins. The last
+of them drives the wire into a calibration SRAM's closed channel, where a
+``buf_2`` gave the clock pin 0.85 ns of slew and the SRAM a hold time of
+1.23 ns (run R22). The taps aim at the
 middle of the window, because the open timer reads them up to 0.1 ns
 further ahead than the layout tool does. The leads are
 trimmed once more after legalization, which moves the taps out of the halos
@@ -490,7 +515,12 @@ stage includes the last gasp of setup repair, which the floorplan skips.
 ----------------
 
 ``make clock-report`` (``scripts/clock_report.tcl``) reads the tree's DEF
-with both corners and the SDC in mode ``func``. A routed DEF is extracted.
+with both corners and the SDC in mode ``func``. A routed DEF is extracted
+by the platform's rules with vias at the LEF's resistance, its capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one as the kit's
+rule sets spread, and handed to the timer by SPEF, since the timer does not
+read an extraction left in the database. On run R17 this reads the trees
+as OpenSTA does on the sign-off extraction.
 On a placed one the clock nets are priced as Metal4, where their trunks
 run, because the platform's own clock wire value put the 3.8 mm trunks of
 ``clk`` 0.75 ns later than the layout tool's estimate by routing layer. It
@@ -521,14 +551,21 @@ more than the 50% first set, since it carries the wires out of the strip
 over the queue stack and out of the calibration channels, and it held half
 of the overflow in run R12. These are
 set ahead of global routing (``flow/route_layers.tcl``), not in the
-floorplan, where placement would read them too. Global routing repairs
-slew, setup and hold on its wires and inserts antenna diodes, and its
-timing is reported in ``5_timing.rpt``.
+floorplan, where placement would read them too. Global routing inserts
+antenna diodes, and its timing after the repair below is reported in
+``5_timing.rpt``.
 
-Global routing repairs nothing (``SKIP_INCREMENTAL_REPAIR``). Its
-parasitics read setup and hold far worse than the tree's estimate, and its
-hold repair put 4,426 delay cells on the wires in run R14, one of them
-driving 0.63 pF into a calibration SRAM.
+The flow's own repair on the global routes is off
+(``SKIP_INCREMENTAL_REPAIR``), as its hold repair put 4,426 delay cells on
+the wires in run R14, one of them driving 0.63 pF into a calibration SRAM.
+``flow/groute_post.tcl`` repairs slew, load and setup there instead, with
+``scan_en`` held low, no gate cloning and a setup margin of 0.05 ns, and
+routes the moved and new cells again. Hold waits for the routed repair.
+The drain select wires round the queue stack are longer than their placed
+trees, and this repair took the worst end of run R19 from -2.44 to
+-0.77 ns. The ``scan_en`` tree, whose leaves were grouped on the global
+placement, is released to the slew repair here, since one leaf of run R21
+reached clock gates 1.6 mm away.
 
 Fill cells are placed ahead of detailed routing (``flow/route_fill.tcl``),
 as they then come out clean. They are fill cells alone, because decap cells
@@ -542,8 +579,12 @@ Setup and hold are then repaired on the routed database with extracted
 wires (``flow/route_eco.tcl``): the fill cells are taken out, the layout
 tool's routed repair (``tools/eco.tcl``) resizes and buffers in rounds that
 it routes and extracts again, and undoes a round that makes timing worse,
-with a hold margin of 0.1 ns. The databases before and after it are kept,
-and its timing is reported in ``5_eco_timing.rpt``. The fill step, the
+with a hold margin of 0.1 ns and a setup margin of 0.2 ns, in up to six
+rounds. The sign-off extraction scales the rules' wire capacitance by 1.12
+at the slow corner, and the repair's fill share of 0.012 puts the same 12%
+on the wires near its target. The databases before and after it are kept,
+and its timing, on the extracted wires without that scaling, is reported in
+``5_eco_timing.rpt``. The fill step, the
 final report and the GDS merged with the SRAMs' GDS follow.
 
 ``scripts/congestion_map.py`` draws the overflow of the global routes from

@@ -163,7 +163,7 @@ buffers itself, its driver (``sg13g2_buf_4`` in the SDC) reached a slew of
    =======  =================  =========  ===================
    Level    Cell               Buffers    Longest leg (um)
    =======  =================  =========  ===================
-   1        ``sg13g2_buf_2``   3233       239
+   1        ``sg13g2_buf_4``   3233       239
    2        ``sg13g2_buf_4``   405        319
    3        ``sg13g2_buf_8``   51         500
    4        ``sg13g2_buf_8``   7          745
@@ -178,9 +178,17 @@ corner, most of it on the two longest legs. Before the step, the repair had left
 3,360 buffers and 1,265 inverters on ``scan_en``, up to 38 deep and with up to
 23 pins on one net.
 
-The tree's buffers and nets are marked dont_touch. Without that, the repairs
-of placement rebuilt the tree into 4,524 buffers and inverters, up to 43
-deep, as they treat it like any other net.
+The leaves are ``sg13g2_buf_4`` since run R19: with ``sg13g2_buf_2`` the
+leaves in the calibration channels gave SCE pins 2.59 ns of slew, over the
+limit of 2.51 ns (run R17). The buffers and nets of the two lower levels are
+marked dont_touch through placement and the tree stage. Without that, the
+repairs of placement rebuilt the tree into 4,524 buffers and inverters, up
+to 43 deep, as they treat it like any other net. The levels above are left
+to the repair of slew and load, since their legs run up to 2.7 mm and a
+level 4 buffer gave level 3 inputs 2.81 ns of slew in run R17. At global
+route the whole tree is released to that repair, because some loads no
+longer stand near the leaf that was grouped for them on the global
+placement (1.6 mm in run R21).
 
 Timed at the functional period, the tree's delay would miss setup at the
 ``clk`` SCE pins by up to 0.62 ns

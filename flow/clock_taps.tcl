@@ -142,11 +142,14 @@ proc load_count {net} {
 # Delay buffers between the tap and the pins, while the lead overshoots the
 # middle of the window by 0.02 ns. The open timer reads these taps up to
 # 0.1 ns further ahead than the layout tool does, so they aim at the middle.
+# The last buffer drives the wire to the pins, which for a calibration SRAM
+# runs into its closed channel from outside: a buf_2 there gave the clock
+# pin 0.85 ns of slew, and the SRAM's hold time rose to 1.23 ns (R22).
 proc trim_lead {clock_pins partners tap_name aim} {
   set delays 0
-  while {[mean_arrival $partners] - [mean_arrival [get_pins $clock_pins]] > $aim + 0.02 && $delays < 6} {
+  while {[mean_arrival $partners] - [mean_arrival [get_pins $clock_pins]] > $aim + 0.02 && $delays < 10} {
     incr delays
-    insert_buffer -load_pins $clock_pins -load_pins_on_diff_nets -buffer_cell sg13g2_buf_2 \
+    insert_buffer -load_pins $clock_pins -load_pins_on_diff_nets -buffer_cell sg13g2_buf_8 \
       -buffer_name ${tap_name}_delay -net_name ${tap_name}_delay_net
     update_arrivals
   }
