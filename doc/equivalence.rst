@@ -20,9 +20,8 @@ The placed and the final routed netlists are each compared with the copy of
 the synthesized netlist that ``equiv-synth`` has just proved, register by
 register, so that the two proofs chain to the RTL. Their copies go without
 ``scan_out``, without the cells that drive nothing (fill, tap, antenna), and
-with each clone of the cloning step folded into its original, which is done
-only where every input of the clone comes from its original's nets through
-buffers and inverters. The checks are listed below.
+with each clone of the cloning step folded into its original (section 4).
+The checks are listed below.
 
 .. table:: Equivalence checks
 
@@ -104,8 +103,26 @@ also with both resets named. Register by register, a clone has no partner
 at all. A clone named ``<original>_clone<k>`` is
 therefore folded into its original in the copy when its cell differs at
 most in drive strength and each of its inputs comes from the original's net
-through buffers and inverters alike. Buffer and inverter copies on the way
-to a clone's loads are folded the same way. Any other clone stops the check.
+through buffers and an even or odd number of inverters alike, or from a tie
+of the same value. All clones are first taken as folded, and those whose
+inputs then differ are dropped until none is left, which folds rings of
+clones that feed one another through their scan inputs. A clone on such a
+ring must have a reset, or the check stops, because a difference at
+power-up could otherwise circulate.
+
+The repairs after cloning resize, rebuffer and swap the buffer and inverter
+copies that the cloning step made, so that a copy's name no longer says
+what it computes: in the routed netlist of run R17 the copy
+``u_queue._07784__clone1`` gives the complement of its original's value,
+as the repairs put three inverters in front of the original. A copy is
+therefore folded into a net of the same root and parity that no copy
+drives, and one without such a net stays in the copy as plain logic, which
+the checker compares as any other gate. Where the repairs rebuilt the D
+logic of a clone (two clones of ``s07_numb[42]`` in R17), the clone stays
+with its outputs open and a copy of its original's register under the
+clone's name joins the proved synthesized netlist, so that the checker
+proves the two D inputs equal. A clone whose clock or reset input differs
+from its original's stops the check.
 
 The results are given below.
 
@@ -119,12 +136,16 @@ The results are given below.
                                                                    register by register
    ``equiv-placed``            placed, 7 flop clones and one       proved, 8 clones        3 s     0.4 GB
                                inverter copy                       folded
-   ``equiv-final``             clock tree netlist, 5 flop clones,  proved, 65 cells        4 s     0.5 GB
-                               65 fill, decap and antenna cells    dropped, 5 clones
-                                                                   folded
+   ``equiv-final``             routed, run R17                     proved, 79,833 points,  4 s     0.5 GB
+                                                                   1,499 clones and 2,746
+                                                                   copies folded
+   ``equiv-final``             routed, run R23                     proved, 2,034 clones    3 s     0.4 GB
+                                                                   and 3,611 copies folded
    ``equiv-placed-broken``     placed, one gate's inputs swapped   different, 1 point      3 s     0.4 GB
    ``equiv-final-broken``      as ``equiv-final``, one gate's      different, 1 point      3 s     0.4 GB
                                inputs swapped
+   ``equiv-final-clone-``      routed R17, one clone's D pin on    different, 1 point      4 s     0.5 GB
+   ``broken``                  another register's net
    ==========================  ==================================  ======================  ======  ========
 
 The wall times of the layout checks do not include ``equiv-synth``, which
@@ -137,15 +158,16 @@ pin of ``gen_lane[0].u_lane.s05_sfd[12]`` as the one point that differs and
 the swapped gate (``gen_lane[0].u_lane._26980_``) named first among the
 cells to mend.
 
-A copy in which one clone took its D pin from another flop stopped before
-the checker ran, with ``cannot fold u_cfd.threshold_q[7]$_DFFE_PP__clone1:
-D not from the nets of u_cfd.threshold_q[7]$_DFFE_PP_``.
+``equiv-final-clone-broken`` moves one clone's D pin to another register's
+net before the fold, which then leaves that pin to the checker: on the R17
+routed netlist the checker proved the copy different at
+``gen_lane[0].u_lane.bus_even[0]$_DFF_P__clone1``. A copy with a clone's
+reset pin moved stopped the fold before the checker ran, and so did the two
+rebuilt clones of R17 when the fold was run without its witness registers.
 
-No final netlist of the flow existed yet, so ``equiv-final`` was run on the
-netlist of the clock tree database of the same run, with the cells and
-clones above added by a script. The flow's own clones, its routed netlist
-and the proofs on the present RTL are still to be run. Folding takes each
-clone to power up as its original does, so the first cycle after power-up
-of a clone without a reset is not compared. The failing case of the
+Folding takes each clone to power up as its original does, so the first
+cycle after power-up of a clone without a reset is not compared. The
+witness registers of rebuilt clones are proved in the functional mode only
+(``scan_en`` = 0), as the whole check is. The failing case of the
 synthesized netlist was not run again, and on that copy the checker had
 given no answer after 964 s.
