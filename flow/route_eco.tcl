@@ -28,6 +28,24 @@ if {[catch {source $::env(LAYOUT_ECO_TCL)} message]} {
   puts "route_eco: the routed repair did not run: $message"
 }
 
+# A net that shares its name with an instance makes the written netlist
+# unreadable to the sign-off's synthesis ("Failed to detect width for
+# identifier"): the cloning step names each clone and its copies' nets after
+# the cell, 6,464 nets in R24. Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet "${name}_net"] ne "NULL"} {
+      error "route_eco: ${name}_net exists already"
+    }
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "route_eco: $renamed nets renamed apart from their cells"
+
 write_db $::env(RESULTS_DIR)/5_2_route_after_eco.odb
 eco_extract
 set ::timing_report 5_eco_timing.rpt
