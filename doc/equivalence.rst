@@ -137,10 +137,10 @@ The results are given below.
    ``equiv-placed``            placed, 7 flop clones and one       proved, 8 clones        3 s     0.4 GB
                                inverter copy                       folded
    ``equiv-final``             routed, run R17                     proved, 79,833 points,  4 s     0.5 GB
-                                                                   1,499 clones and 2,746
+                                                                   1,499 clones, 2,746
                                                                    copies folded
-   ``equiv-final``             routed, run R23                     proved, 2,034 clones    3 s     0.4 GB
-                                                                   and 3,611 copies folded
+   ``equiv-final``             routed, run R23                     proved, 2,034 clones,   3 s     0.4 GB
+                                                                   3,611 copies folded
    ``equiv-placed-broken``     placed, one gate's inputs swapped   different, 1 point      3 s     0.4 GB
    ``equiv-final-broken``      as ``equiv-final``, one gate's      different, 1 point      3 s     0.4 GB
                                inputs swapped

@@ -17,7 +17,7 @@ those after the tree, because the global routes were either overflowed or
 not repaired, and overflow is the router's count against the reduced layer
 capacities. DRC is the detailed router's marker count. Area is the
 standard-cell area without macros. A dash marks a figure that the stage
-does not give. R17's timing is the sign-off command's on the routed,
+does not give. From R17 on, timing is the sign-off command's on the routed,
 extracted layout (setup at the slow corner, hold at the fast one).
 
 .. table:: Runs
@@ -43,6 +43,12 @@ extracted layout (setup at the slow corner, hold at the fast one).
    R16    drain nand4 split            detail rt.   -0.168    -1.385      +0.100    52,583    3,008  -               ``r16_nand4_split.rst``
    R17    select by side (RTL)         routed       -1.417    -117.3      -0.017    52,241    0      3,123,490       ``r17_select_by_side.rst``
    R18    middle select in channel 3   detail rt.   -0.342    -15.57      +0.100    51,744    -      -               ``r17_select_by_side.rst``
+   R19    estimates by rules           routed       -1.392    -16.86      -0.155    33,949    0      3,102,689       ``r19_estimates_by_rules.rst``
+   R20    vias at LEF resistance       routed       -0.877    -4.736      -0.061    57,847    0      3,150,932       ``r20_via_resistance.rst``
+   R21    routed repair fill share     routed       -0.690    -9.624      -0.118    57,847    0      3,157,143       ``r21_fill_share.rst``
+   R22    reset tree                   routed       -0.180    -1.623      -0.081    51,733    0      3,129,178       ``r22_reset_tree.rst``
+   R23    ties past halo, scan_en      routed       -0.056    -0.293      -0.015    36,608    0      -               ``r23_ties_past_halo.rst``
+   R24    SRAM taps of buf_8           routed       met       0           met       52,259    0      -               ``r24_sram_taps.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 2 Checks seen failing

@@ -2,9 +2,9 @@
 .. r21_fill_share.rst  Routed repair on the sign-off's wire capacitance
 .. ============================================================================
 
-=============================================
+===============================================
 R21 Routed repair on the sign-off's capacitance
-=============================================
+===============================================
 
 R21 gives the routed repair six rounds and a fill share of 0.012, so that it
 prices the wires near its target 12% heavier, as the sign-off extraction
