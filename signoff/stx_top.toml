@@ -73,3 +73,8 @@ reason = "test_mode bypasses the reset synchronizers, so in shift the resets com
 what   = "unread_input"
 names  = ["s_axi_awprot", "s_axi_arprot"]
 reason = "AXI4-Lite protection bits carry nothing this block uses"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words: address bits 1 and 0 are ignored (interface document, section 3)"
