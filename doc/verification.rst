@@ -307,7 +307,10 @@ the reset at 6.7 ns or later, with ``CTRL`` read as 0. Without delays only
 the order of the reset against the ``clk`` edges matters, so the 100 ps
 steps fall into two classes; with the delays of the synthesized netlist
 (an SDF written by hand, not by a make target) all 536 cases passed in
-55 minutes.
+55 minutes. On the routed netlist of run R24, without delays, all 536 cases
+pass in 51 s, and ``make reset-xcheck`` finds the seven outputs known as on
+the synthesized netlist. The sweep with the routed netlist's own delays was
+not run.
 
 6 Mutants
 =========
