@@ -584,7 +584,11 @@ rounds. The sign-off extraction scales the rules' wire capacitance by 1.12
 at the slow corner, and the repair's fill share of 0.012 puts the same 12%
 on the wires near its target. The databases before and after it are kept,
 and its timing, on the extracted wires without that scaling, is reported in
-``5_eco_timing.rpt``. The fill step, the
+``5_eco_timing.rpt``. Every net that shares its name with a cell then takes
+the suffix ``_net``, because a netlist in which a wire and an instance have
+one name can't be read by the sign-off command's synthesis. The cloning step
+names each clone's and copy's net after its cell (6,464 nets in run R24),
+and the SRAM ties have had nets of their own name since run R19. The fill step, the
 final report and the GDS merged with the SRAMs' GDS follow.
 
 ``scripts/congestion_map.py`` draws the overflow of the global routes from
