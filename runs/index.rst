@@ -47,8 +47,8 @@ extracted layout (setup at the slow corner, hold at the fast one).
    R20    vias at LEF resistance       routed       -0.877    -4.736      -0.061    57,847    0      3,150,932       ``r20_via_resistance.rst``
    R21    routed repair fill share     routed       -0.690    -9.624      -0.118    57,847    0      3,157,143       ``r21_fill_share.rst``
    R22    reset tree                   routed       -0.180    -1.623      -0.081    51,733    0      3,129,178       ``r22_reset_tree.rst``
-   R23    ties past halo, scan_en      routed       -0.056    -0.293      -0.015    36,608    0      -               ``r23_ties_past_halo.rst``
-   R24    SRAM taps of buf_8           routed       met       0           met       52,259    0      -               ``r24_sram_taps.rst``
+   R23    ties past halo, scan_en      routed       -0.056    -0.293      -0.015    36,608    0      3,163,800       ``r23_ties_past_halo.rst``
+   R24    SRAM taps of buf_8           routed       met       0           met       52,259    0      3,144,021       ``r24_sram_taps.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 2 Checks seen failing

@@ -52,3 +52,85 @@ them, and they were removed:
 The routed netlist of R24 is proved equal to the RTL: 2,034 register
 clones and 4,355 buffer and inverter copies folded, 75 copies left to the
 checker as logic, exit 0.
+
+Whole sign-off
+--------------
+
+The sign-off command's whole run on R24 (commit 4d7ed04) read the routed
+DEF and the GDS merged with the SRAMs' GDS, in both modes at the three
+corners. The verdict lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  bench        12 of 12 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      16 of 16 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  power        4 of 4 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   OPEN  clocks       14 of 16 items passed
+     fail slew/func/typ_1p20V_25C: 353.7 ps (at most 150),
+          u_ingress.cal_q[3][43]$_DFF_P_/CLK; 44 of 27803 pins over
+   PASS  sdc          21 of 21 items passed
+   FAIL  rtl          4 of 6 items passed
+     fail registers: 11190 of 27352 registers' next states differ from the RTL
+     fail macros: 269 of 2052 macro inputs differ from the RTL
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          12 of 12 items passed
+
+DRC had not ended when this record was written: of the kit's extra rule
+sets, 1, 2, 3 and 5 had ended with no marker after 20 to 52 minutes each,
+and sets 0 and 4 and the main deck in tiles were still running after 77
+minutes.
+
+An earlier start of the same run (commit b9ff016) was stopped by the
+machine's out-of-memory killer at 1,112 s, while the continuous
+integration ran beside it; its structure check had failed on the AXI
+address bits 1 and 0, which the interface document ignores and which are
+now allowed as unread inputs.
+
+The clock pins over the typical corner's 150 ps are those of capture
+registers in the calibration channels, whose placement blockage keeps the
+tree's buffers out: the leaf of ``u_ingress.cal_q[3][36]`` to ``[43]``, a
+``buf_16``, stands south of ``g_cal[3]``, and its net runs 2.1 mm round the
+SRAM into the channel. The rtl check found no partner for 1,965 of the
+2,034 register clones, and so left 11,155 registers and 269 SRAM inputs
+behind them unmatched (35 registers differ and 16 are undecided on the
+clones' free outputs). The same command's equiv check of the routed netlist
+against the synthesized one passes, and the equivalence checker proves the
+synthesized netlist equal to the RTL and the routed one equal to the
+synthesized; both rows stand in the pending list, the rtl rows as tool
+rows.
+
+The project's checks on the routed database (``make signoff``'s own part):
+
+.. table:: Own checks on the routed database (R24)
+
+   ==================================  ===========================================
+   Check                               Result
+   ==================================  ===========================================
+   Scan chains, shift test             pass
+   Sinks per flop                      pass, none over 24
+   Loop latency                        pass, 28 cycles in both lanes
+   Stage balance                       pass, worst stage 5.925 ns (s07)
+   Utilization                         66.6% without fill (limit 66%), listed
+   Clock trees                         0.112 ns apart; leads of ``g_cal[0]`` and
+                                       ``g_cal[1]`` 0.194 and 0.187 ns, listed
+   Reset X check, reset sweep          pass, also the sweep on the routed netlist
+   ==================================  ===========================================
