@@ -94,10 +94,10 @@ corners. The verdict lines:
    PASS  routing      6 of 6 items passed
    PASS  lvs          12 of 12 items passed
 
-DRC had not ended when this record was written: of the kit's extra rule
-sets, 1, 2, 3 and 5 had ended with no marker after 20 to 52 minutes each,
-and sets 0 and 4 and the main deck in tiles were still running after 77
-minutes.
+DRC had not ended when this record was written. The kit's main deck
+(front end, back end and wells, in tiles) ended with no marker, as did the
+extra rule sets 1, 2, 3 and 5 after 20 to 52 minutes each; extra sets 0
+and 4 were still running after 90 minutes.
 
 An earlier start of the same run (commit b9ff016) was stopped by the
 machine's out-of-memory killer at 1,112 s, while the continuous

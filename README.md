@@ -65,7 +65,7 @@ holds the excerpts.
 | equiv (routed against synthesized netlist), power, IR drop, LVS | pass |
 | clocks | open: clock pin slew at the typical corner in the calibration channels |
 | rtl | fail: register clones without a partner; the rows were listed after this run, with reasons beginning `tool:` |
-| DRC | not ended when this table was written: the extra rule sets 1, 2, 3 and 5 ended with no marker; sets 0 and 4 and the main deck in tiles were still running |
+| DRC | the main deck (front end, back end, wells, in tiles) and the extra rule sets 1, 2, 3 and 5 ended with no marker; extra sets 0 and 4 had not ended when this table was written |
 
 The rtl check found no partner for most register clones of the cloning
 step, and so left the registers behind them unmatched. Its own equiv check
