@@ -2,7 +2,7 @@
 # signoff.mk  Sign-off runs and the project's own checks
 # ============================================================================
 
-.PHONY: signoff-function early sinks signoff
+.PHONY: signoff-function early sinks signoff signoff-drc-extra
 
 SIGNOFF_CONFIG := signoff/stx_top.toml
 SIGNOFF_OUT    := build/signoff
@@ -31,6 +31,16 @@ signoff: gds final-netlist
 	  $(MAKE) --no-print-directory final-checks; checks=$$?; \
 	  echo "signoff: command exit $$verdict, own checks exit $$checks"; \
 	  [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
+# The kit's extra rule sets, which the whole run leaves out (see [decks] in
+# the configuration), on the same GDS: a copy of the configuration with
+# them switched on, and only the drc check. Each set runs on one thread and
+# takes hours at this die size.
+signoff-drc-extra: gds
+	mkdir -p $(SIGNOFF_OUT)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '/^include = /a name = "stx_top"' $(SIGNOFF_CONFIG) > $(SIGNOFF_OUT)/stx_top_extra.toml
+	grep -q '^extra_rules = true$$' $(SIGNOFF_OUT)/stx_top_extra.toml
+	signoff run $(SIGNOFF_OUT)/stx_top_extra.toml --only drc --out $(SIGNOFF_OUT)/drc_extra
 
 # ----------------------------------------------------------------------------
 # Own checks

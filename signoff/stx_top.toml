@@ -78,3 +78,15 @@ reason = "AXI4-Lite protection bits carry nothing this block uses"
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words: address bits 1 and 0 are ignored (interface document, section 3)"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rule sets are left out of the whole run, as a release of
+# over 10,000 cells leaves them out. On R24, sets 1, 2, 3 and 5 ended with
+# no marker, and sets 0 and 4 had not ended after more than two hours of a
+# single thread each. 'make signoff-drc-extra' runs them on their own; its
+# outcome is in runs/ and in the README's sign-off table.
+[decks]
+extra_rules = false
