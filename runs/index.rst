@@ -49,6 +49,8 @@ extracted layout (setup at the slow corner, hold at the fast one).
    R22    reset tree                   routed       -0.180    -1.623      -0.081    51,733    0      3,129,178       ``r22_reset_tree.rst``
    R23    ties past halo, scan_en      routed       -0.056    -0.293      -0.015    36,608    0      3,163,800       ``r23_ties_past_halo.rst``
    R24    SRAM taps of buf_8           routed       met       0           met       52,259    0      3,144,021       ``r24_sram_taps.rst``
+   R25    clock leaves in channels     routed       +0.020    0           met       35,978    0      3,118,997       ``r25_channel_clock.rst``
+   R26    R25, leaves only, twins      routed       -0.084    -0.239      met       45,963    0      -               ``r25_channel_clock.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 2 Checks seen failing
