@@ -53,6 +53,10 @@ extracted layout (setup at the slow corner, hold at the fast one).
    R26    R25, leaves only, twins      routed       -0.084    -0.239      met       45,963    0      -               ``r25_channel_clock.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
+``signoff.csv`` holds the main figures of the sign-off command's whole run
+on R24; the command wrote it (``signoff run signoff/stx_top.toml --record``)
+for its record check, which holds later runs within 2% of it.
+
 2 Checks seen failing
 =====================
 

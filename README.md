@@ -30,7 +30,7 @@ corners, with 5% derate and 0.2 ns setup and 50 ps hold uncertainty.
 | Core clock | 6.667 ns at the slow corner, setup met in every mode and corner | met: sign-off slack check 39 of 39 items, both modes, three corners | R24 |
 | Hold | met at every corner | met at the slow, typical and fast corners in both modes | R24 |
 | Slew, load, fanout | Liberty's and the SDC's limits, 8 loads | met, 19 of 19 items | R24 |
-| Clock pin slew | at most 150 ps at the typical corner | 353.7 ps on 44 of 27,803 clock pins (calibration capture registers), listed | R24 |
+| Clock pin slew | at most 150 ps at the typical corner | 353.7 ps on 44 of 27,803 clock pins (calibration capture registers), listed; 96.2 ps with the leaves in the channels, a run that missed setup | R24, R26 |
 | Throughput | hit interval x lanes at most 96 | 48.00 x 2 = 96.0 | sign-off bench, workload run |
 | Lanes | 2 to 5, placed count nearest 105,000 | 2 | R01, R04 |
 | Placed cells | about 105,000 (ceiling 210,000) | 167,174 routed without fill, 3,144,021 um2 | R24 |
@@ -45,35 +45,55 @@ corners, with 5% derate and 0.2 ns setup and 50 ps hold uncertainty.
 | Equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved; sign-off's equiv check passes | R24 |
 | Reset | no control output unknown after reset; R6 sweep | routed netlist known after reset; 536 sweep cases pass on the synthesized and the routed netlist, without delays | R24 |
 | Mutants | 26 of 30 and 14 of 20 caught | pass (survivors in `doc/verification.rst`) | sign-off mutants run |
-| Coverage | 90% of lines and branches | passes, 3 of 3 items | R24 |
+| Coverage | 90% of lines and branches | 99.71% of lines, 98.54% of branches | R24 |
 | DRC, LVS, IR drop, power | sign-off | see the sign-off section below | R24 |
 
 ## Sign-off
 
 `make signoff` runs the sign-off command on the routed DEF and GDS of R24 in
 both modes at the three corners, and then the project's own checks of the
-routed database. The command's whole run on R24 (commit 4d7ed04, pending
-list as of that commit) gave the results below. Its misses are listed in
-`signoff/pending` with their figures and causes; `runs/r24_sram_taps.rst`
-holds the excerpts.
+routed database. The command's whole run on R24 (configuration of commit
+1133959, with `--record`) ended `SIGNOFF OPEN stx_top (not signed off): 27
+passed; open: rtl, clocks`. Its misses are listed in `signoff/pending` with
+their figures and causes; `runs/r24_sram_taps.rst` and
+`runs/evidence/r24_signoff_whole.txt` hold the excerpts, and
+`runs/signoff.csv` holds the run's main figures, written by the sign-off
+command's `--record` for its record check.
 
 | Checks | Result |
 |---|---|
-| lock, design, size, bench, structure, mutants, coverage, gatesim | pass |
+| lock, design, size, bench, structure, mutants, coverage, gatesim | pass; coverage 99.71% of lines, 98.54% of branches |
 | placement, grid, macros, routing, antenna, parasitics, corners | pass |
-| slack, electrical, constrained, exceptions, sdc, crossings | pass |
-| equiv (routed against synthesized netlist), power, IR drop, LVS | pass |
-| clocks | open: clock pin slew at the typical corner in the calibration channels |
-| rtl | fail: register clones without a partner; the rows were listed after this run, with reasons beginning `tool:` |
-| DRC | the main deck (front end, back end, wells, in tiles) and the extra rule sets 1, 2, 3 and 5 ended with no marker; extra sets 0 and 4 had not ended when this table was written |
+| slack, electrical, constrained, exceptions, sdc, crossings | pass; setup +0.220 ns, hold +0.082 ns |
+| equiv (routed against synthesized netlist), power, IR drop, LVS | pass; 146.38 mW, IR drop 2.65 mV (0.22%) |
+| DRC | pass, 3 of 3: the kit's main deck (front end, back end, wells, in tiles) with no marker; the extra rule sets are left out of the whole run (see below) |
+| clocks | open: 353.7 ps of clock pin slew at the typical corner on 44 capture registers in the calibration channels (limit 150 ps) |
+| rtl | open, rows with reasons beginning `tool:`: register clones without a partner |
+| goals | pass |
+| frozen, rebuilt, levels, faults | not applicable (nothing listed) |
+
+The kit's extra DRC rule sets are left out of the whole run
+(`[decks] extra_rules = false`, which the command prints on every run), as
+a release of over 10,000 cells leaves them out: on R24, sets 0 and 4 had
+not ended after more than two hours on one thread each. Sets 1, 2, 3 and 5
+ended with no marker on R24. `make signoff-drc-extra` runs all six alone;
+its run on R24 is in the row below.
+
+| Extra rule sets, `make signoff-drc-extra` on R24 | Result |
+|---|---|
+| sets 0 to 5 | running when this table was written |
 
 The rtl check found no partner for most register clones of the cloning
-step, and so left the registers behind them unmatched. Its own equiv check
-of the routed netlist passes, and the equivalence checker's proofs
+step, and so left the registers behind them unmatched; tried again with
+version 1.6d of the command, it gave the same counts. Its own equiv check of
+the routed netlist passes, and the equivalence checker's proofs
 (`make equiv-synth equiv-final`, run in CI) chain the routed netlist to the
 RTL; they stand in for the rtl check, which stays open with a reason
 beginning `tool:`. The project's own checks on R24 pass except utilization
-(66.6%) and the leads of two calibration SRAM clocks, both listed.
+(66.6%) and the leads of two calibration SRAM clocks, both listed. Runs R25
+and R26 moved the clock leaves into the calibration channels, which cleared
+the clock pin slew and the two leads but missed setup or the tree gap
+(`runs/r25_channel_clock.rst`); R24 stays the layout of this pass.
 
 ## Using the repository
 
@@ -90,7 +110,8 @@ lists it. The whole run took 52 minutes on a clean clone of commit e81f7f0,
 22 of them in the sign-off command's routed checks, and it rebuilt R24's
 routed DEF bit for bit.
 `make signoff` builds to GDS and runs the whole sign-off and every check of
-the project on the routed database. `make bench` runs the top-level
+the project on the routed database, and `make signoff-drc-extra` the
+kit's extra DRC rule sets alone on the same GDS. `make bench` runs the top-level
 testbench alone, and `make flow` the flow through placement.
 
 The sign-off command `signoff` and the tools named in [tools/](tools/) must
