@@ -106,9 +106,12 @@ sign-off, then the clock tree, routing and the routed repair, the sign-off
 command's placement, macro, grid, routing, antenna, slack, limit and
 constraint checks on the routed layout, the proof of the routed netlist and
 its sinks and scan checks. A failure passes only where `signoff/pending`
-lists it. The whole run took 52 minutes on a clean clone of commit e81f7f0,
-22 of them in the sign-off command's routed checks, and it rebuilt R24's
-routed DEF bit for bit.
+lists it. The whole run took 50 minutes on a clean clone of commit 5152fee
+with an empty home folder, 21 of them in the sign-off command's routed
+checks, while the extra DRC rule sets ran beside it; all 21 stages passed
+and it rebuilt R24's routed DEF bit for bit. CI needs about 10 GB of free
+disk for its build folder (9.1 GB in an earlier rehearsal): a run on a full
+disk failed in compiling and synthesis.
 `make signoff` builds to GDS and runs the whole sign-off and every check of
 the project on the routed database, and `make signoff-drc-extra` the
 kit's extra DRC rule sets alone on the same GDS. `make bench` runs the top-level
