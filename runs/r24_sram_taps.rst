@@ -122,6 +122,9 @@ SRAM inputs behind them, so the rows stay as tool rows.
 The extra rule sets alone (``make signoff-drc-extra``): on the first start,
 sets 1, 2, 3 and 5 ended with no marker after 20 to 52 minutes each; the
 outcome of the run of their own is in the README's sign-off table.
+That run (started 04:36) ended sets 1, 2, 3 and 5 and the main deck in 21
+to 81 minutes and set 4 after 3 h 22 min, each with no marker in its report
+file; set 0 was still running after 3 h 40 min, so the run has no verdict.
 
 An earlier start (commit b9ff016) was stopped by the machine's
 out-of-memory killer at 1,112 s, while the continuous integration ran

@@ -81,7 +81,9 @@ its run on R24 is in the row below.
 
 | Extra rule sets, `make signoff-drc-extra` on R24 | Result |
 |---|---|
-| sets 0 to 5 | running when this table was written |
+| sets 1, 2, 3, 5 and the main deck | ended; their report files hold no marker (sets 1 to 3 and 5 in 21 to 57 minutes) |
+| set 4 | ended after 3 h 22 min; its report file holds no marker |
+| set 0 | still running after 3 h 40 min when the session had to land, so this run has no verdict line; the sign-off command's verdict on the extra rules is missing |
 
 The rtl check found no partner for most register clones of the cloning
 step, and so left the registers behind them unmatched; tried again with
