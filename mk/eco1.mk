@@ -1,0 +1,199 @@
+# ============================================================================
+# eco1.mk  Functional ECO 1 on the routed layout of release 1.0
+# ============================================================================
+
+.PHONY: eco1-src eco1-synth eco1-cones eco1-route eco1-netlist eco1-function eco1-routed-check \
+        eco1-equiv eco1-checks eco1-signoff eco1-picture eco1-sdf-sim-slow eco1-sdf-sim-fast \
+        eco1-cases-slow eco1-cases-fast
+
+# Release 1.0's RTL, testbench and flow stay as they are, so make still
+# builds R30. The ECO patches a copy of rtl/ and tb/, synthesizes it with
+# the frozen settings and changes R30's routed database by a script.
+ECO1_DIR      := $(BUILD)/eco1
+ECO1_SRC      := $(ECO1_DIR)/src
+ECO1_PATCHES  := eco/eco1_rtl.patch eco/eco1_tb.patch
+ECO1_SYNTH    := $(ECO1_DIR)/synth
+ECO1_NETLIST  := $(ECO1_SYNTH)/stx_top.v
+ECO1_FLOW     := $(ECO1_DIR)/flow
+ECO1_RESULTS  := $(ECO1_FLOW)/results/ihp-sg13g2/stx_top/base
+ECO1_STAMPS   := $(ECO1_DIR)/stamps
+ECO1_FINAL    := $(ECO1_DIR)/final
+ECO1_CONFIG   := signoff/stx_top_eco1.toml
+ECO1_SOURCES   = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.v))
+
+# the patched RTL in the frozen flow's order, package first, for a recipe
+ECO1_RTL = $$(echo $(ECO1_SRC)/rtl/stx_pkg.sv $$(ls $(ECO1_SRC)/rtl/*.sv | grep -v '/stx_pkg\.sv$$' | sort))
+
+# A stage runs again when its inputs' content changes, as in mk/flow.mk.
+define eco1_stage
+hash=$$(sha256sum $(2) | cut -c1-64 | sha256sum | cut -c1-64); \
+if [ "$$(cat $(ECO1_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] && ls $(3) > /dev/null 2>&1; then \
+  echo "eco1 $(1): inputs unchanged"; \
+else \
+  rm -f $(ECO1_STAMPS)/$(1) && mkdir -p $(ECO1_STAMPS) && \
+  { $(4); } && echo "$$hash" > $(ECO1_STAMPS)/$(1); \
+fi
+endef
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+# Each patch must apply with no fuzz and no offset.
+ECO1_SRC_RUN = rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp -r rtl tb $(ECO1_SRC)/ && \
+  for patch in $(ECO1_PATCHES); do \
+    ( cd $(ECO1_SRC) && patch -p1 -F0 -N --dry-run < $(ROOT)/$$patch ) > $(ECO1_DIR)/patch.log 2>&1 \
+      || { cat $(ECO1_DIR)/patch.log; echo "eco1-src: $$patch does not apply"; exit 1; }; \
+    if grep -Eq 'offset|fuzz' $(ECO1_DIR)/patch.log; then \
+      cat $(ECO1_DIR)/patch.log; echo "eco1-src: $$patch applies only with an offset or fuzz"; exit 1; fi; \
+    ( cd $(ECO1_SRC) && patch -p1 -F0 -N -s < $(ROOT)/$$patch ) || exit 1; \
+    echo "eco1-src: $$patch applies cleanly"; \
+  done && \
+  python3 scripts/eco_design.py design.json $(ECO1_SRC) $(ECO1_DIR)/design.json
+
+eco1-src:
+	@mkdir -p $(ECO1_DIR)
+	@$(call eco1_stage,src,$(ECO1_PATCHES) $(ECO1_SOURCES) design.json scripts/eco_design.py,$(ECO1_DIR)/design.json,$(ECO1_SRC_RUN))
+
+# ----------------------------------------------------------------------------
+# Synthesis and changed cones
+# ----------------------------------------------------------------------------
+
+# The stamp is the one that make synth keeps, so that the proof's own call
+# of it finds the netlist current.
+eco1-synth: eco1-src
+	@$(call eco1_stage,synth,$(SYNTH_TOOL_INPUTS) $(ECO1_RTL) $(FLOW_SDC),$(ECO1_NETLIST),$(ECO1_SYNTH_RUN))
+
+ECO1_CONES_RUN = python3 scripts/eco_cones.py $(FLOW_NETLIST) $(ECO1_NETLIST) \
+  --scope u_axi. --scope 'u_regs.clk_ready$$' $(addprefix --liberty ,$(SLOW_LIBERTY)) \
+  --tcl $(ECO1_DIR)/cones.tcl --report $(ECO1_DIR)/cones.rpt
+
+eco1-cones: synth eco1-synth
+	@$(call eco1_stage,cones,scripts/eco_cones.py $(FLOW_NETLIST) $(ECO1_NETLIST),$(ECO1_DIR)/cones.tcl,$(ECO1_CONES_RUN))
+	@head -4 $(ECO1_DIR)/cones.rpt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The stage starts from a copy of R30's final database and ends, as the
+# flow does, with the finish and GDS steps.
+ECO1_ROUTE_INPUTS := flow/eco1.tcl flow/eco_netlist.tcl tools/eco1_route.tcl tools/eco1.mk
+ECO1_ROUTE_RUN = rm -rf $(ECO1_FLOW) && mkdir -p $(ECO1_RESULTS) && \
+  cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco_start.odb && \
+  cp $(FLOW_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc && \
+  { $(ECO1_LAYOUT_STAGE) > $(ECO1_DIR)/eco1_stage.log 2>&1 || { tail -20 $(ECO1_DIR)/eco1_stage.log; exit 1; }; } && \
+  rm $(ECO1_RESULTS)/eco_start.odb && \
+  { $(ECO1_LAYOUT_FINISH) > $(ECO1_DIR)/eco1_finish.log 2>&1 || { tail -20 $(ECO1_DIR)/eco1_finish.log; exit 1; }; } && \
+  grep '^eco1:\|^eco_netlist:' $(ECO1_DIR)/eco1_stage.log
+
+eco1-route: route eco1-cones
+	@$(call eco1_stage,route,$(ECO1_ROUTE_INPUTS) $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/route,$(ECO1_RESULTS)/6_final.gds,$(ECO1_ROUTE_RUN))
+
+eco1-picture: eco1-route
+	$(MAKE) --no-print-directory unit-picture UNIT_PICTURE_DEF=$(ECO1_RESULTS)/6_final.def \
+	  UNIT_PICTURE_PNG=$(ECO1_DIR)/stx_top_units.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# the bench, mutants and coverage on the patched RTL
+eco1-function: eco1-src
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco1_function
+
+# the routed checks, the frozen comparison with R30 and the proof against
+# the patched RTL's netlist
+eco1-routed-check: eco1-route
+	signoff run $(ECO1_CONFIG) --only $(ROUTED_CHECKS),frozen --out $(SIGNOFF_OUT)/eco1_routed
+
+# the whole run, then the own checks of the ECO's database
+eco1-signoff: eco1-route eco1-netlist
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/stx_top_eco1; verdict=$$?; \
+	  $(MAKE) --no-print-directory eco1-checks; checks=$$?; \
+	  echo "eco1-signoff: command exit $$verdict, own checks exit $$checks"; \
+	  [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO's database
+# ----------------------------------------------------------------------------
+
+ECO1_FINAL_NETLIST := $(ECO1_FINAL)/6_final.v
+ECO1_CHAINS        := $(ECO1_RESULTS)/scan_chains.txt
+ECO1_TB            := $(ECO1_SRC)/tb
+
+eco1-netlist: eco1-route
+	@mkdir -p $(ECO1_FINAL)
+	@$(call scan_netlist_run,$(ECO1_RESULTS)/6_final.odb,$(ECO1_FINAL_NETLIST),$(ECO1_FINAL)/netlist.log) \
+	  || { tail -20 $(ECO1_FINAL)/netlist.log; exit 1; }
+
+# The synthesized netlist against the patched RTL, then the ECO's
+# netlist against it, as equiv-synth and equiv-final do for R30.
+ECO1_EQUIV = $(MAKE) --no-print-directory EQUIV_DIR=$(ECO1_DIR)/equiv FLOW_NETLIST=$(ECO1_NETLIST) \
+  EQUIV_STAGES=$(ECO1_SYNTH)/stages EQUIV_FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v \
+  FLOW_RTL="$(ECO1_RTL)" FLOW_SYNTH=$(ECO1_SYNTH) FLOW_STAMPS=$(ECO1_STAMPS)
+
+eco1-equiv: eco1-route
+	@$(ECO1_EQUIV) equiv-synth equiv-final
+
+eco1-scan-check: eco1-netlist
+	python3 scripts/scan_chains.py check $(ECO1_FINAL_NETLIST) $(ECO1_CHAINS)
+
+eco1-scan-shift: eco1-netlist
+	@$(call scan_shift_run,$(ECO1_FINAL)/shift,$(SCAN_MODELS) $(ECO1_FINAL_NETLIST) $(ECO1_TB)/scan/stx_scan_tb.sv,\
+	  +chains=$(ECO1_CHAINS) +seed=$(SCAN_SEED),$(ECO1_FINAL)/shift.log); \
+	  status=$$?; grep 'scan:' $(ECO1_FINAL)/shift.log || tail -20 $(ECO1_FINAL)/shift.log; exit $$status
+
+eco1-sinks: eco1-netlist
+	@$(call listed_miss,sinks_per_flop,python3 scripts/sinks_per_flop.py $(ECO1_FINAL_NETLIST) $(SLOW_LIBERTY) --limit 24 --top 20)
+
+eco1-loop-latency: eco1-netlist
+	$(MAKE) --no-print-directory loop-latency LOOP_NETLIST=$(ECO1_FINAL_NETLIST) MEASURE_DIR=$(ECO1_DIR)/measure
+
+eco1-utilization: eco1-route
+	@$(call listed_miss,utilization,$(MAKE) --no-print-directory utilization \
+	  UTIL_DEF=$(ECO1_RESULTS)/6_final.def MEASURE_DIR=$(ECO1_DIR)/measure)
+
+eco1-stage-balance: eco1-route
+	rm -f $(ECO1_FINAL)/stage_balance.rpt
+	mkdir -p $(ECO1_FINAL)
+	PLACED_DEF=$(ECO1_RESULTS)/6_final.def PLACED_SDC=$(FLOW_SDC) PLACED_EXTRACT=1 \
+	  STAGE_REPORT=$(ECO1_FINAL)/stage_balance.rpt \
+	  $(STA_RUN) scripts/stage_balance.tcl > $(ECO1_FINAL)/stage_balance.log 2>&1; \
+	  status=$$?; cat $(ECO1_FINAL)/stage_balance.rpt 2>/dev/null || tail -5 $(ECO1_FINAL)/stage_balance.log; exit $$status
+
+eco1-clock-report: eco1-route
+	@$(call listed_miss,clock_trees,$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO1_RESULTS)/6_final.def \
+	  FLOW_DIR=$(ECO1_DIR))
+
+eco1-reset-xcheck: eco1-netlist
+	$(MAKE) --no-print-directory reset-xcheck GATE_NETLIST=$(ECO1_FINAL_NETLIST) GATE_DIR=$(ECO1_DIR)/gate \
+	  GATE_MASTER=$(ECO1_TB)/stx_tb_axi.sv GATE_XCHECK_BENCH=$(ECO1_TB)/gate/stx_gate_xcheck_tb.sv
+
+eco1-reset-sweep: eco1-netlist
+	$(MAKE) --no-print-directory reset-sweep GATE_NETLIST=$(ECO1_FINAL_NETLIST) GATE_DIR=$(ECO1_DIR)/gate \
+	  GATE_MASTER=$(ECO1_TB)/stx_tb_axi.sv GATE_SWEEP_BENCH=$(ECO1_TB)/gate/stx_gate_sweep_tb.sv
+
+ECO1_CHECKS := eco1-scan-check eco1-scan-shift eco1-sinks eco1-loop-latency eco1-stage-balance eco1-utilization \
+               eco1-clock-report eco1-reset-xcheck eco1-reset-sweep
+
+eco1-checks: eco1-netlist
+	@bash scripts/stages.sh $(ECO1_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Routed netlist with its delays
+# ----------------------------------------------------------------------------
+
+# The ECO's SPEF comes from its routed check, as R30's from make routed-check.
+ECO1_SDF = $(MAKE) --no-print-directory SDF_DIR=$(ECO1_DIR)/sdf SDF_DEF=$(ECO1_RESULTS)/6_final.def \
+  SDF_SPEF_DIR=$(SIGNOFF_OUT)/eco1_routed/parasitics GATE_MASTER=$(ECO1_TB)/stx_tb_axi.sv \
+  GATE_SWEEP_BENCH=$(ECO1_TB)/gate/stx_gate_sweep_tb.sv \
+  SDF_TB_FILES="$(GATE_MODELS) $(ECO1_TB)/stx_tb_axi.sv $(ECO1_TB)/stx_tb_sink.sv $(ECO1_TB)/stx_tb.sv"
+
+eco1-sdf-sim-slow eco1-sdf-sim-fast: eco1-sdf-sim-%: eco1-route
+	@$(ECO1_SDF) sdf-sim-$*
+
+# the cases that missed on R30, kept in tests/cases/reset_sweep
+eco1-cases-slow eco1-cases-fast: eco1-cases-%: eco1-route
+	@$(ECO1_SDF) sdf-sim-$* SDF_DIR=$(ECO1_DIR)/sdf_cases SDF_RUNS=sweep \
+	  GATE_SWEEP_PLUSARGS=+cases=tests/cases/reset_sweep/r30_misses.txt
