@@ -84,6 +84,56 @@ foreach name $new_names {
   }
 }
 
+# Clock leaves: a new register takes the nearest leaf of its clock that
+# drives fewer than eight sinks, the fanout limit of the specification,
+# in place of its sibling's.
+proc eco_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+foreach name $new_names {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    continue
+  }
+  set sibling_net [$clock_pin getNet]
+  set root [lindex [split [$sibling_net getName] _] end]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach net [$block getNets] {
+    if {![string match "clknet_leaf_*_$root" [$net getName]] || [eco_sinks $net] >= 8} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco1: no leaf of $root with room for $name"
+  }
+  if {$best ne $sibling_net} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict set eco_touched_nets [$best getName] 1
+  }
+  puts "eco1: $name on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+}
+
 # ----------------------------------------------------------------------------
 # Place, route and repair
 # ----------------------------------------------------------------------------

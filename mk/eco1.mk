@@ -2,7 +2,7 @@
 # eco1.mk  Functional ECO 1 on the routed layout of release 1.0
 # ============================================================================
 
-.PHONY: eco1-src eco1-synth eco1-cones eco1-route eco1-netlist eco1-function eco1-routed-check \
+.PHONY: eco1-mutants-resets eco1-axi-sim eco1-src eco1-synth eco1-cones eco1-route eco1-netlist eco1-function eco1-routed-check \
         eco1-equiv eco1-checks eco1-signoff eco1-picture eco1-sdf-sim-slow eco1-sdf-sim-fast \
         eco1-cases-slow eco1-cases-fast
 
@@ -197,3 +197,41 @@ eco1-sdf-sim-slow eco1-sdf-sim-fast: eco1-sdf-sim-%: eco1-route
 eco1-cases-slow eco1-cases-fast: eco1-cases-%: eco1-route
 	@$(ECO1_SDF) sdf-sim-$* SDF_DIR=$(ECO1_DIR)/sdf_cases SDF_RUNS=sweep \
 	  GATE_SWEEP_PLUSARGS=+cases=tests/cases/reset_sweep/r30_misses.txt
+
+# ----------------------------------------------------------------------------
+# Unit bench of the front end and registers, patched
+# ----------------------------------------------------------------------------
+
+eco1-axi-sim: eco1-src
+	@$(MAKE) --no-print-directory axi-sim AXI_BUILD=$(ECO1_DIR)/axi \
+	  AXI_RTL="$(addprefix $(ECO1_SRC)/rtl/,stx_pkg.sv stx_sync.sv stx_reset_sync.sv stx_axi_slave.sv stx_regs.sv)" \
+	  AXI_TB="tb/models/sg13g2_mux2_1.v $(ECO1_TB)/unit/stx_regs_tb.sv"
+
+# ----------------------------------------------------------------------------
+# Mutants of the new logic against the reset test
+# ----------------------------------------------------------------------------
+
+# Each mutant in tests/mutants/eco1_resets.txt is one edit of the patched
+# RTL: the synchronizer's second stage stuck at 1, as the sign-off command
+# drew it, the synchronizer one stage short, the answer wait one cycle
+# short, and clk_ready set without the front end having seen the reset.
+# The reset test must fail on every one.
+ECO1_MUTANTS := tests/mutants/eco1_resets.txt
+
+eco1-mutants-resets: eco1-src
+	@failed=0; count=0; \
+	while read -r name file edit; do \
+	  case "$$name" in ''|'#'*) continue;; esac; count=$$((count + 1)); \
+	  dir=$(ECO1_DIR)/mutants/$$name; rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO1_SRC)/rtl $$dir/ && \
+	  sed -i "$$edit" $$dir/rtl/$$file; \
+	  if cmp -s $$dir/rtl/$$file $(ECO1_SRC)/rtl/$$file; then echo "$$name: the edit changed nothing"; failed=1; continue; fi; \
+	  files="$$dir/rtl/stx_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v '/stx_pkg\.sv$$' | sort) $(BENCH_MODELS) \
+	    $(addprefix $(ECO1_TB)/,stx_tb_axi.sv stx_tb_sink.sv stx_tb.sv)"; \
+	  $(call sim_verilate,$(BENCH_TOP),$$dir/obj,$$files,$(BENCH_DEFINES)) > $$dir/build.log 2>&1 < /dev/null \
+	    || { tail -20 $$dir/build.log; echo "$$name: no build"; failed=1; continue; }; \
+	  $(call sim_verilated_run,$(BENCH_TOP),$$dir/obj,+test=resets +period_ns=$(BENCH_PERIOD_NS)) > $$dir/run.log 2>&1 < /dev/null; \
+	  last=$$(grep -v '^- ' $$dir/run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "$$name: survived the reset test"; failed=1; \
+	  else echo "$$name: caught, $$last: $$(grep -m1 '^ERROR' $$dir/run.log | cut -c1-160)"; fi; \
+	done < $(ECO1_MUTANTS); \
+	echo "eco1-mutants-resets: $$count mutants"; [ $$count -gt 0 ] && [ $$failed -eq 0 ]

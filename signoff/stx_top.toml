@@ -162,7 +162,7 @@ reason = "The clones of a flop load the scan output of the flop before it in the
 
 [[retimed]]
 registers = ["gen_lane[*].u_lane.slot_busy"]
-reason = "The three slot_busy flags are indexed by the cloned issue_slot. With issue_slot listed, the check reports slot_busy as different instead of leaving it to the random runs."
+reason = "The three slot_busy flags are indexed by the cloned issue_slot. With issue_slot listed, the check reports slot_busy as different instead of leaving it to the random runs. The layout neither copies nor moves them; their next state in the routed netlist is proved against the synthesized netlist by the equivalence checker (make equiv-final, in CI as equiv-final-listed), which pairs the clones of issue_slot with their register."
 
 # ----------------------------------------------------------------------------
 # Crossings
