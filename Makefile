@@ -18,7 +18,7 @@ TEST_PHASE_1 := model-test ingress-sim queue-sim lane-sim axi-sim -- synth sinks
 TEST_PHASE_2 := signoff-function -- equiv-synth reset-xcheck reset-sweep -- \
                 flow scan-check scan-shift early sinks-placed route eco1-route -- eco1-function eco1-axi-sim eco1-mutants-resets
 TEST_PHASE_3 := routed-check -- retimed-check equiv-final-listed sinks-final scan-check-final -- \
-                eco1-routed-check -- eco1-equiv eco1-scan-check eco1-scan-shift eco1-sinks
+                eco1-routed-check -- eco1-equiv eco1-sync-check eco1-scan-check eco1-scan-shift eco1-sinks
 
 test:
 	@bash scripts/stages.sh $(TEST_PHASE_1); one=$$?; \

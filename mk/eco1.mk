@@ -2,7 +2,7 @@
 # eco1.mk  Functional ECO 1 on the routed layout of release 1.0
 # ============================================================================
 
-.PHONY: eco1-mutants-resets eco1-axi-sim eco1-src eco1-synth eco1-cones eco1-route eco1-netlist eco1-function eco1-routed-check \
+.PHONY: eco1-sync-check eco1-sync-check-broken eco1-mutants-resets eco1-axi-sim eco1-src eco1-synth eco1-cones eco1-route eco1-netlist eco1-function eco1-routed-check \
         eco1-equiv eco1-checks eco1-signoff eco1-picture eco1-sdf-sim-slow eco1-sdf-sim-fast \
         eco1-cases-slow eco1-cases-fast
 
@@ -174,7 +174,7 @@ eco1-reset-sweep: eco1-netlist
 	$(MAKE) --no-print-directory reset-sweep GATE_NETLIST=$(ECO1_FINAL_NETLIST) GATE_DIR=$(ECO1_DIR)/gate \
 	  GATE_MASTER=$(ECO1_TB)/stx_tb_axi.sv GATE_SWEEP_BENCH=$(ECO1_TB)/gate/stx_gate_sweep_tb.sv
 
-ECO1_CHECKS := eco1-scan-check eco1-scan-shift eco1-sinks eco1-loop-latency eco1-stage-balance eco1-utilization \
+ECO1_CHECKS := eco1-sync-check eco1-scan-check eco1-scan-shift eco1-sinks eco1-loop-latency eco1-stage-balance eco1-utilization \
                eco1-clock-report eco1-reset-xcheck eco1-reset-sweep
 
 eco1-checks: eco1-netlist
@@ -235,3 +235,28 @@ eco1-mutants-resets: eco1-src
 	  else echo "$$name: caught, $$last: $$(grep -m1 '^ERROR' $$dir/run.log | cut -c1-160)"; fi; \
 	done < $(ECO1_MUTANTS); \
 	echo "eco1-mutants-resets: $$count mutants"; [ $$count -gt 0 ] && [ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# The core reset state's synchronizer
+# ----------------------------------------------------------------------------
+
+# The sign-off command's crossing check takes clk and axi_clk as one domain
+# and leaves reset-domain crossings out, so it does not see this
+# synchronizer (signoff/pending, core_ready_crossing). This check holds its
+# structure on the routed netlist: clk_ready_sync reaches the first stage
+# alone, and the first stage the second alone.
+ECO1_SYNC := --source u_ready_sync.u_bypass/X --stages u_axi.u_core_sync.stage1 u_axi.u_core_sync.stage2
+
+eco1-sync-check: eco1-netlist
+	python3 scripts/sync_check.py $(ECO1_FINAL_NETLIST) $(ECO1_SYNC)
+
+# R30's netlist, where clk_ready_sync feeds the front end's logic at once,
+# must fail, read as if req and s_axi_rvalid were the stages.
+eco1-sync-check-broken:
+	@if python3 scripts/sync_check.py $(FINAL_NETLIST) --source u_ready_sync.u_bypass/X \
+	    --stages u_axi.req u_axi.s_axi_rvalid > $(ECO1_DIR)/sync_broken.txt 2>&1; then \
+	  cat $(ECO1_DIR)/sync_broken.txt; echo "eco1-sync-check-broken: R30's front end passed"; exit 1; fi
+	@grep '^FAIL' $(ECO1_DIR)/sync_broken.txt
+	@grep -q 'u_ready_sync.u_bypass/X also reaches' $(ECO1_DIR)/sync_broken.txt \
+	  || { echo "eco1-sync-check-broken: the extra loads were not named"; exit 1; }
+	@echo "eco1-sync-check-broken: R30's clk_ready_sync into the front end's logic is caught"

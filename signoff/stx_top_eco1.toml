@@ -214,14 +214,12 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "each domain's reset asserts asynchronously and is released through its two-stage reset synchronizer"
 
-# clk_ready_sync falls at once with the clk domain's reset, so the front end
-# takes it through the two stages of u_axi.u_core_sync
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ready_sync.stage2"]
-to     = ["u_axi.u_core_sync.stage1"]
-modes  = ["func"]
-reason = "the clk domain's reset state falls asynchronously into axi_clk (specification, section Resets)"
+# clk_ready_sync falls at once with the clk domain's reset, and the front
+# end takes it through the two stages of u_axi.u_core_sync. The crossing
+# check takes clk and axi_clk as one domain (related_clocks) and leaves
+# reset-domain crossings out: an entry for this synchronizer matched no
+# crossing in the run of R32. make eco1-sync-check holds its structure on
+# the routed netlist instead (signoff/pending, core_ready_crossing).
 
 [[crossing]]
 scheme = "other"
