@@ -2,7 +2,7 @@
 # eco1.mk  Functional ECO 1 on the routed layout of release 1.0
 # ============================================================================
 
-.PHONY: eco1-sync-check eco1-sync-check-broken eco1-mutants-resets eco1-axi-sim eco1-src eco1-synth eco1-cones eco1-route eco1-netlist eco1-function eco1-routed-check \
+.PHONY: eco1-equiv-final eco1-sync-check eco1-sync-check-broken eco1-mutants-resets eco1-axi-sim eco1-src eco1-synth eco1-cones eco1-route eco1-netlist eco1-function eco1-routed-check \
         eco1-equiv eco1-checks eco1-signoff eco1-picture eco1-sdf-sim-slow eco1-sdf-sim-fast \
         eco1-cases-slow eco1-cases-fast
 
@@ -64,12 +64,17 @@ eco1-src:
 eco1-synth: eco1-src
 	@$(call eco1_stage,synth,$(SYNTH_TOOL_INPUTS) $(ECO1_RTL) $(FLOW_SDC),$(ECO1_NETLIST),$(ECO1_SYNTH_RUN))
 
+# The composed netlist is R30's synthesized netlist with the same edits as
+# the layout's, which the sign-off command's proof of the layout compares
+# with (files.synth): the patched synthesis draws the lanes anew, and their
+# multipliers can't be matched against R30's within its time-outs.
+ECO1_COMPOSED := $(ECO1_DIR)/composed.v
 ECO1_CONES_RUN = python3 scripts/eco_cones.py $(FLOW_NETLIST) $(ECO1_NETLIST) \
   --scope u_axi. --scope 'u_regs.clk_ready$$' $(addprefix --liberty ,$(SLOW_LIBERTY)) \
-  --tcl $(ECO1_DIR)/cones.tcl --report $(ECO1_DIR)/cones.rpt
+  --tcl $(ECO1_DIR)/cones.tcl --report $(ECO1_DIR)/cones.rpt --composed $(ECO1_COMPOSED)
 
 eco1-cones: synth eco1-synth
-	@$(call eco1_stage,cones,scripts/eco_cones.py $(FLOW_NETLIST) $(ECO1_NETLIST),$(ECO1_DIR)/cones.tcl,$(ECO1_CONES_RUN))
+	@$(call eco1_stage,cones,scripts/eco_cones.py $(FLOW_NETLIST) $(ECO1_NETLIST),$(ECO1_DIR)/cones.tcl $(ECO1_COMPOSED),$(ECO1_CONES_RUN))
 	@head -4 $(ECO1_DIR)/cones.rpt
 
 # ----------------------------------------------------------------------------
@@ -127,14 +132,29 @@ eco1-netlist: eco1-route
 	@$(call scan_netlist_run,$(ECO1_RESULTS)/6_final.odb,$(ECO1_FINAL_NETLIST),$(ECO1_FINAL)/netlist.log) \
 	  || { tail -20 $(ECO1_FINAL)/netlist.log; exit 1; }
 
-# The synthesized netlist against the patched RTL, then the ECO's
-# netlist against it, as equiv-synth and equiv-final do for R30.
-ECO1_EQUIV = $(MAKE) --no-print-directory EQUIV_DIR=$(ECO1_DIR)/equiv FLOW_NETLIST=$(ECO1_NETLIST) \
-  EQUIV_STAGES=$(ECO1_SYNTH)/stages EQUIV_FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v \
-  FLOW_RTL="$(ECO1_RTL)" FLOW_SYNTH=$(ECO1_SYNTH) FLOW_STAMPS=$(ECO1_STAMPS)
+# The patched synthesis against the patched RTL, as equiv-synth does for
+# R30, and the ECO's routed netlist against the composed netlist, register
+# by register, as equiv-final does. The composed netlist against the
+# patched RTL was left undecided by the checker (no relation between the
+# registers found with R30's synthesis stages as hints); the sign-off
+# command's rtl check compares the routed netlist with the patched RTL.
+ECO1_EQUIV       = $(MAKE) --no-print-directory FLOW_RTL="$(ECO1_RTL)" FLOW_SYNTH=$(ECO1_SYNTH) FLOW_STAMPS=$(ECO1_STAMPS)
+ECO1_EQUIV_FINAL := $(ECO1_DIR)/equiv/final
 
 eco1-equiv: eco1-route
-	@$(ECO1_EQUIV) equiv-synth equiv-final
+	@$(ECO1_EQUIV) EQUIV_DIR=$(ECO1_DIR)/equiv_synth FLOW_NETLIST=$(ECO1_NETLIST) \
+	  EQUIV_STAGES=$(ECO1_SYNTH)/stages equiv-synth
+	@$(MAKE) --no-print-directory eco1-equiv-final
+
+eco1-equiv-final: EQUIV_FINAL_NETLIST := $(ECO1_RESULTS)/6_final.v
+eco1-equiv-final:
+	@rm -rf $(ECO1_EQUIV_FINAL) && mkdir -p $(ECO1_EQUIV_FINAL)/inputs $(ECO1_EQUIV_FINAL)/copy
+	@test -s $(ECO1_COMPOSED) || { echo "eco1-equiv-final: no composed netlist $(ECO1_COMPOSED)"; exit 1; }
+	@$(call equiv_drop_scan_out,$(ECO1_COMPOSED),$(ECO1_EQUIV_FINAL)/copy/synth.v)
+	@$(call equiv_job,tools/equiv/placed.yaml,$(ECO1_EQUIV_FINAL)/job.yaml)
+	@$(call equiv_final_netlist,$(ECO1_EQUIV_FINAL))
+	@$(call equiv_fold,$(ECO1_EQUIV_FINAL))
+	@$(call equiv_check,$(ECO1_EQUIV_FINAL),eco1-equiv-final)
 
 eco1-scan-check: eco1-netlist
 	python3 scripts/scan_chains.py check $(ECO1_FINAL_NETLIST) $(ECO1_CHAINS)

@@ -4,7 +4,7 @@
 # ============================================================================
 """Usage:
   eco_cones.py FROZEN.v PATCHED.v --scope PREFIX [--scope ...] --liberty LIB [--liberty ...]
-               --tcl OUT.tcl --report OUT.rpt
+               --tcl OUT.tcl --report OUT.rpt [--composed OUT.v]
 
 Compares the logic cones of the registers and output ports of two flat
 netlists that synthesis made of the frozen and the patched RTL. A cone ends
@@ -19,7 +19,12 @@ patched one lacks, ends the run with exit 1.
 
 The Tcl file holds the new cells of the changed cones with their
 connections, the endpoints to rewire and the new registers, for the layout
-ECO. The report lists what changed.
+ECO. The report lists what changed. The composed netlist is the frozen
+netlist with the same edits that the ECO makes in the layout: the copied
+cones and new registers added, the changed registers and outputs rewired,
+and the cells that then drive nothing removed. Its units other than the
+changed ones keep the frozen synthesis's structure, which the proof of the
+ECO's layout against it needs.
 """
 
 import argparse
@@ -103,6 +108,7 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
         self.output_pins = outputs
+        self.path = path
         if not self.cells:
             sys.exit(f"eco_cones: no cell read from {path}")
 
@@ -201,6 +207,98 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+SIMPLE = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+
+
+def verilog_name(name, ports):
+    if name in ports or SIMPLE.match(name):
+        return name
+    return "\\" + name + " "
+
+
+def compose(frozen, cells_entries, register_entries, endpoints, path):
+    """The frozen netlist with the ECO's edits, written as flat Verilog."""
+    cells = dict(frozen.cells)
+    pins = {name: dict(connections) for name, connections in frozen.pins.items()}
+    ports = frozen.inputs | frozen.outputs
+    ties = [0]
+
+    def resolve(reference):
+        kind, _, rest = reference.partition(":")
+        if kind == "new":
+            return rest
+        if kind == "in":
+            return rest
+        if kind in ("pin", "same"):
+            instance, pin = rest.rsplit(":", 1)
+            return pins[instance][pin]
+        if kind == "tie":
+            ties[0] += 1
+            name = f"eco1_tie_{ties[0]}"
+            cells[name] = "sg13g2_tiehi" if rest == "hi" else "sg13g2_tielo"
+            pins[name] = {("L_HI" if rest == "hi" else "L_LO"): f"eco1_tie_net_{ties[0]}"}
+            return f"eco1_tie_net_{ties[0]}"
+        raise ValueError(f"reference {reference}")
+
+    renamed = {}
+    for kind, name, pin, reference in endpoints:
+        if kind == "port":
+            driver, driver_pin = frozen.driver[name]
+            pins[driver][driver_pin] = f"{name}_frozen"
+            renamed[resolve(reference)] = name
+    for name, cell, connections in cells_entries + register_entries:
+        cells[name] = cell
+        pins[name] = {pin: renamed.get(resolve(reference), resolve(reference)) for pin, reference in connections}
+    for kind, name, pin, reference in endpoints:
+        if kind == "register":
+            pins[name][pin] = renamed.get(resolve(reference), resolve(reference))
+
+    # cells that drive nothing go, as in the layout
+    while True:
+        loads = defaultdict(int)
+        for name, connections in pins.items():
+            for pin, net in connections.items():
+                if pin.split("[")[0] not in frozen.output_pins[cells[name]]:
+                    loads[net] += 1
+        dead = [name for name, cell in cells.items()
+                if (not SEQUENTIAL.match(cell) and not MACRO.match(cell) and (MADE.search(name) or TIE.match(cell)
+                    or name.startswith("eco1_")))
+                and all(loads[net] == 0 and net not in frozen.outputs
+                        for pin, net in pins[name].items() if pin.split("[")[0] in frozen.output_pins[cell])]
+        if not dead:
+            break
+        for name in dead:
+            del cells[name]
+            del pins[name]
+
+    header = []
+    for line in open(frozen.path):
+        if re.match(r"^\s*(wire|sg13g2_|RM_|\\)", line):
+            break
+        header.append(line.rstrip("\n"))
+    nets = sorted({net for connections in pins.values() for net in connections.values()} - ports)
+    with open(path, "w") as handle:
+        handle.write("// Written by scripts/eco_cones.py: the frozen netlist with the ECO's edits\n")
+        handle.write("\n".join(header) + "\n")
+        for net in nets:
+            handle.write(f"  wire {verilog_name(net, ports)};\n")
+        for name in sorted(cells):
+            groups = defaultdict(dict)
+            for pin, net in pins[name].items():
+                base, _, index = pin.partition("[")
+                groups[base][int(index.rstrip("]")) if index else None] = net
+            parts = []
+            for base, bits in sorted(groups.items()):
+                if None in bits:
+                    parts.append(f".{base}({verilog_name(bits[None], ports)})")
+                else:
+                    ordered = [verilog_name(bits[index], ports) for index in sorted(bits, reverse=True)]
+                    parts.append(f".{base}({{ {' , '.join(ordered)} }})")
+            handle.write(f"  {cells[name]} {verilog_name(name, ports)}(\n    " + ",\n    ".join(parts) + "\n  );\n")
+        handle.write("endmodule\n")
+    return len(cells)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("frozen")
@@ -209,6 +307,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--composed", help="write the frozen netlist with the changed cones in place")
     args = parser.parse_args()
 
     outputs = read_directions(args.liberty)
@@ -298,9 +397,12 @@ def main():
     lines = ["# Written by scripts/eco_cones.py; do not edit",
              f"# frozen {args.frozen}", f"# patched {args.patched}", ""]
     order = {name: index for index, name in enumerate(sorted(cone_cells))}
+    cell_entries, register_entries, endpoint_entries = [], [], []
     lines.append("set eco_cells {")
     for name in sorted(cone_cells):
         cell = patched.cells[name]
+        cell_entries.append((f"eco1_cell_{order[name]}", cell,
+                             [(pin, reference(net, name)) for pin, net in sorted(patched.pins[name].items())]))
         pins = " ".join(f"{pin} {reference(net, name)}" for pin, net in sorted(patched.pins[name].items()))
         lines.append(f"  {{eco1_cell_{order[name]} {cell} {tcl_word(name)} {{{pins}}}}}")
     lines.append("}")
@@ -324,14 +426,17 @@ def main():
                     continue
                 pins.append(f"{pin} same:{siblings[0]}:{pin}")
         lines.append(f"  {{{tcl_word(name)} {cell} {{{' '.join(pins)}}}}}")
+        register_entries.append((name, cell, [tuple(pin.split(" ", 1)) for pin in pins]))
     lines.append("}")
 
     lines.append("set eco_endpoints {")
     for name, pins in sorted(changed.items()):
         for pin in pins:
             lines.append(f"  {{register {tcl_word(name)} {pin} {reference(patched.pins[name][pin], name)}}}")
+            endpoint_entries.append(("register", name, pin, reference(patched.pins[name][pin], name)))
     for port in ports:
         lines.append(f"  {{port {tcl_word(port)} - {reference(port, port)}}}")
+        endpoint_entries.append(("port", port, "-", reference(port, port)))
     lines.append("}")
 
     with open(args.report, "w") as report:
@@ -354,6 +459,9 @@ def main():
         return 1
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if args.composed:
+        count = compose(frozen, cell_entries, register_entries, endpoint_entries, args.composed)
+        print(f"eco_cones: composed netlist {args.composed}, {count} cells")
     print(f"eco_cones: {len(changed)} changed registers, {len(added)} new, {len(ports)} outputs, "
           f"{len(cone_cells)} cone cells")
     return 0

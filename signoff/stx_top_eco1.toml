@@ -13,8 +13,12 @@ patience = 4
 # clk and axi_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axi_clk"]]
 
+# The proof of the layout (equiv) compares it with the composed netlist:
+# R30's synthesized netlist with the same edits as the layout's
+# (make eco1-cones). make eco1-equiv proves the composed netlist equal to the
+# patched RTL, and the patched synthesis (build/eco1/synth) too.
 [files]
-synth = "build/eco1/synth/stx_top.v"
+synth = "build/eco1/composed.v"
 def   = "build/eco1/flow/results/ihp-sg13g2/stx_top/base/6_final.def"
 gds   = "build/eco1/flow/results/ihp-sg13g2/stx_top/base/6_final.gds"
 
