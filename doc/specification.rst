@@ -39,11 +39,12 @@ by the constraints, the floorplan queries and the flow scripts.
    Pairing unit                  ``stx_pairing``         1          Result entries, strip ends, hit time, result stream
    AXI front end                 ``stx_axi_slave``       1          AXI4-Lite protocol in the ``axi_clk`` domain
    Registers                     ``stx_regs``            1          Configuration, status, counters, memory write bus
-   Wrappers                      ``stx_sram_cal``,                  Every SRAM macro, clock gate and reset synchronizer
+   Wrappers                      ``stx_sram_cal``,                  Every SRAM macro, clock gate and synchronizer
                                  ``stx_sram_queue``,
                                  ``stx_sram_template``,
                                  ``stx_clock_gate``,
-                                 ``stx_reset_sync``
+                                 ``stx_reset_sync``,
+                                 ``stx_sync``
    ============================  ======================  =========  =====================================================
 
 The lane count is ``stx_pkg::LANES``, accepted from 2 to 5. It was set from
@@ -364,28 +365,60 @@ built to the same insertion delay within 150 ps at the slow corner.
 
 Each domain has its own reset input (``rst_n`` for ``clk``, ``axi_rst_n`` for
 ``axi_clk``), asserted asynchronously and released through a two-stage
-``stx_reset_sync``. In ``test_mode`` the synchronizers are bypassed, so the
-resets come straight from the pins. The registers that hand requests and
-answers between the domains are cleared synchronously, never asynchronously,
-so a reset asserted in one domain cannot change them in the middle of the
-other domain's cycle.
+``stx_reset_sync``. The registers that hand requests and answers between the
+domains are cleared synchronously, never asynchronously, so a reset asserted
+in one domain cannot change them in the middle of the other domain's cycle.
+Each domain learns of the other's reset through synchronizers
+(section 10.7).
 
 A reset of ``clk`` alone clears the datapath, the configuration and the
-counters. During it ``smp_ready`` and ``res_valid`` are low. It also
-invalidates the calibration and template memories: a reset can fall inside an
-SRAM's address hold window during a read and disturb stored words, so
-software must reload both memories before it sets ``CTRL.enable``. The AXI
-front end learns of the reset through a two-stage synchronizer in the
-``axi_clk`` domain whose stages are cleared asynchronously by the ``clk``
-domain's reset, so ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
-fall at once and no transfer is accepted into logic in reset. A request that
-is outstanding when that happens is answered with SLVERR and withdrawn.
-After its reset, ``stx_regs`` accepts a request only after it has seen the
-request line low, so a stale request is never executed.
+counters at once, and ``smp_ready`` and ``res_valid`` are low within the time
+given in the table below. It also invalidates the calibration and template
+memories. A reset can fall inside an SRAM's address hold window during a read
+and disturb stored words, so software must reload both memories before it
+sets ``CTRL.enable``. The AXI front end is not reset. It closes its port two
+``axi_clk`` edges later and answers every cut access with SLVERR
+(section 5.4).
 
-A reset of ``axi_clk`` alone clears only the AXI front end. A request already
-passed to ``stx_regs`` completes there, and its answer is discarded. The
-datapath and configuration are not disturbed.
+A reset of ``axi_clk`` alone clears only the AXI front end, at once: its
+readies and valids, its answer wait and both stages of ``u_axi.u_core_sync``.
+Its outputs are idle within the time given in the table below. A request
+already passed to ``stx_regs`` completes there, and its answer is discarded.
+The datapath and configuration are not disturbed.
+
+After ``rst_n`` rises, the release passes the reset synchronizer (two ``clk``
+edges), ``clk_ready`` (one ``clk`` edge), ``u_ready_sync`` (two ``axi_clk``
+edges) and ``u_axi.u_core_sync`` (two ``axi_clk`` edges) before the AXI
+readies rise again. After ``axi_rst_n`` rises, it passes the front end's reset
+synchronizer and ``u_axi.u_core_sync``. An access offered in the first cycle
+after either reset ends waits for the readies and is then served normally.
+
+The figures below are those that verification checks for the resets.
+
+.. table:: Reset figures
+
+   =======================================================  ======================================
+   Interval                                                 Figure
+   =======================================================  ======================================
+   ``rst_n`` falls to ``smp_ready`` and ``res_valid`` low   at most 8.0 ns
+   ``axi_rst_n`` falls to every AXI output idle             at most 2.5 ns
+   ``rst_n`` rises to the AXI readies high                  5 ``axi_clk`` edges
+   ``axi_rst_n`` rises to the AXI readies high              4 ``axi_clk`` edges
+   Shortest low pulse on ``rst_n`` or ``axi_rst_n``         one ``clk`` period, 6.667 ns
+   =======================================================  ======================================
+
+Both times to idle are derived from the reset trees of the routed layout R30
+at the slow corner, where ``rst_n`` reaches ``smp_ready`` after 6.54 ns and
+``axi_rst_n`` reaches ``s_axi_awready`` after 1.95 ns, with the pins driven and
+loaded as the port budgets give. The figures add 20% and round up to the
+next 0.5 ns. A shorter reset pulse can reach some flops of the reset trees
+under their minimum pulse width (0.15 ns at the slow corner) or not at all,
+which leaves the state undefined.
+
+In ``test_mode`` the reset synchronizers are bypassed, ``u_ready_sync``
+included, so the resets come straight from the pins. The two stages of
+``u_axi.u_core_sync`` are not bypassed. Functional traffic with ``test_mode``
+high is not specified.
 
 5.3 Modes
 ---------
@@ -404,6 +437,82 @@ one clock domain; the ``axi_clk`` flops form chain 15. Clock gates are
 ``stx_clock_gate`` around ``sg13g2_slgcp_1``, with ``scan_en`` on the test
 enable, on register groups that load together: bank word positions, lane
 sample stores and result entries.
+
+5.4 AXI port in a ``clk`` reset
+-------------------------------
+
+The edges here are counted from the fall of ``rst_n``. A1 is the first rising
+edge of ``axi_clk`` after it, A2 the next, and so on. ``u_ready_sync`` is
+cleared at once, and its output passes the two ``axi_clk`` stages of
+``u_axi.u_core_sync`` to ``core_ready``, which falls at A2. The readies
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are gated by
+``core_ready`` and fall just after A2, synchronously with ``axi_clk``. A
+transfer offered at A1 or A2 can still be accepted. It is held in the front
+end, never executed by ``stx_regs``, and answered SLVERR. From A3 no transfer
+is accepted until the reset has ended and ``core_ready`` is high again. Note
+that a fall of ``rst_n`` that reaches the first stage of ``u_axi.u_core_sync``
+less than a setup time before an edge is first seen at the following edge,
+which then counts as A1.
+
+The readies do not fall at once because a ready that falls asynchronously is
+sampled by the master's registers and by the front end's own take logic at
+different times, and the two could then disagree on whether a transfer was
+taken. The port was kept synchronous instead, and the short window is covered
+by the SLVERR answer.
+
+This is how the design reads the requirement that no port accepts a transfer
+while the logic behind it is in reset. The front end that accepts the
+transfer is out of reset, and no transfer accepted after ``rst_n`` falls
+reaches the core. The reading is listed as an open point for the customer
+and is pending acceptance.
+
+The answer to an access depends on its phase when ``rst_n`` falls, as listed
+below.
+
+.. table:: Answers to a ``clk`` reset
+
+   ======================================  =========================================  ==========================================
+   Phase when ``rst_n`` falls              Answer                                     ``axi_clk`` edge
+   ======================================  =========================================  ==========================================
+   not offered by A2                       accepted only after the reset ends         none accepted from A3
+   AR held in the front end                R with SLVERR                              A3
+   AW and W both held                      B with SLVERR                              A3
+   AW alone or W alone held                the held half is marked cancelled, and     one edge after the other half is
+                                           the write is answered B with SLVERR        accepted, after the reset ends
+   request with the core (``req`` high)    SLVERR after the answer wait               A6 (taken at A3)
+   answer pending (valid high)             unchanged                                  as before the reset
+   ======================================  =========================================  ==========================================
+
+As a rule, every answer whose valid rises at A3 or later is SLVERR with read
+data 0, and an answer presented at A2 or earlier is the core's own.
+
+Every answer from ``stx_regs`` waits three ``axi_clk`` cycles in the front
+end's response registers before its valid rises. If ``core_ready`` is low at
+any edge of the wait or at the presenting edge, the answer becomes SLVERR
+with read data 0. The wait is needed because ``ack_rdata`` can be caught half
+cleared at the ``clk`` edge where the core's reset arrives, and ``core_ready``
+shows that reset up to three edges later. The wait relies on one timing
+condition. The fall of ``rst_n`` must reach the first stage of
+``u_axi.u_core_sync`` within 20 ns (one ``clk`` and one ``axi_clk`` period) of
+its earliest effect at the D pins of ``ack``, ``ack_error`` and ``ack_rdata``,
+less the setup time of that stage and the hold time of those flops. The
+difference is checked on the routed layout at both corners.
+
+A new request is issued only after the answer wait has ended, and a held
+transfer is cancelled only then too. Answers therefore leave in order, one
+per accepted transfer.
+
+After its reset, ``stx_regs`` sets ``clk_ready`` again only when ``req`` is low
+and the front end's ``core_ready`` is low. A request left high from before the
+reset is never executed, and a short ``rst_n`` pulse cannot let a request that
+the front end issues after it be executed and then answered SLVERR.
+
+Release 1.1 (ECO 1) changed the front end from release 1.0 in four points.
+The readies used to fall at once with ``u_ready_sync`` and now fall with
+``core_ready``. Answers used to be presented at the edge that took ``ack`` and
+now wait three cycles, so a read or write takes three ``axi_clk`` cycles
+longer than in release 1.0. ``clk_ready`` now also waits for ``core_ready``
+low, and cancels wait for a waiting answer.
 
 6 Memories
 ==========
@@ -600,8 +709,16 @@ cleared only synchronously: ``req`` (level), ``req_write``, ``req_addr[15:0]``,
 ``req_wdata[31:0]`` and ``req_wstrb[3:0]``. ``stx_regs`` answers on ``ack``
 (level), ``ack_error`` and ``ack_rdata[31:0]``. The exchange is a four-phase
 handshake: ``req`` rises with the payload, ``ack`` rises with the answer,
-``req`` falls, ``ack`` falls. ``stx_regs`` drives ``clk_ready`` high once it is
-out of reset and has seen ``req`` low; the front end takes it through two
-``axi_clk`` stages that the ``clk`` domain's reset clears asynchronously.
-``stx_regs`` takes the ``axi_clk`` domain's reset state through two ``clk``
-stages and ignores ``req`` while it is set.
+``req`` falls, ``ack`` falls. The front end holds each answer for three
+``axi_clk`` cycles before its valid rises (section 5.4).
+
+``stx_regs`` drives ``clk_ready`` high once it is out of reset and has seen
+both ``req`` and ``core_ready`` low. The front end takes ``clk_ready`` through
+``u_ready_sync``, two ``axi_clk`` stages that the ``clk`` domain's reset clears
+asynchronously, and then through the two stages of ``u_axi.u_core_sync``, an
+``stx_sync`` cleared by the ``axi_clk`` reset. The output of ``u_ready_sync``
+reaches only the first of these stages, and every other register of the front
+end reads ``core_ready``. ``stx_regs`` receives ``core_ready`` as a timed
+``axi_clk`` to ``clk`` path, like the hand-off registers. It takes the
+``axi_clk`` domain's reset state through two ``clk`` stages and ignores
+``req`` while it is set.

@@ -234,7 +234,22 @@
    localparam int ERROR_PRINTS = 30;
  
    function automatic logic [31:0] threshold_mask(int index);
-@@ -281,6 +286,7 @@
+@@ -97,6 +102,14 @@
+   real         period_ns = 6.667;
+   int unsigned period_ps = 6667;
+ 
++  // The routed netlist needs a reset pulse of at least the specification's
++  // shortest one (section Resets); the shorter pulses of the RTL runs would
++  // reach some of its flops under their minimum pulse width.
++  real         min_pulse_ns = 0.0;
++  int unsigned pulses_left_out = 0;
++
++  initial void'($value$plusargs("min_reset_pulse_ns=%f", min_pulse_ns));
++
+   // axi_clk toggles in the same step as every clk rise, so both rising edges
+   // fall in one time step and neither domain sees the other's edge first.
+   initial begin
+@@ -281,6 +294,7 @@
    // ==========================================================================
  
    int unsigned cycle = 0;
@@ -242,7 +257,7 @@
  
    logic         smp_fire = 0;
    logic         smp_completes = 0;
-@@ -339,8 +345,10 @@
+@@ -339,8 +353,10 @@
          fail("a control output is unknown");
  
        if (!rst_n) begin
@@ -255,7 +270,7 @@
          if (first_pending) lone_beats.push_back(first_beat);
          first_pending = 0;
          res_held = 0;
-@@ -382,6 +390,74 @@
+@@ -382,6 +398,74 @@
    end
  
    // ==========================================================================
@@ -330,7 +345,7 @@
    // AXI access
    // ==========================================================================
  
-@@ -898,10 +974,11 @@
+@@ -898,10 +982,11 @@
      expect_read(AMP_THR, 32'h0);
      expect_read(NOISE_THR, 32'h0);
  
@@ -344,7 +359,7 @@
      cut_done = 0;
      fork
        begin
-@@ -968,10 +1045,539 @@
+@@ -968,10 +1053,546 @@
      finish_phase(2);
    endtask
  
@@ -612,6 +627,10 @@
 +    string       what = $sformatf("rst_n pulse of %0.1f ns at %0.1f ns", width_ns, offset_ns);
 +
 +    if (write_before) what = {what, " across a write"};
++    if (width_ns < min_pulse_ns) begin
++      pulses_left_out++;
++      return;
++    end
 +    write_ok(NOISE_THR, 32'h0111);
 +    claim_axi();
 +    answers = b_answers;
@@ -872,6 +891,9 @@
 +    both_resets(0.0, 5);
 +    both_resets(3.0, 5);
 +    both_resets(-3.0, 5);
++
++    if (pulses_left_out != 0)
++      $display("resets: %0d rst_n pulses under %0.3f ns left out", pulses_left_out, min_pulse_ns);
 +
 +    axi.random_ready = 1;
 +  endtask

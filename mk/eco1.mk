@@ -205,7 +205,10 @@ eco1-checks: eco1-netlist
 # ----------------------------------------------------------------------------
 
 # The ECO's SPEF comes from its routed check, as R30's from make routed-check.
+# The reset test leaves out the rst_n pulses under the specification's
+# shortest reset pulse, one clk period.
 ECO1_SDF = $(MAKE) --no-print-directory SDF_DIR=$(ECO1_DIR)/sdf SDF_DEF=$(ECO1_RESULTS)/6_final.def \
+  sdf_args_resets="+test=resets +period_ns=$(BENCH_PERIOD_NS) +min_reset_pulse_ns=$(BENCH_PERIOD_NS)" \
   SDF_SPEF_DIR=$(SIGNOFF_OUT)/eco1_routed/parasitics GATE_MASTER=$(ECO1_TB)/stx_tb_axi.sv \
   GATE_SWEEP_BENCH=$(ECO1_TB)/gate/stx_gate_sweep_tb.sv \
   SDF_TB_FILES="$(GATE_MODELS) $(ECO1_TB)/stx_tb_axi.sv $(ECO1_TB)/stx_tb_sink.sv $(ECO1_TB)/stx_tb.sv"
