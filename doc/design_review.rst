@@ -192,8 +192,80 @@ figures in the pending list of sign-off.
                   constant-fraction unit whose nets reach 0.46 to                                                           +0.099 ns (R30), with next to no setup margin
                   0.47 pF
    L32  R27       With the routed netlist's own delays,                 Not fixed, as the RTL of this release is frozen.    open: timing-annotated reset sweep (R27, R30),
-                  ``clk_ready_sync`` falls with ``rst_n`` into several  The AXI front end needs a registered copy of the    ``sdf_resets`` in the pending list
-                  ``axi_clk`` registers over paths about 1 ns apart,    ready flag on ``axi_clk`` to feed both paths
+                  ``clk_ready_sync`` falls with ``rst_n`` into several  The AXI front end needs a registered copy of the    ``sdf_resets`` in the pending list;
+                  ``axi_clk`` registers over paths about 1 ns apart,    ready flag on ``axi_clk`` to feed both paths        closed in release 1.1 by ECO 1, see section 3
                   so an access cut by the reset can lose its SLVERR
                   answer (15 of 536 sweep cases slow, 7 fast)
    ===  ========  ====================================================  ==================================================  ===============================================
+
+3 Findings of ECO 1
+===================
+
+ECO 1 (release 1.1) changes the reset crossing of the AXI front end to close
+L32. The change was reviewed on its plan, before the patch was written, by a
+reviewer who had no part in it. Each finding below is a case that failed in
+the plan, and the patch differs from the plan by the fixes listed. The
+reviewer's grades high and medium are entered as serious, and low as minor
+(E5, graded medium to low, is minor). The fix is carried by the patch and by
+the specification (sections 5.2, 5.4 and 10.7).
+
+.. table:: Findings of ECO 1
+
+   ====  ========  =====================================================  ====================================================  ================================================
+   No.   Severity  Failing case                                           Fix                                                   Test or run
+   ====  ========  =====================================================  ====================================================  ================================================
+   L32   serious   ``clk_ready_sync`` fell with ``rst_n`` into several    ``clk_ready_sync`` passes the two ``axi_clk`` stages  ``test=resets`` (release 1.1 testbench);
+                   ``axi_clk`` registers over paths about 1 ns apart, so  of ``u_axi.u_core_sync``, and every other register    timing-annotated reset sweep at both corners
+                   an access cut by the reset could lose its SLVERR       of the front end reads ``core_ready``                 (``make eco1-sdf-sim-slow``,
+                   answer (section 2)                                                                                           ``eco1-sdf-sim-fast``)
+   E1    serious   A ``rst_n`` pulse shorter than about 13 ns let         ``clk_ready`` is set only when ``req`` is low and     ``test=resets`` (release 1.1 testbench); reset
+                   ``stx_regs`` leave reset and set ``clk_ready`` before  ``core_ready`` is low                                 sweep with ``+pulse_ps``
+                   the front end saw ``core_ready`` fall. A ``CTRL``
+                   write issued after the pulse was executed and
+                   answered SLVERR
+   E2    serious   Back-to-back reads or writes with ``rst_n`` falling    Cancels wait for a waiting answer                     ``test=resets`` (release 1.1 testbench)
+                   just before the edge that takes ``ack``. The cancel    (``!answer_waiting`` in ``read_cancel`` and
+                   of the second held transfer fired at the edge that     ``write_cancel``)
+                   presented the waiting answer, so one response was
+                   lost and the master hung
+   E3    serious   An ``ack`` caught with half-cleared ``ack_rdata``      Answer wait of three cycles, checked at every edge    ``test=resets`` (release 1.1 testbench);
+                   could be presented OKAY. The plan's timing condition   of the wait and at the presenting edge, which gives   timing-annotated reset sweep at both corners
+                   left no margin and was not checked, and the            about 20 ns of margin. The reset trees' difference    (``make eco1-sdf-sim-slow``,
+                   presenting edge was not named in the check             itself was not measured                               ``eco1-sdf-sim-fast``)
+   E4    serious   For up to two ``axi_clk`` edges after ``rst_n`` falls  Readies fall synchronously with ``core_ready``, and   ``test=resets`` (release 1.1 testbench)
+                   the readies stay high, and transfers are accepted      a transfer taken in the window is never executed and
+                   while ``stx_regs`` is in reset, against the            answers SLVERR. The reading of the requirement is
+                   requirement as written and the release 1.0             listed as open for the customer
+                   specification
+   E5    minor     The specification and the interface conflicts table    Specification sections 5.2, 5.4 and 10.7 and          ``test=resets`` (release 1.1 testbench)
+                   still described readies that fall at once, and gave    interface sections 2, 3 and 5 updated
+                   neither the longer answer latency nor the ready times
+                   after a reset
+   E6    serious   The new synchronizer flops stood bare in the front     The synchronizer is the wrapper module ``stx_sync``   ``test=resets`` (release 1.1 testbench)
+                   end, not behind a wrapper, and could be cloned or      (``u_axi.u_core_sync``)
+                   restructured
+   E7    minor     An answer waiting when ``axi_rst_n`` falls could be    The answer wait registers are cleared asynchronously  ``test=resets`` (release 1.1 testbench)
+                   presented after the release, an answer without a       with the valids by ``axi_rst_n``
+                   transfer
+   ====  ========  =====================================================  ====================================================  ================================================
+
+The reviewer also listed the places where several registers still sample one
+asynchronously changing signal. Their state in release 1.1 is as follows:
+
+* ``rst_clk_n`` into the synchronous clear of ``ack``, ``ack_error`` and
+  ``ack_rdata``, whose D inputs also depend on registers that the same reset
+  clears asynchronously. This is covered by the answer wait and its timing
+  condition (E3).
+* ``rst_axi_n`` into the synchronous clear of ``req``, ``req_write``,
+  ``req_addr``, ``req_wdata`` and ``req_wstrb``. In functional mode it is
+  masked, because ``axi_rst_sync_n`` falls first and blocks ``req_take``, and
+  ``req`` is cleared at the next ``axi_clk`` edge. The masking relies on
+  ``axi_rst_sync_n`` falling within one ``clk`` period, which timing analysis
+  does not check. With ``test_mode`` high an ``axi_rst_n`` pulse shorter than
+  one ``axi_clk`` period can leave ``req`` high with a corrupted payload. This
+  case is open, as functional traffic with ``test_mode`` high is not
+  specified.
+* The clear of the ready flops into the loads of ``aw_addr``, ``w_data``,
+  ``w_strb`` and ``ar_addr``, and the clear of ``req_take`` into the loads of
+  ``cal_wr_*`` and ``tpl_wr_*``. Partial loads there are harmless, because the
+  full flags and the write enables are cleared with them.

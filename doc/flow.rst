@@ -630,3 +630,55 @@ final report and the GDS merged with the SRAMs' GDS follow.
 ``scripts/congestion_map.py`` draws the overflow of the global routes from
 the congestion report over the die and the SRAMs, from yellow at one track
 short to red at twenty or more.
+
+11 Functional ECO
+=================
+
+A functional change after the RTL freeze is made as an ECO on the routed
+database of the frozen release, so that the frozen RTL and flow still
+rebuild that release. ECO 1 (release 1.1) is built by ``make eco1-route``
+in ``build/eco1`` in the stages below. Each stage runs again only when its
+inputs change, as the flow's stages do, and a stage that fails stops the
+build.
+
+.. table:: Stages of ECO 1
+
+   ===============  ==========================================================================
+   Stage            Does
+   ===============  ==========================================================================
+   ``eco1-src``     copies ``rtl/`` and ``tb/`` and applies ``eco/eco1_rtl.patch`` and
+                    ``eco/eco1_tb.patch``, each of which must apply with no fuzz and no
+                    offset, and writes the design description of the copy
+   ``eco1-synth``   synthesizes the patched RTL with the frozen synthesis script and
+                    constraints
+   ``eco1-cones``   compares the cones of the front end's registers and outputs in the
+                    frozen and patched netlists (``scripts/eco_cones.py``), and writes the
+                    changed cones and the composed netlist (R30's synthesis with the edits)
+   ``eco1-route``   edits a copy of R30's final database (``flow/eco1.tcl``), then runs the
+                    flow's finish and GDS steps
+   ===============  ==========================================================================
+
+The cones are compared by their structure from registers, macros, kept
+cells, ties and input ports, which both netlists name alike. Only the
+registers of the changed units are compared, because synthesis draws the
+other units anew: the lanes of the patched synthesis differ from R30's
+cell by cell although their RTL is the same. That the other units are
+unchanged rests on the proof of the routed netlist against the composed
+netlist and on the sign-off command's rtl check against the patched RTL.
+
+``flow/eco1.tcl`` locks every cell of R30 but the fill cells, creates the
+cells of the changed cones (``eco1_cell_*``) and the new registers with
+their scan twins, connects them to the nets that R30 already has, rewires
+the D pins of the changed registers and the inputs of the changed outputs'
+port buffers, and removes every cell that then drives nothing. A new
+register takes its reset and scan_en nets from a register of the same
+clock and reset, the nearest leaf of its clock tree that drives fewer than
+eight sinks, and a place in that register's scan chain. The layout tool then
+places the new cells into the sites of fill cells, routes the changed nets
+incrementally and repairs hold and setup with every other cell and net held
+from change (``tools/eco1_route.tcl``). The fill cells are placed again, and
+the finish and GDS steps of the flow follow, on eight threads as in the flow.
+
+The sign-off configuration of the ECO (``signoff/stx_top_eco1.toml``)
+compares the final layout with R30's in its ``[frozen]`` table and bounds
+the ECO's size by goals set from the patch before the run.

@@ -15,11 +15,16 @@ and one supply domain. The flow writes its final DEF, its GDS merged with
 the SRAMs' GDS and its routed netlist, and the hand-off views of section 9
 are written from them.
 
-The figures of this datasheet are those of run R30, the closing layout,
-made by the flow of commit 79a3d74, unless another run is named. Pin and
+This datasheet is that of release 1.1, the routed layout R32: the closing
+layout of release 1.0, R30 (flow of commit 79a3d74), with the functional
+ECO 1, which mends the reset crossing of the AXI front end. The ECO moved
+no cell of R30 and left its ports, pins, pin order and outline as they were.
+Figures are those of R32 where the ECO can change them (timing, power, drop,
+resets, cells, the ``axi_clk`` scan chain) and those of R30 otherwise, as
+named. The changes for the integrator are listed in section 11. Pin and
 strap positions and the chain lengths are read from the final DEF and the
-chain file of R30. The pins and straps of the final DEF stand exactly
-where its placement put them.
+chain file. The pins and straps of the final DEF stand exactly where its
+placement put them.
 
 The block uses the layers below. The SRAMs block Metal1 to Metal4 over
 their whole area.
@@ -219,10 +224,11 @@ every control output known from two cycles after the release. With
 ``test_mode`` high the synchronizers are bypassed and the resets act on the
 registers straight from the pins (section 7).
 
-Note that with the routed delays of R27, a ``rst_n`` asserted during an
-outstanding AXI access can lose the SLVERR answer to that access (15 of
-536 sweep cases at the slow corner, 7 at the fast). The fault lies in the
-AXI front end and stays open in this release (section 10.2).
+Every core output is idle at most 8.0 ns after ``rst_n`` falls, and every
+AXI output at most 2.5 ns after ``axi_rst_n`` falls (Omegna-STX
+specification, section 5.2). In release 1.0 a ``rst_n`` asserted during an
+outstanding AXI access could lose the SLVERR answer to that access with the
+routed delays. Release 1.1 mends this (section 11).
 
 4.2 Reset of one domain
 -----------------------
@@ -234,10 +240,10 @@ A reset of one domain alone has the effects listed below.
    =============  ====================================  ================================================
    Reset          In its own domain                     Seen from outside
    =============  ====================================  ================================================
-   ``rst_n``      datapath, configuration and counters  ``smp_ready``, ``res_valid``, ``s_axi_awready``,
-                  cleared, calibration and template     ``s_axi_wready`` and ``s_axi_arready`` low at
-                  memories no longer valid              once, an outstanding AXI request answers
-                                                        SLVERR, a result can be cut after its first beat
+   ``rst_n``      datapath, configuration and counters  ``smp_ready`` and ``res_valid`` low within 8.0 ns,
+                  cleared, calibration and template     the AXI readies low from the second ``axi_clk``
+                  memories no longer valid              edge, every cut access answered SLVERR, a
+                                                        result can be cut after its first beat
    ``axi_rst_n``  AXI front end cleared                 no AXI response while it is low, a request
                                                         already passed completes and its answer is
                                                         discarded, datapath and configuration kept
@@ -252,8 +258,10 @@ an SRAM's address hold window during a read and disturb stored words.
 The rules below apply once a reset is released.
 
 - The AXI ready outputs stay low until the ``clk`` domain is out of reset
-  and has seen the request line low, which reaches the front end through
-  two ``axi_clk`` stages. A master needs only to wait for the readies.
+  and has seen the request line low and the front end's reset state, which
+  reaches the front end through four ``axi_clk`` stages. They rise on the
+  fifth ``axi_clk`` edge after ``rst_n`` is released and on the fourth after
+  ``axi_rst_n``. A master needs only to wait for the readies.
 - After ``rst_n``, ``CTRL.enable`` is 0 and ``smp_ready`` stays low until
   software sets it.
 - After ``rst_n``, software must write all 2,048 calibration words and all
@@ -340,7 +348,7 @@ tied to ``VDD``.
 ------------------
 
 The power and the static drop of the block are given below, from the
-sign-off of R30. The power was taken on the routed netlist with its
+sign-off of R32. The power was taken on the routed netlist with its
 parasitics, on the workload run at 6.666 ns, with activity from a run
 without cell delays, so glitch power is left out.
 
@@ -349,15 +357,15 @@ without cell delays, so glitch power is left out.
    =============================  ========================  ==============
    Figure                         Value                     Source
    =============================  ========================  ==============
-   Power on the workload          149.44 mW                 R30
-   of which the clock trees       41.87 mW                  R30
-   Static drop in the block       2.03 mV (0.17%)           R30
+   Power on the workload          145.41 mW                 R32
+   of which the clock trees       41.85 mW                  R32
+   Static drop in the block       2.03 mV (0.17%)           R32
    Limit on each supply rail      3.0%                      specification
-   Left to the chip's grid above  2.83%, 34.0 mV at 1.20 V  limit less R30
+   Left to the chip's grid above  2.83%, 34.0 mV at 1.20 V  limit less R32
    =============================  ========================  ==============
 
 The drop was computed with ideal supplies at every TopMetal1 pin shape, 50
-of ``VDD`` and 51 of ``VSS`` in the check of R30.
+of ``VDD`` and 51 of ``VSS`` in the check of R32.
 It therefore holds only where the chip's grid reaches every strap. The
 block has no decap cells, because the kit's decap cells break rule M1.b
 next to some cells.
@@ -434,9 +442,9 @@ check must include it.
 =======
 
 ``make views`` writes the hand-off views of the routed database into
-``build/views``. Those of R30 are listed below.
+``build/views``. Those of R32 are listed below.
 
-.. table:: Hand-off views (R30)
+.. table:: Hand-off views (R32)
 
    ======================  ================================================================
    File                    Content
@@ -458,8 +466,12 @@ check must include it.
 The SPEF names the antenna cells and their nets, so it must be read with
 ``stx_top_physical.v``. The timing models were written from mode ``func``
 without driving cells on the inputs. Undriven, they agree with the flat
-timing of the routed netlist to within 5 ps at every port compared, at all
-three corners (R30).
+timing of the routed netlist to within 20 ps at every port compared, at all
+three corners, but for the hold of ``s_axi_awvalid``, ``s_axi_wvalid`` and
+``s_axi_arvalid`` at the slow corner, where the model asks for 27.6, 21.1
+and 29.2 ps less hold than the flat timing (R32). These inputs feed the
+front end's take logic, which ECO 1 changed. Hold into them should be timed
+on the netlist with its SPEF.
 
 A model gives each input pin one lumped load, so it is pessimistic where a
 strong driver of the chip meets a large pin load. In the slow model
@@ -467,7 +479,7 @@ strong driver of the chip meets a large pin load. In the slow model
 0.53 pF, against 0.14 pF at most on a data input. With the
 ``sg13g2_buf_4`` driver of the constraints, the model shows up to 179 ps
 less setup margin than flat timing at the slow corner and hides up to
-147 ps of hold margin (``smp_first``, R30). Paths into these ports should
+147 ps of hold margin (``smp_first``, R32). Paths into these ports should
 be timed on the netlist with its SPEF where that margin matters.
 
 10 What was run
@@ -556,3 +568,40 @@ AXI front end, where ``clk_ready_sync`` falls with ``rst_n`` into several
 
 One reset sweep of the synthesized netlist ran with delays from an SDF
 written by hand, and all 536 cases passed.
+
+11 Changes in release 1.1
+=========================
+
+Release 1.1 changes the AXI front end's reset behaviour and nothing of the
+block's outline, pins, supplies, scan ports or interfaces. The views of
+release 1.0 can be replaced by those of release 1.1 one for one. The
+changes that an integrator sees are listed below.
+
+.. table:: Changes from release 1.0
+
+   ========================================  ==========================================================
+   Item                                      Release 1.1 (R32)
+   ========================================  ==========================================================
+   Ports, pins, pin order, outline, straps   unchanged, as the sign-off command's ``[frozen]`` check
+                                             compared them with R30
+   AXI readies at a ``rst_n`` reset          fall two ``axi_clk`` edges after ``rst_n`` falls, not at
+                                             once; a transfer offered in between is answered SLVERR
+                                             and never reaches the core (specification, section 5.4)
+   SLVERR answers at a ``rst_n`` reset       one per accepted transfer, in order, at the edges of the
+                                             table "Answers to a ``clk`` reset" of the specification
+   AXI latency                               three ``axi_clk`` cycles longer for every read and write
+   Readies after release                     fifth ``axi_clk`` edge after ``rst_n``, fourth after
+                                             ``axi_rst_n``
+   Timing, slow and fast corners             setup +0.026 ns, hold +0.092 ns (R30: +0.026, +0.099)
+   Power on the workload                     145.41 mW (R30: 149.44 mW); the workload's register
+                                             writes take longer, so its average is lower
+   Static drop                               2.03 mV (0.17%), as in R30
+   Cells                                     508 added and 500 removed in the AXI front end, none
+                                             moved; 166,477 placed without fill (R30: 166,469)
+   Scan chain 15 (``axi_clk``)               174 flops (R30: 167), the seven new registers after
+                                             ``u_axi.s_axi_rresp[0]``
+   ========================================  ==========================================================
+
+A master that must see the ready outputs fall at once at a ``clk`` reset
+cannot rely on release 1.1. The reading of the requirement on which this
+rests is an open item (section 10.2).

@@ -64,8 +64,10 @@ on the east edge, and AXI, clocks, resets and test (158) on the west edge.
 
 Both streams transfer on a rising ``clk`` edge with valid and ready high.
 ``smp_ready`` can fall in any cycle, also in the middle of a window, and the
-digitizer holds its data while it is low. ``smp_ready`` is low during a
-``clk`` reset and while ``CTRL.enable`` is 0.
+digitizer holds its data while it is low. ``smp_ready`` is low while
+``CTRL.enable`` is 0 and during a ``clk`` reset, from the time given in the
+specification (section 5.2) after ``rst_n`` falls. ``res_valid`` falls within
+the same time.
 
 A result is two beats. ``res_last`` marks the second. ``res_valid`` stays high
 and ``res_data`` and ``res_last`` stay stable from the first beat until the
@@ -78,7 +80,10 @@ sink may wait for ``res_valid`` before it raises ``res_ready``.
 ===========
 
 The AXI map has three regions. Addresses are byte addresses, and bits 1 and 0
-are ignored.
+are ignored. Every answer of the registers waits three ``axi_clk`` cycles in
+the front end before its valid rises, so a read or write takes three
+``axi_clk`` cycles longer than in release 1.0. The port's behaviour across
+resets is given in sections 5.2 and 5.4 of the specification.
 
 .. table:: Address map
 
@@ -201,7 +206,13 @@ The cases below are where two requests can meet on one address or resource.
                                                ``smp_ready`` falls; nothing is lost
    ``smp_valid`` low for a long time           a complete window is processed at once; nothing waits for the
                                                next window
-   ``clk`` reset during an AXI request         ready signals fall at once; an outstanding request answers SLVERR,
-                                               also one held in the front end and one whose W alone was taken
-   ``axi_clk`` reset during a request          a request already passed completes, and its answer is discarded
+   ``clk`` reset during an AXI request         the readies fall two ``axi_clk`` edges after ``rst_n`` falls; a
+                                               transfer taken before that is never executed, and it answers
+                                               SLVERR, as do a transfer held in the front end and a request
+                                               with the registers; a pending answer is unchanged
+   held transfer cancelled by a ``clk`` reset  the cancel waits until the answer is presented, so answers leave
+   while an answer waits                       in order, one per accepted transfer
+   ``axi_clk`` reset during a request          the front end clears at once; a request already passed completes
+                                               in ``stx_regs``, and its answer is discarded
+   access in the first cycle after a reset     waits until the readies rise, then is served normally
    ==========================================  ===================================================================

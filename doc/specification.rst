@@ -496,7 +496,8 @@ condition. The fall of ``rst_n`` must reach the first stage of
 ``u_axi.u_core_sync`` within 20 ns (one ``clk`` and one ``axi_clk`` period) of
 its earliest effect at the D pins of ``ack``, ``ack_error`` and ``ack_rdata``,
 less the setup time of that stage and the hold time of those flops. The
-difference is checked on the routed layout at both corners.
+timing-annotated reset sweeps of the routed layout at both corners exercise
+the condition; the difference itself has not been measured.
 
 A new request is issued only after the answer wait has ended, and a held
 transfer is cancelled only then too. Answers therefore leave in order, one

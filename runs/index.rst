@@ -55,15 +55,20 @@ extracted layout (setup at the slow corner, hold at the fast one).
    R28    ten repairs, clock ECO       routed       +0.010    0           met       1,330     0      3,149,958       ``r27_outline_channels.rst``
    R29    clock ECO on scaled wires    routed       -         -           -         1,330     0      -               ``r27_outline_channels.rst``
    R30    clock ECO by window middle   routed       +0.026    0           met       1,330     0      3,150,116       ``r27_outline_channels.rst``
+   R31    ECO 1, sibling's clock leaf  ECO, routed  +0.026    0           met       -         0      -               ``r31_eco1_reset_crossing.rst``
+   R32    ECO 1, leaves with room      ECO, routed  +0.026    0           met       -         0      3,150,354       ``r31_eco1_reset_crossing.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 From R27 on, overflow is counted against the cuts of 0.30, 0.10, 0.05 and
 0.05 on Metal2 to Metal5 (0.65, 0.45, 0.15 and 0.15 before). R30 is the
 layout of the closure pass.
 
-``signoff.csv`` holds the main figures of the sign-off command's whole run
-on R30; the command wrote it (``signoff run signoff/stx_top.toml --record``)
-for its record check, which holds later runs within 2% of it.
+``signoff.csv`` holds the main figures of the sign-off command's whole runs
+on R30 (rows ``stx_top``) and on R32 (rows ``stx_top_eco1``); the command
+wrote them (``signoff run signoff/stx_top.toml --record`` and the same for
+``signoff/stx_top_eco1.toml``) for its record check, which holds later runs
+within 2% of them. R31 and R32 are ECOs on R30's routed database, and their
+global routes are incremental, so they have no overflow figure of their own.
 
 2 Checks seen failing
 =====================
