@@ -4,7 +4,7 @@
 
 .PHONY: eco1-equiv-final eco1-sync-check eco1-sync-check-broken eco1-mutants-resets eco1-axi-sim eco1-src eco1-synth eco1-cones eco1-route eco1-netlist eco1-function eco1-routed-check \
         eco1-equiv eco1-checks eco1-signoff eco1-picture eco1-sdf-sim-slow eco1-sdf-sim-fast \
-        eco1-cases-slow eco1-cases-fast
+        eco1-cases-slow eco1-cases-fast eco1-tchk-slow eco1-tchk-fast eco1-tchk-broken
 
 # Release 1.0's RTL, testbench and flow stay as they are, so make still
 # builds R30. The ECO patches a copy of rtl/ and tb/, synthesizes it with
@@ -283,3 +283,39 @@ eco1-sync-check-broken:
 	@grep -q 'u_ready_sync.u_bypass/X also reaches' $(ECO1_DIR)/sync_broken.txt \
 	  || { echo "eco1-sync-check-broken: the extra loads were not named"; exit 1; }
 	@echo "eco1-sync-check-broken: R30's clk_ready_sync into the front end's logic is caught"
+
+# ----------------------------------------------------------------------------
+# Timing checks of the timed runs against the reset pins
+# ----------------------------------------------------------------------------
+
+# The timed reset test and sweep of R32 pass their benches but report setup
+# checks, so eco1-sdf-sim-* fail. These targets run both again with a
+# logger of the reset pins bound into the benches (tests/diag) and sort
+# every check by the pins' state at its time (scripts/tchk_by_reset.py).
+# They fail if a check comes with both pins high and settled, or if the
+# sort can't run; they decide nothing of the runs' own verdicts.
+ECO1_TCHK_DIR := $(ECO1_DIR)/sdf_tchk
+
+eco1-tchk-slow eco1-tchk-fast: eco1-tchk-%: eco1-route
+	@$(ECO1_SDF) sdf-sim-$* SDF_DIR=$(ECO1_TCHK_DIR) SDF_RUNS="resets sweep" \
+	  GATE_SWEEP_BENCH="$(ECO1_TB)/gate/stx_gate_sweep_tb.sv tests/diag/rst_log_sweep.sv" \
+	  SDF_TB_FILES="$(GATE_MODELS) $(ECO1_TB)/stx_tb_axi.sv $(ECO1_TB)/stx_tb_sink.sv $(ECO1_TB)/stx_tb.sv tests/diag/rst_log_tb.sv" \
+	  || echo "eco1-tchk-$*: the timed runs fail, as eco1-sdf-sim-$* does; their checks are sorted below"
+	@status=0; for run in resets sweep; do \
+	  echo "== $$run"; python3 scripts/tchk_by_reset.py $(ECO1_TCHK_DIR)/$*/$$run/checks.txt \
+	    $(ECO1_TCHK_DIR)/$*/$$run/sim.log || status=1; done; exit $$status
+
+# A copy of the slow reset test's report with one check moved to 1 us
+# after the first release of the resets, when both pins are high, must fail
+# the sort.
+eco1-tchk-broken:
+	@test -s $(ECO1_TCHK_DIR)/slow/resets/checks.txt || { echo "eco1-tchk-broken: run make eco1-tchk-slow first"; exit 1; }
+	@moved=$$(awk '$$1 == "RSTLOG" && $$4 == "1" { print $$2 + 1000000; exit }' $(ECO1_TCHK_DIR)/slow/resets/sim.log); \
+	  test -n "$$moved" || { echo "eco1-tchk-broken: no reset release in the log"; exit 1; }; \
+	  awk -F'\t' -v OFS='\t' -v moved=$$moved 'NR == 2 { $$1 = moved } { print }' $(ECO1_TCHK_DIR)/slow/resets/checks.txt \
+	  > $(ECO1_TCHK_DIR)/broken_checks.txt
+	@if python3 scripts/tchk_by_reset.py $(ECO1_TCHK_DIR)/broken_checks.txt $(ECO1_TCHK_DIR)/slow/resets/sim.log \
+	    > $(ECO1_TCHK_DIR)/broken.txt 2>&1; then cat $(ECO1_TCHK_DIR)/broken.txt; \
+	  echo "eco1-tchk-broken: a check with both pins high passed"; exit 1; fi
+	@grep -A2 'both pins high' $(ECO1_TCHK_DIR)/broken.txt
+	@echo "eco1-tchk-broken: a check with both pins high is caught"
