@@ -27,8 +27,8 @@ reject. The table gives the input and what the check printed.
    the shift test                    stitched copy of R05, before the reset fix                    chain 15 fails, 807 of 1,602 bits
    ``scripts/clock_report.tcl``      the R08 tree held to a gap of 0.05 ns and leads of 0.35       5 misses, exit 2
                                      to 0.45 ns                                                    (``evidence/clock_report_tight_limits.txt``)
-   ``scripts/retimed_registers.py``  sign-off configuration with ``u_ingress.drain_bank`` taken   1 cloned register not covered, exit 1
-                                     out of the ``[[retimed]]`` entries (R27 placement)            (``evidence/retimed_check_missing.txt``)
+   ``scripts/retimed_registers.py``  sign-off configuration with ``u_ingress.drain_bank``          1 cloned register not covered, exit 1
+                                     taken out of the ``[[retimed]]`` entries (R27 placement)      (``evidence/retimed_check_missing.txt``)
    ``scripts/sinks_per_flop.py``     netlist with one queue flop reaching 30 inputs through        1 miss, exit 1
                                      buffers (``tests/cases/sinks/fanout30.v``)                    (``evidence/sinks_check_fanout30.txt``)
    model tests                       copies of the model with the remainder term dropped, the      every copy fails at least one test
@@ -44,4 +44,11 @@ reject. The table gives the input and what the check printed.
    ingress unit bench                corrupted, missing or stale vector files                      the run fails
    AXI unit bench                    16 broken copies of the front end and registers               15 caught; the one survivor cannot be reached
                                                                                                    while both clocks run
+   ``scripts/sync_check.py``         R30's routed netlist, read with ``u_axi.req`` and             fails, naming the extra loads of
+                                     ``s_axi_rvalid`` as the synchronizer's stages (``make         ``clk_ready_sync``
+                                     eco1-sync-check-broken``)                                     (``evidence/r32_sync_check_broken.txt``)
+   ECO 1's reset test                four mutants of the patched RTL (``make                       all four fail the reset test
+                                     eco1-mutants-resets``)                                        (``evidence/r32_mutants_resets.txt``)
+   ``scripts/tchk_by_reset.py``      R32's slow reset test report with one check moved to 1 us     1 check with both pins high, exit 1
+                                     after the resets' release (``make eco1-tchk-broken``)
    ================================  ============================================================  =================================================

@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--from-ps", type=int, default=15000)
     parser.add_argument("--after-ps", type=int, default=20000,
                         help="a check this soon after a pin rose counts with that pin")
+    parser.add_argument("--show", metavar="REGEX",
+                        help="also list each check whose instance matches, with the pins' state")
     args = parser.parse_args()
     try:
         edges = read_edges(args.log)
@@ -88,6 +90,9 @@ def main():
                 held.append((pin, "low", t - fall if fall is not None else -1))
             elif rise is not None and t - rise < args.after_ps:
                 held.append((pin, "risen", t - rise))
+        if args.show and re.search(args.show, row[1]):
+            state = ", ".join(f"{pin} {how} {since} ps" for pin, how, since in held) or "both high"
+            print(f"  show: {t} {re.sub(r'^[^.]*[.]dut[.]', '', row[1])} {row[3]} short by {row[7] if len(row) > 7 else '?'} ps; {state}")
         if not held:
             free.append(row)
             continue
