@@ -488,44 +488,58 @@ be timed on the netlist with its SPEF where that margin matters.
 10.1 Sign-off
 -------------
 
-The whole sign-off run of R30, on a clean checkout after its CI run,
-ended ``SIGNOFF PASS stx_top: 28 passed``. The project's own checks of the
-same routed database pass, with utilization as a listed open item. The
-results that matter to the chip are listed below.
+Release 1.1 is R32. Its whole sign-off run, on R32 rebuilt from the
+committed files with the lock beside it, ended ``SIGNOFF OPEN stx_top_eco1
+(not signed off): 30 passed; open: goals``: every check passed but the
+ECO's own goal on rerouted nets (1,335 against 1,200), which is an open
+item (release note, section 4). The project's own checks of the same
+routed database pass, with utilization as a listed open item. The results
+that matter to the chip are listed below; those of release 1.0 (R30), whose
+whole run ended ``SIGNOFF PASS stx_top: 28 passed``, are in the release
+note.
 
-.. table:: Sign-off results (R30)
+.. table:: Sign-off results (R32)
 
    ========================================  ==========================================================
    Check                                     Result
    ========================================  ==========================================================
-   Setup and hold, both modes, slow,         met, setup +0.026 ns, hold +0.099 ns
+   Setup and hold, both modes, slow,         met, setup +0.026 ns, hold +0.092 ns
    typical and fast corners
    Slew, load and fanout                     met, 19 of 19 items
    Clock pin slew at the typical corner,     met, 100.7 ps
    at most 150 ps
-   SRAM clock lead, 0.3 to 0.5 ns            met, 0.310 to 0.424 ns
-   Gap between the clock trees               0.055 ns, limit 0.150 ns
+   SRAM clock lead, 0.3 to 0.5 ns            met, 0.305 to 0.424 ns
+   Gap between the clock trees               0.046 ns, limit 0.150 ns
    Utilization, at most 66%                  open, 66.02% without fill, in the open items
-   Power and static drop                     pass, 149.44 mW and 2.03 mV (section 6.2)
+   Power and static drop                     pass, 145.41 mW and 2.03 mV (section 6.2)
    Antennas, routing                         pass, 0 router markers
    DRC, the kit's main deck                  pass, 3 of 3, no marker
    LVS                                       pass, 12 of 12 items, the SRAMs as black boxes
-   Equivalence                               the sign-off equiv and rtl checks pass (the rtl check
-                                             with the cloned registers listed); the equivalence
-                                             checker proves the synthesized netlist equal to the
-                                             RTL and the routed one equal to the synthesized one
+   Frozen against R30                        pass, 6 of 6: ports, pins, pin order and outline
+                                             unchanged, no cell of R30 moved, 500 removed by the
+                                             listed rules
+   Equivalence                               the sign-off equiv check (against the composed netlist)
+                                             and rtl check (against the patched RTL) pass; the
+                                             equivalence checker proves the patched synthesized
+                                             netlist equal to the patched RTL and the routed one
+                                             equal to the composed netlist
+   ECO size                                  open: 508 cells added, 500 removed, none moved, within
+                                             their goals; 1,335 nets rerouted against 1,200
    Netlist runs without delays               reset X check, scan check, shift test and 536 reset
                                              sweep cases pass
-   Netlist runs with routed delays           workload passes at both corners, the reset sweep misses
-                                             15 (slow) and 6 (fast) of 536 cases, in the open items
+   Netlist runs with routed delays           workload passes at both corners; the reset test's bench
+                                             passes and the reset sweep misses 0 of 536 cases at both
+                                             corners, but both report setup timing checks while a
+                                             reset pin is low, in the open items
    ========================================  ==========================================================
 
-The routed repair left next to no setup margin (0.026 ns).
+The routed repair left next to no setup margin (0.026 ns), as in release
+1.0.
 
 10.2 Not run
 ------------
 
-The items below were left out of the sign-off, not run on R30 or not run
+The items below were left out of the sign-off, not run on R32 or not run
 at all.
 
 .. table:: Not run
@@ -534,12 +548,18 @@ at all.
    Item                                      Reason
    ========================================  ==========================================================
    The kit's extra DRC rule sets             left out of the whole run, as a release of over 10,000
-                                             cells leaves them out. Run alone on the GDS of R30,
-                                             sets 1, 2, 3 and 5 ended with no marker; sets 0 and 4
-                                             had not ended after 66 minutes (release note). On R24, sets 1,
-                                             2, 3 and 5 ended with no marker, set 4 with no marker
-                                             after 3 h 22 min, and set 0 had no verdict after 3 h
-                                             40 min
+                                             cells leaves them out, and not run alone on R32's GDS.
+                                             On R30's, sets 1, 2, 3 and 5 ended with no marker; sets
+                                             0 and 4 had not ended after 66 minutes (release note)
+   The release bars of release 1.1           not run: an open item fails them
+   Crossing check of the new synchronizer    the sign-off command's crossing check leaves
+                                             reset-domain crossings out and matches no entry for it;
+                                             the project's own structure check of the routed netlist
+                                             stands in (``make eco1-sync-check``)
+   Static measure of the reset trees'        no figure: the timer found no path from ``rst_n``
+   difference                                through the clear arcs to the answer registers' inputs
+                                             on R32; the answer wait's margin rests on the design
+                                             and on the timing-annotated sweeps
    Density rules                             not checked by the sign-off DRC, and the block has no
                                              metal fill (section 8)
    DRC and LVS inside the SRAMs              the kit's macros are checked as black boxes
@@ -554,20 +574,19 @@ at all.
                                              and scan is left to the scan rules and the shift test
    RC corners                                the kit's extraction rules are nominal only, and the slow
                                              and fast corners scale their capacitance by 1.12 and 0.88
-   LEF abstract, timing models               made of R30 (section 9), outside the sign-off, which
+   LEF abstract, timing models               made of R32 (section 9), outside the sign-off, which
                                              reads neither
    ========================================  ==========================================================
 
-The routed netlists of R27 and R30 were simulated with their own delays at
-the slow and the fast corner (Omegna-STX top-level verification, section
-5.3). The workload passes at both corners with the routed delays. The reset
-sweep of R30 misses cases (15 of 536 slow, 6 fast) through a reset-crossing fault of the
-AXI front end, where ``clk_ready_sync`` falls with ``rst_n`` into several
-``axi_clk`` registers, and the fault is listed in the open items
-(``sdf_resets``).
-
-One reset sweep of the synthesized netlist ran with delays from an SDF
-written by hand, and all 536 cases passed.
+The routed netlists of R30 and R32 were simulated with their own delays at
+the slow and the fast corner (Omegna-STX top-level verification, sections
+5.3 and 5.4). R30's reset sweep missed 15 (slow) and 6 (fast) of 536 cases
+through the reset-crossing fault of the AXI front end that ECO 1 mends.
+R32 passes the workload, the reset test's bench and all 536 sweep cases at
+both corners, and the 21 cases that missed on R30. The reset runs still
+report setup timing checks, all while a reset pin is low; one of them is on
+an ``axi_clk`` flop that is not in reset (bit 13 of ``s_axi_rdata``), in
+two cases that passed. They are an open item (release note, section 4).
 
 11 Changes in release 1.1
 =========================
@@ -604,4 +623,4 @@ changes that an integrator sees are listed below.
 
 A master that must see the ready outputs fall at once at a ``clk`` reset
 cannot rely on release 1.1. The reading of the requirement on which this
-rests is an open item (section 10.2).
+rests is an open item (release note, section 4).

@@ -1,26 +1,165 @@
 .. ============================================================================
-.. release.rst  Omegna-STX release 1.0
+.. release.rst  Omegna-STX releases 1.1 and 1.0
 .. ============================================================================
 
 ==========================
-Omegna-STX release 1.0
+Omegna-STX releases
 ==========================
 
-1 Release
-=========
+Release 1.1
+===========
 
-Release 1.0 of ``stx_top`` is the routed layout R30, built from commit
-fb42b35 by the flow of commit 79a3d74, which later commits leave unchanged, on the locked outline of 3827.04 x
-1530.90 um. The RTL is that of commit 64964be, frozen for the closure. The
-layout was built from a clean checkout with an empty home folder, first by
-the continuous integration's ``.ci/run`` (all stages passed in 49 minutes,
-and the routed DEF came out bit for bit equal to that of the working build)
-and then by ``make signoff SIGNOFF_FLAGS="--record --release"``, which
-builds the GDS and runs the sign-off command's whole run with its release
-bars and the project's own checks of the routed database.
+1 Release
+---------
+
+Release 1.1 of ``stx_top`` is the routed layout R32: release 1.0's R30 with
+the functional ECO 1, which mends the reset crossing of the AXI front end
+(design review document, finding L32 and section 3). The RTL, testbench and
+flow of release 1.0 are unchanged, and ``make`` still builds R30. The ECO's
+RTL and testbench changes are the patches ``eco/eco1_rtl.patch`` and
+``eco/eco1_tb.patch``, and the ECO is the scripted stage ``make eco1-route``
+on R30's routed database (flow document, section 11). It copied 432 cells of
+the changed cones and 7 new registers into R30's database, removed the 369
+cells of the old cones and 131 repair buffers on them, moved no cell, and
+left the ports, pins, pin order and outline as they were. The release was
+built in the working checkout, with the lock beside it, at commit
+933bfd5 (later commits change only documents, run records and the reasons in
+``signoff/pending``). The sign-off configuration is
+``signoff/stx_top_eco1.toml``, which includes the locked limits of ECO 1.
 
 2 Sign-off
-==========
+----------
+
+The sign-off command's whole run (version 1.6d) on R32, rebuilt on a new
+machine from the committed files, in a clean worktree at commit 933bfd5
+with the lock beside it, ended ``SIGNOFF OPEN stx_top_eco1 (not signed
+off): 30 passed; open: goals`` (``runs/evidence/r32_signoff_whole.txt``).
+Every check passed, among them equiv against the composed netlist, rtl
+against the patched RTL, frozen (6 of 6) and the record check (18 of 18
+figures within ``runs/signoff.csv``), but for the ECO's own goal on
+rerouted nets (1,335 against 1,200), which ``signoff/pending`` lists.
+Release 1.1 is therefore not signed off by the sign-off command: it is
+released with that item open, and its release bars were not run, since an
+open item fails them. The first whole run, at commit 3f12d70 with
+``--record``, wrote the rows ``stx_top_eco1`` of ``runs/signoff.csv``
+(``runs/evidence/r32_signoff_first.txt``); the run record
+``runs/r31_eco1_reset_crossing.rst`` gives the three runs.
+
+.. table:: Main figures of R32 against R30 (``runs/signoff.csv``)
+
+   ==============================  ==========================  ==========================
+   Figure                          R30 (release 1.0)           R32 (release 1.1)
+   ==============================  ==========================  ==========================
+   Setup slack, func, slow         +0.026 ns                   +0.026 ns
+   Hold slack, fast                +0.099 ns                   +0.092 ns
+   Clock pin slew, typical         100.7 ps                    100.7 ps
+   Placed cells                    166,469 (3,150,116 um2)     166,477 (3,150,354 um2)
+   Utilization without fill        66.02%                      66.02%
+   Power on the workload           149.44 mW                   145.41 mW
+   Static drop                     2.03 mV (0.17%)             2.03 mV (0.17%)
+   Coverage                        99.71% lines, 98.54%        99.85% lines, 98.92%
+                                   branches                    branches
+   Reset sweep with routed delays  15 (slow), 6 (fast) of      0 (slow), 0 (fast) of 536
+                                   536 cases missed            cases missed; setup timing
+                                                               checks while a reset pin is
+                                                               low (2,895 slow, 759 fast)
+   ==============================  ==========================  ==========================
+
+3 Views
+-------
+
+``make views`` builds the hand-off views of release 1.1 from R32's routed
+database into ``build/views``, as for release 1.0, and ``make views-check``
+reads them back (``runs/evidence/r32_views.txt``). The GDS has one top cell,
+the die's size and the SRAMs equal to the kit's on 27 layers. The LEF has
+350 of 350 pins equal to the routed DEF's and TopMetal2 free. The SDC and
+the timing models read back with no object unmatched. The models match flat
+routed timing within 20 ps at every sampled port but three: with the inputs
+undriven at the slow corner, the hold of ``s_axi_awvalid``,
+``s_axi_wvalid`` and ``s_axi_arvalid`` differs by 27.6, 21.1 and 29.2 ps,
+the model asking for less hold than the flat timing, so
+``make views-check`` fails. These inputs feed the front end's take logic,
+which the ECO changed. The models of ``smp_first`` and ``smp_tag`` stay
+pessimistic with a strong driver, as in release 1.0.
+
+4 Open items
+------------
+
+The items below are open in release 1.1. The first five are in
+``signoff/pending`` with their figures and causes; the others are listed
+here.
+
+- The ECO rerouted 1,335 nets against its own goal of 1,200, which was set
+  from the patch before the run and is kept as set. The estimate left out
+  the nets of the old cones that the ECO removes. The other size goals hold
+  (508 cells added, 500 removed, none moved).
+- The AXI readies fall two ``axi_clk`` edges after ``rst_n`` falls, and a
+  transfer offered in between is answered SLVERR without reaching the core.
+  This reading of the requirement that no port accepts a transfer while the
+  logic behind it is in reset awaits the customer's acceptance.
+- The sign-off command's crossing check takes ``clk`` and ``axi_clk`` as one
+  domain and leaves reset-domain crossings out, so it cannot judge the new
+  synchronizer of the core's reset state. ``make eco1-sync-check`` stands in
+  and passes on R32 (it fails on R30).
+- Utilization is 66.02% without fill, as in release 1.0.
+- The timing-annotated reset test and sweeps of R32 pass their benches at
+  both corners (0 of 536 sweep cases and 0 of R30's 21 missed), but report
+  setup timing checks (slow: 141 and 2,895; fast: 3 and 759), so their make
+  targets fail. Every check came while a reset pin was low, at most 7.44 ns
+  after it fell. One is on an ``axi_clk`` flop that is not in reset, bit 13
+  of ``u_axi.s_axi_rdata``, 2.5 ns after ``rst_n`` fell in two slow-corner
+  cases that passed. By the RTL, a value taken there is replaced by 0 inside
+  the three-cycle answer wait before any answer shows it; that margin rests
+  on the reset trees' difference, which no static measure gave (section 5).
+- The timing models of ``s_axi_awvalid``, ``s_axi_wvalid`` and
+  ``s_axi_arvalid`` differ from flat routed timing by up to 29.2 ps of hold
+  at the slow corner, against the views check's 20 ps (section 3).
+- The global route of R30 counts 1,330 tracks over the cut capacities; the
+  ECO's incremental route added no overflow.
+- Setup is met by 0.026 ns, as in release 1.0.
+- The proof of the ECO's layout compares it with the composed netlist
+  (R30's synthesis with the same edits), and the equivalence checker proves
+  them equal. The equivalence checker did not decide the composed netlist,
+  nor the routed one, against the patched RTL; the sign-off command's rtl
+  check compares the routed netlist with the patched RTL.
+
+5 Not run
+---------
+
+- ``make signoff`` from a clean checkout, which rebuilds R30 and R32 and runs
+  both whole sign-offs, was not run to its end for this release: the runs
+  of record are the ECO's whole runs in the working checkout and the CI
+  run's stages on a clean clone.
+- The release bars (``signoff run --release``), which an open item fails.
+- The kit's extra DRC rule sets on R32's GDS.
+- A static measure of the reset trees' difference on which the answer wait
+  relies (``scripts/reset_timing.tcl``, answer part): gave no figure: on R32 at the slow corner it found
+  no timing path from ``rst_n`` through the clear arcs to the inputs of the
+  answer registers, and on R30 it was stopped unfinished. The wait's margin
+  of about 20 ns rests on the design and on the timing-annotated sweeps.
+
+
+Release 1.0
+===========
+
+1 Release
+---------
+
+Release 1.0 of ``stx_top`` is the routed layout R30, built from commit
+fb42b35 by the flow of commit 79a3d74, which later commits leave unchanged,
+on the locked outline of 3827.04 x 1530.90 um. The RTL is that of commit
+64964be, frozen for the closure. The layout was built from a clean checkout
+with an empty home folder, first by the continuous integration's
+``.ci/run`` (all stages passed in 49 minutes, and the routed DEF came out
+bit for bit equal to that of the working build). In that checkout
+``make signoff SIGNOFF_FLAGS=--record`` then built the GDS and ran the
+sign-off command's whole run with ``--record`` and the project's own checks
+of the routed database. The release bars were a separate run,
+``signoff run signoff/stx_top.toml --release``, on the same build, since
+the command does not take both options in one run.
+
+2 Sign-off
+----------
 
 The sign-off command's whole run (version 1.6d) with ``--record`` on that
 build ended ``SIGNOFF PASS stx_top: 28 passed``, in both modes at the slow,
@@ -54,7 +193,7 @@ release bars leave the kit's extra DRC rule sets out for a block of over
 10,000 cells, as the command notes.
 
 3 Views
-=======
+-------
 
 ``make views`` builds the hand-off views into ``build/views`` from the
 routed database, and ``make views-check`` reads each back with the tool that
@@ -93,7 +232,7 @@ models of ``smp_first`` and six bits of ``smp_tag`` are pessimistic by up to
 driver 0.33 to 0.53 pF of internal wire as one lumped pin load.
 
 4 Open items
-============
+------------
 
 The items below are open in this release. The first two are in
 ``signoff/pending`` with their figures and causes.
@@ -117,7 +256,7 @@ The items below are open in this release. The first two are in
   pessimistic with a strong external driver (section 3).
 
 5 Not run
-=========
+---------
 
 - The kit's extra DRC rule sets, which the release bars leave out, to a
   verdict. Their run alone on R30's GDS (``make signoff-drc-extra``,

@@ -356,6 +356,100 @@ of the reset test (R27) fall 5.4 to 6.1 ns after a ``clk`` reset is
 asserted, during the reset. These misses stay in the list of open items
 (``signoff/pending``, ``sdf_resets``).
 
+5.4 Release 1.1 (ECO 1)
+-----------------------
+
+ECO 1 changes the reset behaviour of the AXI front end (specification,
+sections 5.2 and 5.4), and its testbench is the frozen one with
+``eco/eco1_tb.patch`` applied. The reset test of release 1.0 checked that
+``res_valid`` is low 3.33 ns after ``rst_n`` falls. That figure had no basis
+in the specification, and the routed netlist of R30 needs 5.70 ns, so it was
+dropped. The reset test now checks the specification's reset figures: every
+core output idle 8.0 ns after ``rst_n`` falls, every AXI output idle 2.5 ns
+after ``axi_rst_n`` falls, and the readies rising 5 and 4 ``axi_clk`` edges
+after each reset ends. It also counts, edge by edge, the answers of the
+table "Answers to a ``clk`` reset" for a read and a write cut at each phase,
+a lone AW and a lone W, ``rst_n`` pulses of under one ``clk`` period and of a
+few cycles around a write, back-to-back accesses across a reset,
+``axi_rst_n`` in each cycle of the answer wait, both resets together and a
+few ns apart in either order, and an access offered in the first cycle
+after each reset ends. The gate-level sweep gained ``+cases=FILE``, which
+runs listed cases, and ``+pulse_ps=N``, which makes the reset a pulse of N
+ps. After every write it checks ``CTRL`` against the answer: a write
+answered SLVERR must leave it unchanged, and one answered OKAY must have
+set it. The 21 cases that missed on R30 with its delays are kept in
+``tests/cases/reset_sweep/r30_misses.txt``.
+
+The runs below were made on the patched RTL and netlists. Those without
+delays were run in the simulator as the make targets run them.
+
+.. table:: Runs of release 1.1
+
+   ========================================================  ============================================================
+   Run                                                       Result
+   ========================================================  ============================================================
+   sign-off bench, eight runs (``make eco1-function``)       pass, 12 of 12 items
+   unit bench of the front end (``make eco1-axi-sim``)       pass, seeds 1 to 3
+   reset sweep, synthesized netlist, no delays               536 cases, 0 misses
+   reset sweep, ``+cases`` of the R30 misses                 21 cases, 0 misses
+   reset sweep, ``+pulse_ps=300`` and ``1000``               536 cases each, 0 misses
+   reset sweep, ``+cases`` of a missing file                 fails, as it must
+   frozen testbench on the patched RTL                       fails (12 errors): the readies now stay high up to A2
+   ========================================================  ============================================================
+
+``make eco1-mutants-resets`` builds four mutants of the new logic from
+``tests/mutants/eco1_resets.txt`` and runs the reset test on each. All four
+fail it: the second stage of ``u_axi.u_core_sync`` stuck at 1 (a ready is
+high during the core reset), the synchronizer one stage short (the readies
+rose 4 edges after release, 5 expected), the answer wait one cycle short
+(the first access answered 5 edges after it was taken, 6 expected), and
+``clk_ready`` set on ``req`` low alone (a write after a 1 ns ``rst_n`` pulse
+was answered SLVERR yet changed ``NOISE_THR``). The sign-off command's own
+draw on the patched RTL caught both of its mutants in the new logic (the
+second stage stuck at 1, and ``core_ready`` inverted in the cancel of a lone
+W), each first by ``test=framing``, and left the survivors listed below.
+
+The routed netlist of R32 was simulated with its own delays at the slow
+and the fast corner, as section 5.3 did for R30, with the reset test's
+``+min_reset_pulse_ns`` set to one ``clk`` period (specification, section
+5.2), since the reset trees can take a shorter pin pulse under the flops'
+minimum width.
+
+.. table:: Timing-annotated runs of R32
+
+   ========================================  ==============================  ==============================
+   Run                                       Slow corner                     Fast corner
+   ========================================  ==============================  ==============================
+   workload (``make eco1-sdf-sim-*``)        pass, no timing check           pass, no timing check
+   reset test                                bench passes, 141 setup         bench passes, 3 setup checks
+                                             checks
+   reset sweep, 536 cases                    0 misses, 2,895 setup checks    0 misses, 759 setup checks
+   R30's 21 missed cases                     0 misses, 329 setup checks      0 misses, 132 setup checks
+   (``make eco1-cases-*``)
+   ========================================  ==============================  ==============================
+
+The make targets fail on any timing check, so the reset runs fail and are
+listed (``signoff/pending``, ``sdf_resets``). Every check is a ``$setup``
+on a scan flop. ``make eco1-tchk-slow`` and ``eco1-tchk-fast`` rerun the
+reset test and the sweep with a logger of the reset pins bound into the
+benches (``tests/diag``) and sort the checks by the pins' state
+(``scripts/tchk_by_reset.py``): every check came while a reset pin was low,
+at most 7.44 ns (slow) and 2.91 ns (fast) after it fell, and none with both
+pins high. Nearly all lie in the domain being reset, whose reset tree
+reaches its flops over several ns. Outside it, at the slow corner, lie the
+first stage of ``u_axi.u_core_sync`` (a synchronizer's first stage, which
+takes the asynchronous fall by design), the second stage of
+``u_ready_sync`` (cleared by ``clk_ready`` at the same time) and bit 13 of
+``u_axi.s_axi_rdata``, whose D changed 2.5 ns after ``rst_n`` fell in the
+write and the read case with the reset 13.2 ns after the request. The
+sweep's checks of both cases passed. That flop is not in reset. By the RTL
+a read's data taken in that window is replaced by 0 when ``core_ready``
+falls inside the three-cycle answer wait, before ``s_axi_rvalid`` shows it,
+and a write shows no read data; that margin rests on the difference of the
+reset trees, which no static measure gave, so it is listed as a weakness. ``make eco1-tchk-broken`` shows the sort
+failing on a report with one check moved to a time when both pins are high.
+The figures are in ``runs/evidence/r32_sdf_runs.txt``.
+
 6 Mutants
 =========
 
