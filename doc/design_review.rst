@@ -255,7 +255,10 @@ asynchronously changing signal. Their state in release 1.1 is as follows:
 * ``rst_clk_n`` into the synchronous clear of ``ack``, ``ack_error`` and
   ``ack_rdata``, whose D inputs also depend on registers that the same reset
   clears asynchronously. This is covered by the answer wait and its timing
-  condition (E3).
+  condition (E3). The timing-annotated sweep of R32 at the slow corner
+  shows the case: bit 13 of ``s_axi_rdata`` saw its D change 2.5 ns after
+  ``rst_n`` fell, in two cases whose checks passed (``make eco1-tchk-slow``;
+  the run record of R31 and R32).
 * ``rst_axi_n`` into the synchronous clear of ``req``, ``req_write``,
   ``req_addr``, ``req_wdata`` and ``req_wstrb``. In functional mode it is
   masked, because ``axi_rst_sync_n`` falls first and blocks ``req_take``, and
