@@ -493,7 +493,9 @@ committed files with the lock beside it, ended ``SIGNOFF OPEN stx_top_eco1
 (not signed off): 30 passed; open: goals``: every check passed but the
 ECO's own goal on rerouted nets (1,335 against 1,200), which is an open
 item (release note, section 4). The project's own checks of the same
-routed database pass, with utilization as a listed open item. The results
+routed database pass, with utilization as a listed open item. ``make
+signoff`` from a clean checkout, with the lock beside it, rebuilt R30 and
+R32 and gave the same verdicts and figures. The results
 that matter to the chip are listed below; those of release 1.0 (R30), whose
 whole run ended ``SIGNOFF PASS stx_top: 28 passed``, are in the release
 note.

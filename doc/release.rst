@@ -45,6 +45,16 @@ open item fails them. The first whole run, at commit 3f12d70 with
 (``runs/evidence/r32_signoff_first.txt``); the run record
 ``runs/r31_eco1_reset_crossing.rst`` gives the three runs.
 
+``make signoff`` from a clean clone of commit 90c7b68, with the lock beside
+it and an empty build folder, rebuilt R30 and R32 to GDS (both routed DEFs
+bit for bit equal to the working build's), ran both whole sign-offs and the
+own checks of both databases, and exited 0 in 6,176 s. Release 1.0 ended
+``SIGNOFF PASS stx_top: 30 passed`` and release 1.1 ``SIGNOFF OPEN
+stx_top_eco1 (not signed off): 30 passed; open: goals``, each with the lock
+check 2 of 2 and the record check 18 of 18; the own checks of both passed
+with utilization as their listed miss
+(``runs/evidence/make_signoff_clean_1_1.txt``).
+
 .. table:: Main figures of R32 against R30 (``runs/signoff.csv``)
 
    ==============================  ==========================  ==========================
@@ -126,10 +136,6 @@ here.
 5 Not run
 ---------
 
-- ``make signoff`` from a clean checkout, which rebuilds R30 and R32 and runs
-  both whole sign-offs, was not run to its end for this release: the runs
-  of record are the ECO's whole runs in the working checkout and the CI
-  run's stages on a clean clone.
 - The release bars (``signoff run --release``), which an open item fails.
 - The kit's extra DRC rule sets on R32's GDS.
 - A static measure of the reset trees' difference on which the answer wait

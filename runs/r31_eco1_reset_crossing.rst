@@ -127,6 +127,14 @@ configuration outside the repository, and again matched no crossing: the
 command's crossing list of R32 holds only the two reset pins'
 synchronizers (``runs/evidence/r32_crossing_entry_retry.txt``).
 
+``make signoff`` from a clean clone of commit 90c7b68, with the lock beside
+it and an empty build folder, rebuilt R30 and R32 (both routed DEFs bit for
+bit equal to the working build's), and its whole runs ended ``SIGNOFF PASS
+stx_top: 30 passed`` and ``SIGNOFF OPEN stx_top_eco1 (not signed off): 30
+passed; open: goals``, with the own checks of both databases passing but
+for utilization, their listed miss; it exited 0 in 6,176 s
+(``runs/evidence/make_signoff_clean_1_1.txt``).
+
 The timing-annotated runs on R32 were made with the ECO's own parasitics
 (``make eco1-sdf-sim-slow``, ``eco1-sdf-sim-fast``). A first reset test at
 the slow corner hung after a 1 ns ``rst_n`` pulse of the new short-pulse
@@ -198,7 +206,6 @@ one check moved to a time when both pins are high.
 4 Not checked
 =============
 
-- ``make signoff`` from a clean checkout was not run to its end.
 - The kit's extra DRC rule sets were not run on R32's GDS.
 - ``scripts/reset_timing.tcl`` gave the idle times of R30 (6.54 ns from
   ``rst_n`` to ``smp_ready``, 1.95 ns from ``axi_rst_n`` to

@@ -114,6 +114,16 @@ worst stage 5.984 ns), the clock trees (0.046 ns apart, SRAM leads 0.305 to
 0.424 ns), the reset X check and 536 reset sweep cases without delays, with
 utilization as a listed miss (`runs/evidence/r32_own_checks.txt`).
 
+`make signoff` was run from a clean clone of commit 90c7b68 with the lock
+beside it and an empty build folder. It rebuilt R30 and R32 to GDS (both
+routed DEFs bit for bit equal to the working build's), ran both whole
+sign-offs and the own checks of both databases, and exited 0 in 103
+minutes (6,176 s): release 1.0 ended `SIGNOFF PASS stx_top: 30 passed`,
+release 1.1 `SIGNOFF OPEN stx_top_eco1 (not signed off): 30 passed; open:
+goals` with the same figures as above, each lock check 2 of 2, and the own
+checks of both passed with utilization as their listed miss
+(`runs/evidence/make_signoff_clean_1_1.txt`).
+
 With the routed netlist's delays (`make eco1-sdf-sim-slow`,
 `eco1-sdf-sim-fast`, `eco1-cases-slow`, `eco1-cases-fast`), the workload
 passes at both corners with no timing check. The reset test's bench passes
@@ -153,7 +163,10 @@ Release 1.0 (R30) stays signed off as before: `signoff/stx_top.toml`, whose
 whole run on a clean clone of commit fb42b35 ended `SIGNOFF PASS stx_top: 28
 passed` and its release run `SIGNOFF PASS stx_top: 29 passed`
 (`runs/evidence/r30_signoff_whole.txt`, `r30_signoff_release.txt`). The CI
-run of this release rebuilt R30's routed DEF bit for bit.
+run of this release rebuilt R30's routed DEF bit for bit. Those runs
+compared no lock; in the clean `make signoff` above, with the lock beside
+it, release 1.0 ended `SIGNOFF PASS stx_top: 30 passed` (lock 2 of 2), its
+record check holding all 18 figures.
 
 
 Run records are in `runs/` (table in `runs/index.rst`): the closure runs
