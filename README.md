@@ -191,14 +191,13 @@ on R30, beside the `[[retimed]]` coverage check, the proof of R30's routed
 netlist and its sinks and scan checks, beside the same routed checks of
 R32 with its `[frozen]` comparison, beside R32's proofs, synchronizer, scan
 and sinks checks. A failure passes only where `signoff/pending` lists it.
-On a clean clone of commit 6068ae4 with an empty home folder, on a new
-machine, the whole run passed every stage in 48 minutes (2,889 s), and
+On a clean clone of commit 7b02ce6 with an empty home folder, on a new
+machine, the whole run passed every stage in 53 minutes (3,157 s), and
 rebuilt the routed DEF of R30 and that of R32 bit for bit (equal to those
 of the working build, whose sign-off figures equal those of R32's first
-run); a clone of commit c4ee9ba on the earlier machine had taken 2,896 s. CI
-needs about 15 GB of free disk for its
-build folder, and the machine's memory runs short when a whole sign-off
-runs beside it.
+run); a clone of commit 6068ae4 had taken 2,889 s on the same machine. CI
+needs about 15 GB of free disk for its build folder, and the machine's
+memory runs short when a whole sign-off runs beside it.
 
 | Target | Does |
 |---|---|
