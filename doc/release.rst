@@ -22,9 +22,11 @@ on R30's routed database (flow document, section 11). It copied 432 cells of
 the changed cones and 7 new registers into R30's database, removed the 369
 cells of the old cones and 131 repair buffers on them, moved no cell, and
 left the ports, pins, pin order and outline as they were. The release was
-built in the working checkout, with the lock beside it, at commit
-933bfd5 (later commits change only documents, run records and the reasons in
-``signoff/pending``). The sign-off configuration is
+built in the working checkout on a new machine, and its whole sign-off run
+was made in a clean worktree of commit 933bfd5 with the lock beside it. Later commits add the sort of the timed runs' timing checks (``make
+eco1-tchk-slow``, ``-fast``) and change documents, run records and the
+reasons in ``signoff/pending``; ``make signoff`` from a clean clone of
+commit 90c7b68 gave the same verdicts and figures (section 2). The sign-off configuration is
 ``signoff/stx_top_eco1.toml``, which includes the locked limits of ECO 1.
 
 2 Sign-off
