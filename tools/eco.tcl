@@ -15,9 +15,13 @@ proc eco_extract {} {
 # the rules' nominal value, which a fill share of 0.012 puts on the wires
 # near the target; the 80 ps that it also keeps in hand count in the
 # margin. Three rounds were all used in R20, and in R27 all six, the last
-# still gaining (-0.220 to -0.016 ns), so ten are given.
+# still gaining (-0.220 to -0.016 ns), so ten are given. In R34 the third
+# round was undone for too little gain with 17 ends still missing setup
+# (-0.129 ns), so a round is routed for any gain, and a narrow miss at the
+# end gets its late nets shortened.
 repair_routed_timing \
   -rounds 10 \
+  -all_gains \
   -fill_share 0.012 \
   -setup_margin $::eco_setup_margin \
   -hold_margin $::eco_hold_margin \
