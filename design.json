@@ -18,6 +18,8 @@
     "rtl/stx_queue.sv",
     "rtl/stx_regs.sv",
     "rtl/stx_reset_sync.sv",
+    "rtl/stx_sync.sv",
+    "rtl/stx_core_reset.sv",
     "rtl/stx_sram_cal.sv",
     "rtl/stx_sram_queue.sv",
     "rtl/stx_sram_template.sv",

@@ -6,6 +6,9 @@ module stx_axi_slave (
   input  logic                                      axi_clk,
   input  logic                                      axi_rst_n,
   input  logic                                      clk_ready_sync,
+  input  logic                                      core_hold,
+  output logic                                      core_ready,
+  output logic                                      axi_busy,
 
   // AXI4-Lite slave
   input  logic                                      s_axi_awvalid,
@@ -71,12 +74,56 @@ module stx_axi_slave (
   logic        ar_cancel;
   logic        read_cancel;
   logic        write_cancel;
+  logic        write_waiting;
+  logic        write_turn;
+  logic        write_first;
 
-  // The readies drop asynchronously with the clk-domain reset, so nothing
-  // is accepted while the registers are in reset.
-  assign s_axi_awready = aw_ready & clk_ready_sync;
-  assign s_axi_wready  = w_ready & clk_ready_sync;
-  assign s_axi_arready = ar_ready & clk_ready_sync;
+  // ==========================================================================
+  // Core reset state
+  // ==========================================================================
+
+  // clk_ready_sync falls asynchronously with the register reset, so it
+  // passes two more axi_clk stages before any register of the front end
+  // reads it.
+  stx_sync u_core_sync (
+    .clk      (axi_clk),
+    .rst_n    (axi_rst_n),
+    .data_in  (clk_ready_sync),
+    .data_out (core_ready)
+  );
+
+  // core_hold rises asynchronously with rst_n
+  logic core_run;
+  logic link;
+
+  stx_sync u_run_sync (
+    .clk      (axi_clk),
+    .rst_n    (axi_rst_n),
+    .data_in  (!core_hold),
+    .data_out (core_run)
+  );
+
+  assign link = core_run & core_ready;
+
+  // The registers are not reset while this is high: the port is open or a
+  // request is with them.
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      axi_busy <= 1'b0;
+    end else begin
+      axi_busy <= core_run | req;
+    end
+  end
+
+  // ==========================================================================
+  // Channel readies
+  // ==========================================================================
+
+  // The readies fall at the edge after core_run or core_ready, together with
+  // the take logic, so the port and the front end always agree on a transfer.
+  assign s_axi_awready = aw_ready & link;
+  assign s_axi_wready  = w_ready & link;
+  assign s_axi_arready = ar_ready & link;
 
   assign aw_take = s_axi_awvalid & s_axi_awready;
   assign w_take  = s_axi_wvalid & s_axi_wready;
@@ -124,15 +171,33 @@ module stx_axi_slave (
   // A new request waits until the last answer is taken and ack has fallen.
   // After an axi_clk reset ack can still be high from a request that the
   // registers are finishing, and this keeps that answer from being taken.
-  assign can_issue   = !req & !ack & !s_axi_bvalid & !s_axi_rvalid & clk_ready_sync;
-  assign read_issue  = can_issue & ar_full & !ar_cancel;
-  assign write_issue = can_issue & !ar_full & aw_full & w_full & !aw_cancel & !w_cancel;
+  assign can_issue     = !req & !ack & !s_axi_bvalid & !s_axi_rvalid & link;
+  assign write_waiting = aw_full & w_full & !aw_cancel & !w_cancel;
+
+  // Read first, but a write that has waited through one read goes next.
+  // write_turn counts only with both halves held, so that a stale turn can
+  // never hold reads back.
+  assign write_first = write_turn & aw_full & w_full;
+  assign read_issue  = can_issue & ar_full & !ar_cancel & !write_first;
+  assign write_issue = can_issue & (!ar_full | write_first) & write_waiting;
 
   // Cancelled requests
-  // A request held here when the clk domain falls into reset is outstanding
-  // too, so it is answered SLVERR and never passed on, even after release.
-  assign read_cancel  = ar_full & (ar_cancel | !clk_ready_sync) & !req & !s_axi_rvalid;
-  assign write_cancel = aw_full & w_full & (aw_cancel | w_cancel | !clk_ready_sync) & !req & !s_axi_bvalid & !read_cancel;
+  // A request held here when the port closes for a core reset is
+  // outstanding too, so it is answered SLVERR and never passed on, even
+  // after release.
+  assign read_cancel  = ar_full & (ar_cancel | !link) & !req & !s_axi_rvalid;
+  assign write_cancel = aw_full & w_full & (aw_cancel | w_cancel | !link) & !req & !s_axi_bvalid &
+                        !read_cancel;
+
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      write_turn <= 1'b0;
+    end else if (write_issue | write_cancel) begin
+      write_turn <= 1'b0;
+    end else if (read_issue & write_waiting) begin
+      write_turn <= 1'b1;
+    end
+  end
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -144,16 +209,16 @@ module stx_axi_slave (
         aw_cancel <= 1'b0;
         w_cancel  <= 1'b0;
       end else begin
-        if (aw_full & !clk_ready_sync) begin
+        if (aw_full & !link) begin
           aw_cancel <= 1'b1;
         end
-        if (w_full & !clk_ready_sync) begin
+        if (w_full & !link) begin
           w_cancel <= 1'b1;
         end
       end
       if (read_cancel) begin
         ar_cancel <= 1'b0;
-      end else if (ar_full & !clk_ready_sync) begin
+      end else if (ar_full & !link) begin
         ar_cancel <= 1'b1;
       end
     end
@@ -180,7 +245,7 @@ module stx_axi_slave (
       req_addr  <= aw_addr;
       req_wdata <= w_data;
       req_wstrb <= w_strb;
-    end else if (req & (ack | !clk_ready_sync)) begin
+    end else if (req & (ack | !core_ready)) begin
       req       <= 1'b0;
     end
   end
@@ -189,13 +254,15 @@ module stx_axi_slave (
   // Responses
   // ==========================================================================
 
+  // The registers are never reset while a request is with them, so ack_rdata
+  // is stable when ack is seen and the answer is presented at that edge. The
+  // core_ready term answers SLVERR in test mode only, where the register
+  // reset comes straight from the pin.
   logic       answer;
   logic [1:0] answer_resp;
 
-  // A request cut off by a clk-domain reset is answered SLVERR, even where
-  // its ack arrives in the same cycle.
-  assign answer      = req & (ack | !clk_ready_sync);
-  assign answer_resp = (ack_error | !clk_ready_sync) ? RESP_SLVERR : RESP_OKAY;
+  assign answer      = req & (ack | !core_ready);
+  assign answer_resp = (ack_error | !core_ready) ? RESP_SLVERR : RESP_OKAY;
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -205,6 +272,12 @@ module stx_axi_slave (
       s_axi_rresp  <= RESP_OKAY;
       s_axi_rdata  <= '0;
     end else begin
+      if (answer & !req_write) begin
+        s_axi_rdata <= core_ready ? ack_rdata : '0;
+      end else if (read_cancel) begin
+        s_axi_rdata <= '0;
+      end
+
       if (answer & req_write) begin
         s_axi_bvalid <= 1'b1;
         s_axi_bresp  <= answer_resp;
@@ -218,11 +291,9 @@ module stx_axi_slave (
       if (answer & !req_write) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp  <= answer_resp;
-        s_axi_rdata  <= clk_ready_sync ? ack_rdata : '0;
       end else if (read_cancel) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp  <= RESP_SLVERR;
-        s_axi_rdata  <= '0;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end

@@ -83,9 +83,7 @@ module stx_cfd
   logic                div_busy;
   logic                div_done;
   logic                div_start;
-  logic                out_phase;
   logic                out_accept;
-  logic                out_free;
 
   always_comb begin
     next_chan = '0;
@@ -96,9 +94,11 @@ module stx_cfd
 
   assign search_start = bank_active && !drn_done && pending != '0 && search_state == SEARCH_IDLE;
 
-  // Done once every kept channel has left for the queue, at once for an empty bank.
+  // Done on the edge that loads the last kept channel into the output
+  // register, at once for an empty bank. That pulse may still wait there for
+  // the queue, because nothing reads the bank after its load.
   assign bank_done = bank_active && !drn_done && pending == '0 && search_state == SEARCH_IDLE
-                     && !div_busy && !div_done && !out_phase && (!pls_valid || pls_ready);
+                     && !div_busy && (!div_done || out_accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,8 +122,12 @@ module stx_cfd
   // Channel select
   // ===========================================================================
 
-  // One channel multiplexer serves the search and, for one cycle per pulse,
-  // the load of the output samples. The search waits during that cycle.
+  // One channel multiplexer serves the search in EQUAL, BELOW and PICK and,
+  // at other times, shows the divider's channel for the load of the output
+  // samples, so the search never stalls. The two never meet, because a
+  // search starts either on an empty divider or one cycle after a divider
+  // start, and reads the multiplexer before a division of at least 5 cycles
+  // can end. output_on_channel checks this.
   logic [2:0]            search_chan;
   logic [2:0]            div_chan;
   logic [2:0]            mux_chan;
@@ -132,15 +136,19 @@ module stx_cfd
   logic signed [SAMPLE_W-1:0] mux_y [N];
   logic signed [TIME_W-1:0]   mux_t [N];
 
+  logic search_reads;
+
+  assign search_reads = search_state == SEARCH_EQUAL || search_state == SEARCH_BELOW;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       mux_chan <= '0;
-    else if (out_accept)
-      mux_chan <= div_chan;
     else if (search_start)
       mux_chan <= next_chan;
-    else
+    else if (search_reads)
       mux_chan <= search_chan;
+    else
+      mux_chan <= div_chan;
   end
 
   // The banks of channels 0 and 1 lie under the west calibration stack,
@@ -230,9 +238,8 @@ module stx_cfd
   logic [13:0]                divisor_q;
   logic [15:0]                divisor3_q;
   logic                       negative_q;
-  logic                       stall;
+  logic                       short_q;
 
-  assign stall             = out_phase;
   assign threshold_product = peak_q * $signed({1'b0, frac_q});
 
   // p is the first sample equal to the peak, so before_peak[i] means i < p
@@ -281,9 +288,9 @@ module stx_cfd
     end else begin
       case (search_state)
         SEARCH_IDLE:    if (search_start) search_state <= SEARCH_EQUAL;
-        SEARCH_EQUAL:   if (!stall) search_state <= SEARCH_BELOW;
-        SEARCH_BELOW:   if (!stall) search_state <= SEARCH_PICK;
-        SEARCH_PICK:    if (!stall) search_state <= SEARCH_DIFF;
+        SEARCH_EQUAL:   search_state <= SEARCH_BELOW;
+        SEARCH_BELOW:   search_state <= SEARCH_PICK;
+        SEARCH_PICK:    search_state <= SEARCH_DIFF;
         SEARCH_DIFF:    search_state <= SEARCH_PRODUCT;
         SEARCH_PRODUCT: search_state <= SEARCH_FULL;
         SEARCH_FULL:    if (div_start) search_state <= SEARCH_IDLE;
@@ -301,21 +308,21 @@ module stx_cfd
     end
 
     // peak position and threshold
-    if (search_state == SEARCH_EQUAL && !stall) begin
+    if (search_state == SEARCH_EQUAL) begin
       threshold_q <= SAMPLE_W'(threshold_product >>> 8);
       for (int i = 0; i < N; i++)
         equal_q[i] <= mux_y[i] == peak_q;
     end
 
     // samples below the threshold
-    if (search_state == SEARCH_BELOW && !stall) begin
+    if (search_state == SEARCH_BELOW) begin
       before_peak_q <= before_peak;
       for (int i = 0; i < N; i++)
         below_thr_q[i] <= mux_y[i] < threshold_q;
     end
 
     // the two samples around the crossing
-    if (search_state == SEARCH_PICK && !stall) begin
+    if (search_state == SEARCH_PICK) begin
       found_q  <= found;
       y_low_q  <= y_low;
       y_high_q <= y_high;
@@ -330,11 +337,14 @@ module stx_cfd
       step_q <= 17'(t_high_q) - 17'(t_low_q);
     end
 
+    // With rise no larger than span the quotient is at most |step|, so a
+    // step below 2^10 lets the divider skip its first three digits.
     if (search_state == SEARCH_PRODUCT) begin
       dividend_q <= 30'(rise_q) * 30'(step_abs);
       divisor_q  <= span_q;
       divisor3_q <= 16'(span_q) + {1'b0, span_q, 1'b0};
       negative_q <= step_q[16];
+      short_q    <= step_abs[15:10] == '0 && rise_q <= {1'b0, span_q};
     end
   end
 
@@ -363,16 +373,17 @@ module stx_cfd
   end
 
   stx_cfd_divider u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (div_start),
-    .dividend (dividend_q),
-    .divisor  (divisor_q),
-    .divisor3 (divisor3_q),
-    .busy     (div_busy),
-    .done     (div_done),
-    .accept   (out_accept),
-    .quotient (quotient)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (div_start),
+    .dividend       (dividend_q),
+    .divisor        (divisor_q),
+    .divisor3       (divisor3_q),
+    .short_quotient (short_q),
+    .busy           (div_busy),
+    .done           (div_done),
+    .accept         (out_accept),
+    .quotient       (quotient)
   );
 
   // ===========================================================================
@@ -389,18 +400,24 @@ module stx_cfd
                     : start_wide > 18'(START_MAX) ? 16'(START_MAX)
                     : 16'(start_wide);
 
-  assign out_free   = !out_phase && (!pls_valid || pls_ready);
-  assign out_accept = div_done && out_free;
+  // Descriptor and samples load on one edge, while the queue takes the
+  // previous pulse, so pulses follow each other without a gap. Loads are
+  // held 8 cycles apart, the queue's write time, because a short division
+  // after a full one would otherwise finish sooner.
+  logic [2:0] out_wait;
 
-  // The descriptor loads on the accept edge and the samples one cycle later,
-  // when the channel multiplexer shows the pulse's channel.
+  assign out_accept = div_done && out_wait == '0 && (!pls_valid || pls_ready);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_phase <= 1'b0;
+      out_wait  <= '0;
       pls_valid <= 1'b0;
     end else begin
-      out_phase <= out_accept;
-      if (out_phase)
+      if (out_accept)
+        out_wait <= 3'd7;
+      else if (out_wait != '0)
+        out_wait <= out_wait - 3'd1;
+      if (out_accept)
         pls_valid <= 1'b1;
       else if (pls_ready)
         pls_valid <= 1'b0;
@@ -416,24 +433,23 @@ module stx_cfd
       pls_amp_only   <= div_amp_only;
       pls_paired     <= div_paired;
       pls_no_cross   <= div_no_cross;
-    end
-    if (out_phase) begin
-      pls_sample <= mux_sample;
-      pls_time   <= mux_time;
+      pls_sample     <= mux_sample;
+      pls_time       <= mux_time;
     end
   end
 
-  assign cfd_idle = !bank_active && search_state == SEARCH_IDLE && !div_busy && !div_done && !out_phase && !pls_valid;
+  assign cfd_idle = !bank_active && search_state == SEARCH_IDLE && !div_busy && !div_done && !pls_valid;
 
   // ===========================================================================
   // Assertions
   // ===========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always @(posedge clk) begin
+    if (rst_n) begin
       crossing_bracketed : assert (!(search_state == SEARCH_DIFF && found_q) || y_high_q >= threshold_q);
-      output_load_free   : assert (!out_accept || !out_phase);
+      output_on_channel  : assert (!out_accept || mux_chan == div_chan);
+      search_on_channel  : assert (!(search_state inside {SEARCH_EQUAL, SEARCH_BELOW, SEARCH_PICK})
+                                   || mux_chan == search_chan);
       drain_while_bank   : assert (!drn_done || bank_active);
     end
   end

@@ -10,6 +10,7 @@ module stx_cfd_divider (
   input  logic [29:0] dividend,
   input  logic [13:0] divisor,
   input  logic [15:0] divisor3,
+  input  logic        short_quotient,
 
   output logic        busy,
   output logic        done,
@@ -18,7 +19,9 @@ module stx_cfd_divider (
 );
 
   // The dividend is below divisor * 2^16, so the quotient fits 16 bits and
-  // 8 steps of 2 bits suffice. The first step runs on the load edge.
+  // 8 steps of 2 bits suffice. The first step runs on the load edge. A short
+  // division has a quotient below 2^10, whose first three digits are zero,
+  // so it starts at the fourth step and takes 5 cycles instead of 8.
 
   logic [13:0] rem_q;
   logic [13:0] low_q;
@@ -39,8 +42,13 @@ module stx_cfd_divider (
   // One radix-4 step
   // ---------------------------------------------------------------------------
 
-  assign step_rem_in = start ? dividend[29:16] : rem_q;
-  assign step_bits   = start ? dividend[15:14] : low_q[13:12];
+  logic [13:0] start_rem;
+  logic [1:0]  start_bits;
+
+  assign start_rem   = short_quotient ? dividend[23:10] : dividend[29:16];
+  assign start_bits  = short_quotient ? dividend[9:8] : dividend[15:14];
+  assign step_rem_in = start ? start_rem : rem_q;
+  assign step_bits   = start ? start_bits : low_q[13:12];
   assign step_div    = start ? divisor : div_q;
   assign step_div3   = start ? divisor3 : div3_q;
   assign partial     = {step_rem_in, step_bits};
@@ -71,13 +79,13 @@ module stx_cfd_divider (
     if (start) begin
       div_q  <= divisor;
       div3_q <= divisor3;
-      low_q  <= dividend[13:0];
+      low_q  <= short_quotient ? {dividend[7:0], 6'd0} : dividend[13:0];
     end else if (busy) begin
       low_q  <= {low_q[11:0], 2'b00};
     end
     if (start || busy) begin
       rem_q    <= step_rem_out;
-      quotient <= {quotient[13:0], digit};
+      quotient <= {start ? 14'd0 : quotient[13:0], digit};
     end
   end
 
@@ -90,7 +98,7 @@ module stx_cfd_divider (
       if (start) begin
         busy   <= 1'b1;
         done   <= 1'b0;
-        step_q <= 3'd1;
+        step_q <= short_quotient ? 3'd4 : 3'd1;
       end else if (busy) begin
         step_q <= step_q + 3'd1;
         if (step_q == 3'd7) begin
@@ -107,10 +115,10 @@ module stx_cfd_divider (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always @(posedge clk) begin
+    if (rst_n) begin
       start_after_result : assert (!start || (!busy && (!done || accept)));
+      short_digits_zero  : assert (!start || !short_quotient || dividend[29:10] < 20'(divisor));
     end
   end
 

@@ -9,6 +9,7 @@ module stx_fit_lane
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      rst_regs_n,
   input  logic                                      scan_en,
 
   // configuration and template write bus
@@ -137,9 +138,17 @@ module stx_fit_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
-      tpl_write <= 1'b0;
     end else begin
       bus_valid <= fill_valid && fill_sel;
+    end
+  end
+
+  // A template write answered OKAY completes while the datapath is in
+  // reset, so its enable takes the register reset.
+  always_ff @(posedge clk or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
+      tpl_write <= 1'b0;
+    end else begin
       tpl_write <= tpl_wr_en;
     end
   end

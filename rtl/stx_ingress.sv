@@ -7,6 +7,7 @@ module stx_ingress
 (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      rst_regs_n,
   input  logic                                      scan_en,
 
   // sample stream
@@ -110,7 +111,6 @@ module stx_ingress
       noise_thr_q  <= '0;
       amp_thr_q    <= '0;
       ring_q       <= '0;
-      cal_en_q     <= 1'b0;
     end else begin
       enable_q     <= cfg_enable;
       enable_ready <= enable_q;
@@ -119,7 +119,16 @@ module stx_ingress
       noise_thr_q  <= cfg_noise_thr;
       amp_thr_q    <= cfg_amp_thr;
       ring_q       <= cfg_ring_period[15:0];
-      cal_en_q     <= cal_wr_en;
+    end
+  end
+
+  // A calibration write answered OKAY completes while the datapath is in
+  // reset, so its enable takes the register reset.
+  always_ff @(posedge clk or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
+      cal_en_q <= 1'b0;
+    end else begin
+      cal_en_q <= cal_wr_en;
     end
   end
 
@@ -508,9 +517,8 @@ module stx_ingress
   // Assertions
   // ===========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always @(posedge clk) begin
+    if (rst_n) begin
       start_in_free_bank : assert (!win_start || !held[fill_bank] || (drn_done && drain_bank == fill_bank));
       release_offered    : assert (!drn_done || drn_valid);
     end

@@ -8,6 +8,7 @@ module stx_regs
   input  logic                                      clk,
   input  logic                                      rst_n,
   input  logic                                      axi_rst_sync_n,
+  input  logic                                      hold_s,
 
   // request hand-off from the AXI front end
   input  logic                                      req,
@@ -19,6 +20,7 @@ module stx_regs
   output logic                                      ack_error,
   output logic [31:0]                               ack_rdata,
   output logic                                      clk_ready,
+  input  logic                                      core_ready,
 
   // configuration
   output logic                                      cfg_enable,
@@ -116,14 +118,24 @@ module stx_regs
     end
   end
 
-  // a request left high from before the reset is never executed
+  // A request left high from before the reset is never executed. The
+  // front end must also have seen the reset (core_ready low), or a request
+  // that it issues after a short reset could be executed here and then
+  // answered SLVERR there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clk_ready <= 1'b0;
-    end else if (!req) begin
+    end else if (!req & !core_ready) begin
       clk_ready <= 1'b1;
     end
   end
+
+  // A request taken while a core reset is pending is refused whole
+  // (SLVERR, data 0, no write), because the register reset that follows
+  // would undo it after an OKAY answer.
+  logic execute;
+
+  assign execute = req_take & !hold_s;
 
   // ==========================================================================
   // Decode
@@ -226,9 +238,9 @@ module stx_regs
   assign unused_addr = ^req_addr[1:0];
 
   assign access_error = req_write ? write_error : read_error;
-  assign reg_write    = req_take & req_write & in_regs & !write_error;
-  assign tpl_write    = req_take & req_write & in_template & !write_error;
-  assign cal_write    = req_take & req_write & in_calibration & !write_error;
+  assign reg_write    = execute & req_write & in_regs & !write_error;
+  assign tpl_write    = execute & req_write & in_template & !write_error;
+  assign cal_write    = execute & req_write & in_calibration & !write_error;
 
   // ==========================================================================
   // Answer
@@ -242,8 +254,8 @@ module stx_regs
       ack_rdata <= '0;
     end else if (req_take) begin
       ack       <= 1'b1;
-      ack_error <= access_error;
-      ack_rdata <= (req_write | read_error) ? 32'd0 : read_value;
+      ack_error <= access_error | hold_s;
+      ack_rdata <= (req_write | read_error | hold_s) ? 32'd0 : read_value;
     end else if (!req) begin
       ack       <= 1'b0;
     end
@@ -329,7 +341,9 @@ module stx_regs
 
   // The events come from across the die, the lanes' from up to 3 mm away,
   // so each is registered here and counted in the next cycle. The wire and
-  // the 32-bit increment did not fit one cycle after the clock tree.
+  // the 32-bit increment did not fit one cycle after the clock tree. No
+  // event is taken while a core reset is pending, since the datapath
+  // reset reaches them in the middle of a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < COUNTERS; i++) begin
@@ -337,7 +351,7 @@ module stx_regs
       end
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
-        counter_step[i] <= counter_event[i];
+        counter_step[i] <= hold_s ? 4'd0 : counter_event[i];
       end
     end
   end

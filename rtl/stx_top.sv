@@ -55,17 +55,28 @@ module stx_top
   // Resets
   // ==========================================================================
 
-  logic rst_clk_n;
+  logic rst_dp_n;
+  logic rst_regs_n;
   logic rst_axi_n;
+  logic core_hold;
+  logic hold_s;
+  logic axi_busy;
   logic clk_ready;
   logic clk_ready_sync;
+  logic core_ready;
   logic axi_rst_sync_n;
 
-  stx_reset_sync u_rst_sync_clk (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_clk_n)
+  // The datapath is reset at once. The registers and the memory write flops
+  // wait until the AXI front end has closed and has no request with them.
+  stx_core_reset u_core_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .axi_busy   (axi_busy),
+    .rst_dp_n   (rst_dp_n),
+    .rst_regs_n (rst_regs_n),
+    .core_hold  (core_hold),
+    .hold_s     (hold_s)
   );
 
   stx_reset_sync u_rst_sync_axi (
@@ -75,7 +86,7 @@ module stx_top
     .rst_out_n (rst_axi_n)
   );
 
-  // clk-domain reset state into axi_clk, cleared at once by a clk reset
+  // register reset state into axi_clk, cleared at once by the register reset
   stx_reset_sync u_ready_sync (
     .clk       (axi_clk),
     .rst_in_n  (clk_ready),
@@ -108,6 +119,9 @@ module stx_top
     .axi_clk        (axi_clk),
     .axi_rst_n      (rst_axi_n),
     .clk_ready_sync (clk_ready_sync),
+    .core_hold      (core_hold),
+    .core_ready     (core_ready),
+    .axi_busy       (axi_busy),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -170,8 +184,9 @@ module stx_top
 
   stx_regs u_regs (
     .clk             (clk),
-    .rst_n           (rst_clk_n),
+    .rst_n           (rst_regs_n),
     .axi_rst_sync_n  (axi_rst_sync_n),
+    .hold_s          (hold_s),
     .req             (req),
     .req_write       (req_write),
     .req_addr        (req_addr),
@@ -181,6 +196,7 @@ module stx_top
     .ack_error       (ack_error),
     .ack_rdata       (ack_rdata),
     .clk_ready       (clk_ready),
+    .core_ready      (core_ready),
     .cfg_enable      (cfg_enable),
     .cfg_noise_thr   (cfg_noise_thr),
     .cfg_amp_thr     (cfg_amp_thr),
@@ -210,12 +226,27 @@ module stx_top
   assign dp_idle = ing_idle & cfd_idle & queue_idle & (&lane_idle) & pair_idle;
 
   // ==========================================================================
+  // Stream ports
+  // ==========================================================================
+
+  // The datapath reset comes two clk edges after rst_n, so the stream ports
+  // are closed at once by hold. A cell or beat that the ingress or the
+  // pairing unit counts as taken in between is lost in that reset.
+  logic ing_smp_ready;
+  logic pair_res_valid;
+
+  assign smp_ready = ing_smp_ready & !core_hold;
+  assign res_valid = pair_res_valid & !core_hold;
+
+  // ==========================================================================
   // Region copies of configuration and write buses
   // ==========================================================================
 
   // Value copies carry no reset. They follow stx_regs on every edge, and
-  // the reset synchronizer holds the units in reset for two edges after
-  // rst_n rises, so the units never see a value from before the reset.
+  // the units leave reset only after stx_regs has been reset, so they never
+  // see a value from before the reset. The write enables are on the
+  // register reset, so that a memory write that stx_regs has answered OKAY
+  // still reaches its memory while the datapath is in reset.
   logic        ing_cfg_enable;
   logic [12:0] ing_cfg_noise_thr;
   logic [12:0] ing_cfg_amp_thr;
@@ -228,13 +259,19 @@ module stx_top
   logic [15:0] cfd_cfg_offset;
   logic [14:0] pair_cfg_velocity;
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
       ing_cfg_enable <= 1'b0;
-      ing_cal_wr_en  <= 1'b0;
     end else begin
       ing_cfg_enable <= cfg_enable;
-      ing_cal_wr_en  <= cal_wr_en;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
+      ing_cal_wr_en <= 1'b0;
+    end else begin
+      ing_cal_wr_en <= cal_wr_en;
     end
   end
 
@@ -266,10 +303,11 @@ module stx_top
 
   stx_ingress u_ingress (
     .clk             (clk),
-    .rst_n           (rst_clk_n),
+    .rst_n           (rst_dp_n),
+    .rst_regs_n      (rst_regs_n),
     .scan_en         (scan_en),
     .smp_valid       (smp_valid),
-    .smp_ready       (smp_ready),
+    .smp_ready       (ing_smp_ready),
     .smp_first       (smp_first),
     .smp_cell        (smp_cell),
     .smp_tag         (smp_tag),
@@ -316,7 +354,7 @@ module stx_top
 
   stx_cfd u_cfd (
     .clk            (clk),
-    .rst_n          (rst_clk_n),
+    .rst_n          (rst_dp_n),
     .cfg_cfd_frac   (cfd_cfg_frac),
     .cfg_cfd_offset (cfd_cfg_offset),
     .drn_valid      (drn_valid),
@@ -369,7 +407,7 @@ module stx_top
 
   stx_queue u_queue (
     .clk            (clk),
-    .rst_n          (rst_clk_n),
+    .rst_n          (rst_dp_n),
     .pls_valid      (pls_valid),
     .pls_ready      (pls_ready),
     .pls_sample     (pls_sample),
@@ -425,8 +463,8 @@ module stx_top
     logic [31:0] lane_tpl_wr_data;
     logic [31:0] lane_chi_thr;
 
-    always_ff @(posedge clk or negedge rst_clk_n) begin
-      if (!rst_clk_n) begin
+    always_ff @(posedge clk or negedge rst_regs_n) begin
+      if (!rst_regs_n) begin
         lane_tpl_wr_en <= 1'b0;
       end else begin
         lane_tpl_wr_en <= tpl_wr_en;
@@ -443,7 +481,8 @@ module stx_top
       .LANE (k)
     ) u_lane (
       .clk           (clk),
-      .rst_n         (rst_clk_n),
+      .rst_n         (rst_dp_n),
+      .rst_regs_n    (rst_regs_n),
       .scan_en       (scan_en),
       .cfg_chi_thr   (lane_chi_thr),
       .tpl_wr_en     (lane_tpl_wr_en),
@@ -483,7 +522,7 @@ module stx_top
 
   stx_pairing u_pairing (
     .clk            (clk),
-    .rst_n          (rst_clk_n),
+    .rst_n          (rst_dp_n),
     .scan_en        (scan_en),
     .cfg_velocity   (pair_cfg_velocity),
     .rsv_valid      (rsv_valid),
@@ -503,7 +542,7 @@ module stx_top
     .done_chi       (done_chi),
     .done_amp_only  (done_amp_only),
     .done_no_cross  (done_no_cross),
-    .res_valid      (res_valid),
+    .res_valid      (pair_res_valid),
     .res_ready      (res_ready),
     .res_last       (res_last),
     .res_data       (res_data),
