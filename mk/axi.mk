@@ -6,7 +6,8 @@ AXI_BUILD := $(BUILD)/axi
 AXI_SEEDS := 1 2 3
 AXI_JOBS  := 4
 
-AXI_RTL := rtl/stx_pkg.sv rtl/stx_reset_sync.sv rtl/stx_axi_slave.sv rtl/stx_regs.sv
+AXI_RTL := rtl/stx_pkg.sv rtl/stx_sync.sv rtl/stx_core_reset.sv rtl/stx_reset_sync.sv rtl/stx_axi_slave.sv \
+           rtl/stx_regs.sv
 AXI_TB  := tb/models/sg13g2_mux2_1.v tb/unit/stx_regs_tb.sv
 
 .PHONY: axi-sim top-lint

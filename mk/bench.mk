@@ -17,7 +17,7 @@ BENCH_MODELS   := $(addprefix $(BENCH_SRAM_DIR)/, \
                     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
                   tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v
 BENCH_RTL      := rtl/stx_pkg.sv $(filter-out rtl/stx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_SOURCES  := tb/stx_tb_axi.sv tb/stx_tb_sink.sv tb/stx_tb.sv
+BENCH_SOURCES  := tb/stx_tb_axi.sv tb/stx_tb_sink.sv tb/stx_tb.sv tb/stx_tb_probe.sv
 BENCH_FILES     = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 
 # One run a word, plusargs joined by commas, as the sign-off report names them

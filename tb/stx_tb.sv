@@ -64,6 +64,11 @@ module stx_tb;
   // A window is counted within this many cycles of its 20th cell.
   localparam int COUNT_LATENCY = 16;
 
+  // How soon after each reset pin falls every output is idle, as the
+  // specification gives it in section Resets
+  localparam real CORE_IDLE_NS = 3.5;
+  localparam real AXI_IDLE_NS  = 3.0;
+
   localparam int ERROR_PRINTS = 30;
 
   function automatic logic [31:0] threshold_mask(int index);
@@ -96,6 +101,14 @@ module stx_tb;
 
   real         period_ns = 6.667;
   int unsigned period_ps = 6667;
+
+  // The routed netlist needs a reset pulse of at least the specification's
+  // shortest one (section Resets); the shorter pulses of the RTL runs would
+  // reach some of its flops under their minimum pulse width.
+  real         min_pulse_ns = 0.0;
+  int unsigned pulses_left_out = 0;
+
+  initial void'($value$plusargs("min_reset_pulse_ns=%f", min_pulse_ns));
 
   // axi_clk toggles in the same step as every clk rise, so both rising edges
   // fall in one time step and neither domain sees the other's edge first.
@@ -148,6 +161,7 @@ module stx_tb;
   logic [1:0]  s_axi_rresp;
 
   logic [15:0] scan_out;
+  logic        test_mode = 0;
 
   stx_top dut (
     .clk           (clk),
@@ -155,7 +169,7 @@ module stx_tb;
     .rst_n         (rst_n),
     .axi_rst_n     (axi_rst_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out),
     .smp_valid     (smp_valid),
@@ -281,6 +295,8 @@ module stx_tb;
   // ==========================================================================
 
   int unsigned cycle = 0;
+  realtime     core_fell_at = 0;
+  bit          core_fell_unseen = 0;
 
   logic         smp_fire = 0;
   logic         smp_completes = 0;
@@ -338,9 +354,14 @@ module stx_tb;
                       s_axi_bvalid, s_axi_rvalid}))
         fail("a control output is unknown");
 
+      // closed from the first edge after the fall, as sampled at that edge
+      if (!rst_n || core_fell_unseen) begin
+        if (smp_ready) fail("smp_ready high at a clk edge after rst_n fell");
+        if (res_valid) fail("res_valid high at a clk edge after rst_n fell");
+        if (res_valid && res_ready) fail("result beat transferred after rst_n fell");
+      end
+
       if (!rst_n) begin
-        if (smp_ready) fail("smp_ready high during the core reset");
-        if (res_valid) fail("res_valid high during the core reset");
         if (first_pending) lone_beats.push_back(first_beat);
         first_pending = 0;
         res_held = 0;
@@ -379,6 +400,92 @@ module stx_tb;
         if (smp_fire && smp_completes) window_cycles.push_back(cycle);
       end
     end
+    core_fell_unseen = 0;
+  end
+
+  // ==========================================================================
+  // Outputs after a reset pin falls
+  // ==========================================================================
+
+  always @(negedge rst_n) begin
+    core_fell_at = $realtime;
+    core_fell_unseen = 1;
+    if (judge) begin
+      #(CORE_IDLE_NS);
+      if (!rst_n && (res_valid !== 1'b0 || smp_ready !== 1'b0))
+        fail($sformatf("res_valid %b, smp_ready %b %0.1f ns after rst_n fell", res_valid,
+                       smp_ready, CORE_IDLE_NS));
+    end
+  end
+
+  always @(negedge axi_rst_n) begin
+    if (judge) begin
+      #(AXI_IDLE_NS);
+      if (!axi_rst_n && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
+                         s_axi_rvalid} !== 5'b0)
+        fail($sformatf("readies %b, bvalid %b, rvalid %b %0.1f ns after axi_rst_n fell",
+                       {s_axi_awready, s_axi_wready, s_axi_arready}, s_axi_bvalid,
+                       s_axi_rvalid, AXI_IDLE_NS));
+    end
+  end
+
+  // ==========================================================================
+  // AXI edge record
+  // ==========================================================================
+
+  // Sampled halfway between axi_clk edges, so each entry holds the number
+  // of the edge (axi.edges) that made the change. The readies keep their
+  // first change after being cleared.
+  int unsigned r_edge = 0;
+  int unsigned b_edge = 0;
+  int unsigned b_cycle = 0;
+  int unsigned closed_takes = 0;
+  int unsigned regs_fell_cycle = 0;
+
+  // internal states, given by the bound probe where it is compiled in
+  bit   probe_present     = 0;
+  logic probe_regs_rst_n  = 1;
+  logic probe_dp_rst_n    = 1;
+  logic probe_core_run    = 1;
+  logic probe_core_ready  = 1;
+  logic probe_clk_ready   = 1;
+  logic probe_write_waits = 0;
+  int unsigned core_fell_cycle = 0;
+  bit          regs_closed = 0;
+  bit          regs_low_seen = 0;
+  int unsigned r_answers = 0;
+  int unsigned b_answers = 0;
+  logic [1:0]  r_answer_resp = 0;
+  logic [31:0] r_answer_data = 0;
+  logic [1:0]  b_answer_resp = 0;
+  int unsigned readies_low_edge = 0;
+  int unsigned readies_high_edge = 0;
+  logic        r_before = 0;
+  logic        b_before = 0;
+  logic [2:0]  readies_before = 0;
+
+  always @(negedge axi_clk) begin
+    logic [2:0] readies;
+    readies = {s_axi_awready, s_axi_wready, s_axi_arready};
+    if (s_axi_rvalid && (!r_before || axi.r_fire)) begin
+      r_edge = axi.edges;
+      r_answers++;
+      r_answer_resp = s_axi_rresp;
+      r_answer_data = s_axi_rdata;
+    end
+    if (s_axi_bvalid && (!b_before || axi.b_fire)) begin
+      b_edge = axi.edges;
+      b_cycle = cycle;
+      b_answers++;
+      b_answer_resp = s_axi_bresp;
+    end
+    if (readies == 3'b000 && readies_before != 3'b000 && readies_low_edge == 0)
+      readies_low_edge = axi.edges;
+    if (readies == 3'b111 && readies_before != 3'b111 && readies_high_edge == 0)
+      readies_high_edge = axi.edges;
+    r_before = s_axi_rvalid;
+    b_before = s_axi_bvalid;
+    readies_before = readies;
   end
 
   // ==========================================================================
@@ -705,16 +812,73 @@ module stx_tb;
     end
   endtask
 
-  // The reset falls before the registers can have seen the request, so it
-  // is outstanding and must be answered SLVERR, once.
+  // Phase 0 fits every pulse in full and is judged against the requirement
+  // of one strip hit every 96/LANES cycles. The later phases fit one round
+  // a pulse, so that the window time at the sample port shows the drain
+  // with 8, 4, 2 and 1 kept channels.
+  localparam int THROUGHPUT_EDGE = 80;
+
+  function automatic real window_time();
+    int first = window_cycles.size() / 4;
+    int last  = window_cycles.size() - 5;
+    if (last - first < 8) begin
+      fail($sformatf("only %0d windows to time", window_cycles.size()));
+      return 0.0;
+    end
+    return real'(window_cycles[last] - window_cycles[first]) / real'(last - first);
+  endfunction
+
+  task automatic test_throughput();
+    int  lane_count = int'(lanes);
+    int  first;
+    int  last;
+    int  kept;
+    real interval;
+    real limit;
+
+    sink_mode = SINK_ALWAYS;
+    read_case("throughput");
+
+    run_phase(0);
+    if (lane_count < 1) lane_count = 1;
+
+    // Which lane ends a strip is free, so a hit can land anywhere in its
+    // lane's 96-cycle period. The span is allowed that much once, to avoid
+    // failing on where its two end hits fall.
+    first = THROUGHPUT_EDGE;
+    last  = result_cycles.size() - THROUGHPUT_EDGE - 1;
+    if (last - first < 4 * lane_count) begin
+      fail($sformatf("only %0d results to time", result_cycles.size()));
+    end else begin
+      interval = real'(result_cycles[last] - result_cycles[first]) / real'(last - first);
+      limit    = (96.0 * real'(last - first) / real'(lane_count) + 96.0) / real'(last - first);
+      $display("throughput: results %0d to %0d, window time %0.2f cycles, longest smp_ready stall %0d cycles",
+               first, last, window_time(), longest_stall);
+      $display("throughput: hit interval %0.2f cycles with %0d lanes, limit 96/%0d = %0.2f (%0.2f over this span)",
+               interval, lane_count, lane_count, 96.0 / real'(lane_count), limit);
+      if (interval > limit)
+        fail($sformatf("one strip hit every %0.2f cycles, more than 96/%0d", interval, lane_count));
+    end
+
+    for (int phase = 1; phase < phases; phase++) begin
+      run_phase(phase);
+      kept = int'(phase_word(phase, WORD_COUNTERS + 4) / phase_word(phase, WORD_COUNTERS));
+      $display("throughput: window time %0.2f cycles, %0d kept channel%s", window_time(), kept,
+               kept == 1 ? "" : "s");
+    end
+  endtask
+
+  // The request was taken half a cycle before rst_n fell and is still in
+  // the front end, so it reaches the registers after hold_s has risen and
+  // is refused, once.
   function automatic void check_cut_answer(string what, bit ok, logic [1:0] resp,
                                            realtime reset, realtime answered);
     $display("%s taken half a cycle before rst_n fell at %0.3f ns, answered %b at %0.3f ns",
              what, reset, resp, answered);
     if (!ok)
-      fail($sformatf("%s cut by the core reset got no answer", what));
+      fail($sformatf("%s taken before the core reset got no answer", what));
     else if (resp !== SLVERR)
-      fail($sformatf("%s cut by the core reset answered %b, not SLVERR", what, resp));
+      fail($sformatf("%s taken before the core reset answered %b, not SLVERR", what, resp));
   endfunction
 
   task automatic axi_reset_part();
@@ -898,10 +1062,11 @@ module stx_tb;
     expect_read(AMP_THR, 32'h0);
     expect_read(NOISE_THR, 32'h0);
 
-    // W offered during the reset, AW after it
+    // W offered during the reset, AW after it. The readies stay up for two
+    // axi_clk edges after rst_n falls, so W comes after them.
     claim_axi();
     core_reset_on();
-    hold_cycles(3);
+    hold_cycles(6);
     cut_done = 0;
     fork
       begin
@@ -968,10 +1133,1005 @@ module stx_tb;
     finish_phase(2);
   endtask
 
+  // ==========================================================================
+  // Reset edges
+  // ==========================================================================
+
+  // Edge counts at the ports. A1 is the first axi_clk edge after rst_n
+  // falls. Resets fall and rise at drive points, a quarter axi_clk period
+  // after an edge.
+  localparam int ANSWER_EDGES     = 3;
+  localparam int READY_FALL_EDGES = 2;
+  localparam int CORE_READY_EDGES = 7;
+  localparam int AXI_READY_EDGES  = 4;
+
+  int unsigned fall_edge    = 0;
+  int unsigned release_edge = 0;
+  int unsigned ar_edge      = 0;
+  int unsigned aw_edge      = 0;
+  int unsigned w_edge       = 0;
+
+  always @(negedge axi_clk) begin
+    if (axi.ar_fire) ar_edge = axi.edges;
+    if (axi.aw_fire) aw_edge = axi.edges;
+    if (axi.w_fire)  w_edge  = axi.edges;
+  end
+
+  function automatic int after(int unsigned edge_number, int unsigned origin);
+    return int'(edge_number) - int'(origin);
+  endfunction
+
+  task automatic core_fall();
+    readies_low_edge = 0;
+    core_reset_on();
+    fall_edge = axi.edges;
+  endtask
+
+  // A release before the register reset has been asserted for three clk
+  // edges waits for them, and the readies then rise up to READY_LATE_EDGES
+  // later.
+  localparam int READY_LATE_EDGES = 4;
+  bit regs_reset_at_release = 1;
+
+  task automatic core_release(int drive_points);
+    repeat (drive_points) axi.sync();
+    readies_high_edge = 0;
+    // Without the probe, the specification's 13 clk edges to the register
+    // reset, and its three edges, stand for the state.
+    regs_reset_at_release = probe_present ? probe_regs_rst_n === 1'b0 && cycle - regs_fell_cycle >= 3
+                                          : cycle - core_fell_cycle >= 16;
+    rst_n = 1;
+    release_edge = axi.edges;
+  endtask
+
+  task automatic check_readies_fall(string what);
+    if (after(readies_low_edge, fall_edge) != READY_FALL_EDGES)
+      fail($sformatf("%s: readies fell at A%0d, expected A%0d", what,
+                     after(readies_low_edge, fall_edge), READY_FALL_EDGES));
+  endtask
+
+  // Offered at the drive point of the release, with the lock held
+  task automatic first_access(string what, bit write, int ready_edges);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok;
+    int unsigned taken;
+    if (write) begin
+      axi.write(NOISE_THR, 32'h0246, 4'hF, resp, ok);
+      taken = aw_edge;
+      if (w_edge != aw_edge) fail($sformatf("%s: AW and W of the first write split", what));
+    end else begin
+      axi.read(ID, data, resp, ok);
+      taken = ar_edge;
+    end
+    if (regs_reset_at_release ? after(readies_high_edge, release_edge) != ready_edges
+        : after(readies_high_edge, release_edge) < ready_edges
+          || after(readies_high_edge, release_edge) > ready_edges + READY_LATE_EDGES)
+      fail($sformatf("%s: readies rose %0d edges after release, expected %0d%s", what,
+                     after(readies_high_edge, release_edge), ready_edges,
+                     regs_reset_at_release ? "" : " or a few more"));
+    if (after(taken, readies_high_edge) != 1)
+      fail($sformatf("%s: first access taken %0d edges after the readies rose", what,
+                     after(taken, readies_high_edge)));
+    regs_reset_at_release = 1;
+    if (!ok || resp !== OKAY || (!write && data !== id_value))
+      fail($sformatf("%s: first access after release answered %b %h (ok %0d)", what, resp,
+                     data, ok));
+    else if (after(write ? b_edge : r_edge, taken) != ANSWER_EDGES)
+      fail($sformatf("%s: first access answered %0d edges after it was taken, expected %0d",
+                     what, after(write ? b_edge : r_edge, taken), ANSWER_EDGES));
+  endtask
+
+  // rst_n falls `phase` edges after the access is taken. At phase 0 the
+  // request is still held and is issued at A1, after hold_s has risen, so it
+  // is refused. At 1 and 2 it is with the registers and is run, and from 3
+  // on its answer is presented.
+  task automatic cut_by_phase(bit write, int phase);
+    int          answer_edge [5] = '{3, 2, 1, 0, -1};
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok;
+    bit          done = 0;
+    int unsigned marks;
+    int unsigned taken;
+    string       what = $sformatf("%s, rst_n %0d edges after it was taken",
+                                  write ? "write" : "read", phase);
+
+    claim_axi();
+    marks = axi.aw_count + axi.ar_count;
+    fork
+      begin
+        if (write) axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+        else       axi.read(CFD_FRAC, data, resp, ok);
+        done = 1;
+      end
+    join_none
+    while (axi.aw_count + axi.ar_count == marks) @(negedge clk);
+    taken = axi.edges;
+    repeat (phase) axi.sync();
+    core_fall();
+    while (!done) @(negedge clk);
+    while (after(axi.edges, fall_edge) <= READY_FALL_EDGES) axi.sync();
+    check_readies_fall(what);
+
+    if (!ok) begin
+      fail($sformatf("%s: no answer", what));
+    end else begin
+      if (after(write ? b_edge : r_edge, fall_edge) != answer_edge[phase])
+        fail($sformatf("%s: answered at A%0d, expected A%0d", what,
+                       after(write ? b_edge : r_edge, fall_edge), answer_edge[phase]));
+      if (resp !== (phase == 0 ? SLVERR : OKAY))
+        fail($sformatf("%s: answered %b", what, resp));
+      if (!write && data !== (resp === OKAY ? 32'h80 : 32'h0))
+        fail($sformatf("%s: read data %h with %b", what, data, resp));
+    end
+
+    core_release(2);
+    first_access(what, write, CORE_READY_EDGES);
+    axi_lock = 0;
+    expect_read(NOISE_THR, write ? 32'h0246 : 32'h0);
+    write_ok(NOISE_THR, 32'h0);
+  endtask
+
+  // rst_n falls while the answer is presented and not taken
+  task automatic cut_pending(bit write);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok;
+    bit          data_ok;
+    string       what = $sformatf("%s answer pending", write ? "write" : "read");
+
+    claim_axi();
+    if (write) begin
+      fork
+        axi.address_write(NOISE_THR, ok);
+        axi.data_write(32'h0ABC, 4'hF, data_ok);
+      join
+    end else begin
+      axi.address_read(CFD_FRAC, ok);
+    end
+    while (!(write ? s_axi_bvalid : s_axi_rvalid)) axi.sync();
+    axi.sync();
+    core_fall();
+    repeat (6) axi.sync();
+    if (write) axi.write_response(resp, ok);
+    else       axi.read_response(data, resp, ok);
+    check_readies_fall(what);
+    if (!ok || resp !== OKAY || (!write && data !== 32'h80))
+      fail($sformatf("%s: answered %b %h (ok %0d), not the core's own", what, resp, data, ok));
+    if (after(write ? b_edge : r_edge, fall_edge) > 0)
+      fail($sformatf("%s: presented at A%0d", what, after(write ? b_edge : r_edge, fall_edge)));
+    core_release(2);
+    first_access(what, !write, CORE_READY_EDGES);
+    axi_lock = 0;
+    expect_read(NOISE_THR, write ? 32'h0 : 32'h0246);
+    write_ok(NOISE_THR, 32'h0);
+  endtask
+
+  // Offered at drive point `offset` of the reset: taken at A1 (issued at A2,
+  // refused and answered SLVERR at A4), at A2 (held, answered SLVERR at A3),
+  // or after release.
+  task automatic offered_in_reset(bit write, int offset);
+    int          answer_edge [2] = '{4, 3};
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok;
+    bit          done = 0;
+    int unsigned taken;
+    string       what = $sformatf("%s offered at drive point %0d of the reset",
+                                  write ? "write" : "read", offset);
+
+    claim_axi();
+    core_fall();
+    repeat (offset) axi.sync();
+    fork
+      begin
+        if (write) axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+        else       axi.read(ID, data, resp, ok);
+        done = 1;
+      end
+    join_none
+    if (offset < 2) begin
+      while (!done) @(negedge clk);
+      core_release(2);
+    end else begin
+      repeat (8) axi.sync();
+      core_release(0);
+      while (!done) @(negedge clk);
+    end
+    check_readies_fall(what);
+    taken = write ? aw_edge : ar_edge;
+    if (write && w_edge != aw_edge) fail($sformatf("%s: AW and W split", what));
+
+    if (offset < 2) begin
+      if (after(taken, fall_edge) != offset + 1)
+        fail($sformatf("%s: taken at A%0d", what, after(taken, fall_edge)));
+      if (!ok || resp !== SLVERR || (!write && data !== 32'h0))
+        fail($sformatf("%s: answered %b %h (ok %0d)", what, resp, data, ok));
+      else if (after(write ? b_edge : r_edge, fall_edge) != answer_edge[offset])
+        fail($sformatf("%s: answered at A%0d, expected A%0d", what,
+                       after(write ? b_edge : r_edge, fall_edge), answer_edge[offset]));
+      axi_lock = 0;
+      expect_read(NOISE_THR, 32'h0);
+    end else begin
+      if (after(taken, release_edge) != CORE_READY_EDGES + 1)
+        fail($sformatf("%s: taken %0d edges after release", what, after(taken, release_edge)));
+      if (!ok || resp !== OKAY || (!write && data !== id_value))
+        fail($sformatf("%s: answered %b %h (ok %0d)", what, resp, data, ok));
+      else if (after(write ? b_edge : r_edge, taken) != ANSWER_EDGES)
+        fail($sformatf("%s: answered %0d edges after it was taken", what,
+                       after(write ? b_edge : r_edge, taken)));
+      axi_lock = 0;
+      expect_read(NOISE_THR, write ? 32'h0ABC : 32'h0);
+    end
+    write_ok(NOISE_THR, 32'h0);
+  endtask
+
+  // One half of a write held over the reset, the other offered at release
+  task automatic half_held(bit address_first);
+    logic [1:0]  resp;
+    bit          ok;
+    int unsigned answers;
+    string       what = address_first ? "AW alone" : "W alone";
+
+    claim_axi();
+    if (address_first) axi.address_write(NOISE_THR, ok);
+    else               axi.data_write(32'h0ABC, 4'hF, ok);
+    if (!ok) fail($sformatf("%s: not taken", what));
+    core_fall();
+    answers = b_answers;
+    core_release(8);
+    if (address_first) axi.data_write(32'h0ABC, 4'hF, ok);
+    else               axi.address_write(NOISE_THR, ok);
+    axi.write_response(resp, ok);
+    if (b_answers != answers + 1)
+      fail($sformatf("%s: %0d answers", what, b_answers - answers));
+    if (after(address_first ? w_edge : aw_edge, release_edge) != CORE_READY_EDGES + 1)
+      fail($sformatf("%s: other half taken %0d edges after release", what,
+                     after(address_first ? w_edge : aw_edge, release_edge)));
+    if (!ok || resp !== SLVERR)
+      fail($sformatf("%s: answered %b (ok %0d), not SLVERR", what, resp, ok));
+    else if (after(b_edge, address_first ? w_edge : aw_edge) != 1)
+      fail($sformatf("%s: answered %0d edges after the other half", what,
+                     after(b_edge, address_first ? w_edge : aw_edge)));
+    axi_lock = 0;
+    expect_read(NOISE_THR, 32'h0);
+  endtask
+
+  // A short rst_n pulse, then a write. SLVERR must leave NOISE_THR at its
+  // reset value, and OKAY must set it for good, since the register reset
+  // that every pulse brings may undo only writes taken before the fall.
+  // With `exact`, the write is offered right after a pulse that starts at a
+  // drive point, so it is taken at A1, issued at A2 and refused at A4.
+  int unsigned pulse_cycle = 0;
+
+  task automatic pulse_write(real offset_ns, real width_ns, bit write_before, bit exact);
+    logic [1:0]  resp;
+    logic [1:0]  before_resp;
+    logic [31:0] value;
+    bit          ok;
+    bit          before_ok;
+    bit          done = 0;
+    int unsigned answers;
+    int unsigned marks;
+    string       what = $sformatf("rst_n pulse of %0.1f ns at %0.1f ns", width_ns, offset_ns);
+
+    if (write_before) what = {what, " across a write"};
+    if (width_ns < min_pulse_ns) begin
+      pulses_left_out++;
+      return;
+    end
+    write_ok(NOISE_THR, 32'h0111);
+    claim_axi();
+    answers = b_answers;
+    if (write_before) begin
+      marks = axi.aw_count;
+      fork
+        begin
+          axi.write(NOISE_THR, 32'h0222, 4'hF, before_resp, before_ok);
+          done = 1;
+        end
+      join_none
+      while (axi.aw_count == marks) @(negedge clk);
+    end
+    #(offset_ns);
+    rst_n = 0;
+    fall_edge = axi.edges;
+    pulse_cycle = cycle;
+    #(width_ns);
+    rst_n = 1;
+    enable_off = 1;
+    loaded_set = -1;
+    if (write_before) begin
+      while (!done) @(negedge clk);
+      if (!before_ok || (before_resp !== OKAY && before_resp !== SLVERR))
+        fail($sformatf("%s: write in flight answered %b (ok %0d)", what, before_resp, before_ok));
+    end
+    axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+    axi_lock = 0;
+    if (b_answers != answers + 1 + write_before)
+      fail($sformatf("%s: %0d write answers for %0d writes", what, b_answers - answers,
+                     1 + write_before));
+    read_value(NOISE_THR, value);
+    if (probe_present && regs_fell_cycle < pulse_cycle)
+      fail($sformatf("%s: the registers were not reset", what));
+    if (!ok || (resp !== OKAY && resp !== SLVERR))
+      fail($sformatf("%s: write after it answered %b (ok %0d)", what, resp, ok));
+    else if (resp === SLVERR && value !== 32'h0)
+      fail($sformatf("%s: write answered SLVERR left NOISE_THR at %h", what, value));
+    else if (resp === OKAY && value !== 32'h0ABC)
+      fail($sformatf("%s: write answered OKAY after the fall was undone, NOISE_THR %h", what,
+                     value));
+    if (exact && (resp !== SLVERR || after(b_edge, fall_edge) != 4))
+      fail($sformatf("%s: write after it answered %b at A%0d, expected SLVERR at A4", what,
+                     resp, after(b_edge, fall_edge)));
+  endtask
+
+  // Reads and writes back to back on both channels, rst_n across them.
+  // Answers come in order: OKAY, then SLVERR with data 0 for a request held
+  // when the port closed, if there was one, then OKAY.
+  task automatic back_to_back(int delay);
+    localparam int COUNT = 12;
+    logic [15:0] read_addresses [4] = '{ID, CFD_FRAC, VELOCITY, CHI_THR};
+    logic [31:0] read_values [4];
+    logic [31:0] data [COUNT];
+    logic [1:0]  read_resp [COUNT];
+    logic [1:0]  write_resp [COUNT];
+    bit          read_ok [COUNT];
+    bit          write_ok_flag [COUNT];
+    int          stage;
+    int          last_okay;
+    logic [31:0] value;
+    string       what = $sformatf("back to back, rst_n %0d drive points in", delay);
+
+    read_values = '{id_value, 32'h80, 32'h100, 32'hFFFF_FFFF};
+    claim_axi();
+    fork
+      for (int i = 0; i < COUNT; i++) begin
+        bit ok;
+        axi.address_read(read_addresses[i % 4], ok);
+      end
+      for (int i = 0; i < COUNT; i++)
+        axi.read_response(data[i], read_resp[i], read_ok[i]);
+      for (int i = 0; i < COUNT; i++) begin
+        bit address_ok;
+        bit data_ok;
+        fork
+          axi.address_write(NOISE_THR, address_ok);
+          axi.data_write(32'h0100 + 32'(i), 4'hF, data_ok);
+        join
+      end
+      for (int i = 0; i < COUNT; i++)
+        axi.write_response(write_resp[i], write_ok_flag[i]);
+      begin
+        repeat (delay) axi.sync();
+        core_fall();
+        core_release(4);
+      end
+    join
+    axi_lock = 0;
+
+    stage = 0;
+    for (int i = 0; i < COUNT; i++) begin
+      if (!read_ok[i]) begin
+        fail($sformatf("%s: read %0d got no answer", what, i));
+      end else if (read_resp[i] === SLVERR) begin
+        if (data[i] !== 0) fail($sformatf("%s: read %0d SLVERR with %h", what, i, data[i]));
+        if (stage == 2) fail($sformatf("%s: read %0d SLVERR after OKAY", what, i));
+        stage = 1;
+      end else if (read_resp[i] === OKAY && data[i] === read_values[i % 4]) begin
+        if (stage == 1) stage = 2;
+      end else begin
+        fail($sformatf("%s: read %0d answered %b %h, expected %h", what, i, read_resp[i],
+                       data[i], read_values[i % 4]));
+      end
+    end
+    if (stage == 1) fail($sformatf("%s: reads end in SLVERR", what));
+
+    stage = 0;
+    last_okay = -1;
+    for (int i = 0; i < COUNT; i++) begin
+      if (!write_ok_flag[i]) begin
+        fail($sformatf("%s: write %0d got no answer", what, i));
+      end else if (write_resp[i] === SLVERR) begin
+        if (stage == 2) fail($sformatf("%s: write %0d SLVERR after OKAY", what, i));
+        stage = 1;
+        last_okay = -1;
+      end else if (write_resp[i] === OKAY) begin
+        if (stage == 1) stage = 2;
+        last_okay = i;
+      end else begin
+        fail($sformatf("%s: write %0d answered %b", what, i, write_resp[i]));
+      end
+    end
+    if (stage == 1) fail($sformatf("%s: writes end in SLVERR", what));
+    read_value(NOISE_THR, value);
+    if (value !== (last_okay < 0 ? 32'h0 : 32'h0100 + 32'(last_okay)))
+      fail($sformatf("%s: NOISE_THR reads %h after the writes", what, value));
+  endtask
+
+  // axi_rst_n alone while the request is with the registers (`cycle` 1) or
+  // its answer is presented and not yet taken (2)
+  task automatic axi_cut_waiting(bit write, int cycle_number);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok;
+    bit          done = 0;
+    int unsigned marks;
+    int unsigned answers;
+    string       what = $sformatf("axi_rst_n in cycle %0d of a %s after its issue", cycle_number,
+                                  write ? "write" : "read");
+
+    write_ok(NOISE_THR, 32'h0111);
+    claim_axi();
+    marks = axi.aw_count + axi.ar_count;
+    fork
+      begin
+        if (write) axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+        else       axi.read(CFD_FRAC, data, resp, ok);
+        done = 1;
+      end
+    join_none
+    while (axi.aw_count + axi.ar_count == marks) @(negedge clk);
+    repeat (1 + cycle_number) axi.sync();
+    answers = r_answers + b_answers;
+    axi_rst_n = 0;
+    while (!done) @(negedge clk);
+    if (ok) fail($sformatf("%s: answered %b", what, resp));
+    repeat (3) axi.sync();
+    readies_high_edge = 0;
+    axi_rst_n = 1;
+    release_edge = axi.edges;
+    repeat (12) axi.sync();
+    if (r_answers + b_answers != answers)
+      fail($sformatf("%s: an answer appeared after the reset", what));
+    if (after(readies_high_edge, release_edge) != AXI_READY_EDGES)
+      fail($sformatf("%s: readies rose %0d edges after release, expected %0d", what,
+                     after(readies_high_edge, release_edge), AXI_READY_EDGES));
+    axi_lock = 0;
+    expect_read(NOISE_THR, write ? 32'h0ABC : 32'h0111);
+
+    claim_axi();
+    readies_high_edge = 0;
+    axi_rst_n = 0;
+    repeat (3) axi.sync();
+    axi_rst_n = 1;
+    release_edge = axi.edges;
+    first_access(what, write, AXI_READY_EDGES);
+    axi_lock = 0;
+    write_ok(NOISE_THR, 32'h0);
+  endtask
+
+  // Both resets, `apart_ns` from rst_n to axi_rst_n, falling and rising
+  task automatic both_resets(real apart_ns, int ready_edges);
+    string what = $sformatf("both resets %0.1f ns apart", apart_ns);
+    claim_axi();
+    if (apart_ns >= 0) begin
+      rst_n = 0;
+      if (apart_ns > 0) #(apart_ns);
+      axi_rst_n = 0;
+    end else begin
+      axi_rst_n = 0;
+      #(-apart_ns);
+      rst_n = 0;
+    end
+    enable_off = 1;
+    loaded_set = -1;
+    repeat (5) axi.sync();
+    readies_high_edge = 0;
+    release_edge = axi.edges;
+    if (apart_ns >= 0) begin
+      rst_n = 1;
+      #(apart_ns);
+      axi_rst_n = 1;
+    end else begin
+      axi_rst_n = 1;
+      #(-apart_ns);
+      rst_n = 1;
+    end
+    first_access(what, 0, ready_edges);
+    axi_lock = 0;
+  endtask
+
+  // rst_n low for one clk period, falling 1 ns after a clk edge that is
+  // (`on_axi_edge`) or is not an axi_clk edge, with a write of NOISE_THR
+  // offered at the fall so that A1 takes it. The write reaches the
+  // registers after hold_s has risen and must be refused whole.
+  task automatic pulse_one_period(bit on_axi_edge);
+    logic [1:0]  resp;
+    logic [31:0] value;
+    bit          ok;
+    string       what = $sformatf("rst_n low one clk period from 1 ns after a clk edge %s",
+                                  on_axi_edge ? "at A0" : "between axi_clk edges");
+
+    if (period_ns < min_pulse_ns) begin
+      pulses_left_out++;
+      return;
+    end
+    write_ok(NOISE_THR, 32'h0111);
+    claim_axi();
+    @(posedge axi_clk);
+    if (!on_axi_edge) @(posedge clk);
+    #1.0;
+    core_fall();
+    fork
+      begin
+        #(period_ns);
+        readies_high_edge = 0;
+        rst_n = 1;
+        release_edge = axi.edges;
+      end
+      axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+    join
+    wait_readies(what);
+    axi_lock = 0;
+    read_value(NOISE_THR, value);
+    if (after(aw_edge, fall_edge) != 1 || w_edge != aw_edge)
+      fail($sformatf("%s: write taken at A%0d", what, after(aw_edge, fall_edge)));
+    if (!ok || resp !== SLVERR)
+      fail($sformatf("%s: write taken at A1 answered %b (ok %0d), expected SLVERR", what, resp,
+                     ok));
+    if (value !== 32'h0)
+      fail($sformatf("%s: NOISE_THR %h after reopening, expected its reset value", what, value));
+    $display("reset case: %s: write taken at A%0d, answered %s at A%0d, readies high %0d edges after release",
+             what, after(aw_edge, fall_edge), resp === OKAY ? "OKAY" : "SLVERR",
+             after(b_edge, fall_edge), after(readies_high_edge, release_edge));
+  endtask
+
+  // A complete write waits with its turn when axi_rst_n comes. After
+  // release, reads alone must all be answered, and a read offered with a
+  // complete write must still go first.
+  task automatic turn_over_axi_reset();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [1:0]  write_resp;
+    bit          ok;
+    bit          write_ok_flag;
+    int unsigned waited = 0;
+    int unsigned answered = 0;
+    int unsigned write_answer_edge;
+    int unsigned read_answer_edge;
+
+    claim_axi();
+    axi.random_ready = 0;
+    fork
+      begin
+        bit taken;
+        axi.address_read(STATUS, taken);
+        axi.address_read(STATUS, taken);
+      end
+      begin
+        bit taken;
+        axi.read_response(data, resp, taken);
+        axi.read_response(data, resp, taken);
+      end
+      begin
+        bit taken;
+        axi.sync();
+        fork
+          axi.address_write(NOISE_THR, taken);
+          axi.data_write(32'h0321, 4'hF, taken);
+        join
+      end
+      begin
+        while (!(probe_present ? probe_write_waits : waited >= 6) && waited < 40) begin
+          axi.sync();
+          waited++;
+        end
+        axi_rst_n = 0;
+        repeat (2) axi.sync();
+        axi_rst_n = 1;
+      end
+    join
+    if (waited >= 40) fail("turn over an axi_clk reset: no write waited with its turn");
+
+    // reads alone
+    for (int n = 0; n < 4; n++) begin
+      axi.read(ID, data, resp, ok);
+      if (ok && resp === OKAY && data === id_value) answered++;
+    end
+    if (answered != 4)
+      fail($sformatf("turn over an axi_clk reset: %0d of 4 reads answered", answered));
+
+    // read first
+    fork
+      axi.write(NOISE_THR, 32'h0, 4'hF, write_resp, write_ok_flag);
+      axi.read(ID, data, resp, ok);
+    join
+    write_answer_edge = b_edge;
+    read_answer_edge  = r_edge;
+    if (!ok || !write_ok_flag || read_answer_edge >= write_answer_edge)
+      fail($sformatf("turn over an axi_clk reset: read answered at edge %0d, write at %0d",
+                     read_answer_edge, write_answer_edge));
+    axi.random_ready = 1;
+    axi_lock = 0;
+  endtask
+
+  // Short rst_n pulses with test_mode high, where the register reset is the
+  // pin itself, at phases over one axi_clk period, with the port idle or a
+  // write offered at the pulse.
+  task automatic test_mode_pulses();
+    logic [1:0]  resp;
+    logic [31:0] value;
+    bit          ok;
+    string       what;
+
+    claim_axi();
+    axi.sync();
+    test_mode = 1;
+    axi_lock = 0;
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset < 14; offset++) begin
+        what = $sformatf("test_mode pulse at %0d ns%s", offset, write ? " with a write" : "");
+        write_ok(NOISE_THR, 32'h0111);
+        claim_axi();
+        @(posedge axi_clk);
+        #(real'(offset) + 0.3);
+        core_fall();
+        fork
+          begin
+            #0.5;
+            rst_n = 1;
+          end
+          if (write) axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+        join
+        wait_readies(what);
+        repeat (2) axi.sync();
+        axi_lock = 0;
+        read_value(NOISE_THR, value);
+        if (write) begin
+          if (!ok || (resp !== OKAY && resp !== SLVERR))
+            fail($sformatf("%s: answered %b (ok %0d)", what, resp, ok));
+          else if (value !== (resp === OKAY ? 32'h0ABC : 32'h0))
+            fail($sformatf("%s: answered %b left NOISE_THR at %h", what, resp, value));
+        end else if (value !== 32'h0) begin
+          fail($sformatf("%s: NOISE_THR %h, the pin did not reset the registers", what, value));
+        end
+      end
+    claim_axi();
+    axi.sync();
+    test_mode = 0;
+    axi_lock = 0;
+    write_ok(NOISE_THR, 32'h0);
+  endtask
+
+  task automatic edge_reset_part();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok;
+    int unsigned taken;
+
+    axi.random_ready = 0;
+    sink_mode = SINK_RANDOM;
+
+    // Normal latency from a clean core reset
+    claim_axi();
+    core_fall();
+    core_release(6);
+    first_access("clean core reset", 0, CORE_READY_EDGES);
+    axi_lock = 0;
+
+    // rst_n at each phase of a read and a write
+    for (int phase = 0; phase < 5; phase++) begin
+      cut_by_phase(0, phase);
+      cut_by_phase(1, phase);
+    end
+    cut_pending(0);
+    cut_pending(1);
+    for (int offset = 0; offset < 3; offset++) begin
+      offered_in_reset(0, offset);
+      offered_in_reset(1, offset);
+    end
+    half_held(1);
+    half_held(0);
+
+    // Short pulses
+    pulse_write(0.0, 1.0, 0, 1);
+    pulse_write(0.0, 0.3, 0, 1);
+    pulse_one_period(1);
+    pulse_one_period(0);
+    for (int offset = 0; offset < 14; offset++) begin
+      pulse_write(real'(offset), 0.5, 0, 0);
+      pulse_write(real'(offset), 2.5, 0, 0);
+      pulse_write(real'(offset), 2.5, 1, 0);
+    end
+    for (int cycles = 1; cycles < 6; cycles++) begin
+      pulse_write(0.0, cycles * period_ns, 0, 0);
+      pulse_write(0.0, cycles * period_ns, 1, 0);
+    end
+
+    for (int delay = 1; delay < 8; delay++)
+      back_to_back(delay);
+
+    for (int cycle_number = 1; cycle_number <= 2; cycle_number++) begin
+      axi_cut_waiting(0, cycle_number);
+      axi_cut_waiting(1, cycle_number);
+    end
+
+    both_resets(0.0, CORE_READY_EDGES);
+    both_resets(3.0, CORE_READY_EDGES);
+    both_resets(-3.0, CORE_READY_EDGES);
+
+    if (pulses_left_out != 0)
+      $display("resets: %0d rst_n pulses under %0.3f ns left out", pulses_left_out, min_pulse_ns);
+
+    axi.random_ready = 1;
+  endtask
+
+  // ==========================================================================
+  // Transfers against the register reset
+  // ==========================================================================
+
+  // The register reset is taken from inside the design. No transfer may be
+  // accepted at an edge at which it is asserted, nor from its assertion
+  // until the readies have been low after its release and rise again.
+  // In test mode the register reset is the rst_n pin, which the port can't
+  // close ahead of, so this is not judged there.
+
+  always @(negedge rst_n) core_fell_cycle = cycle;
+
+  int unsigned dp_fell_cycle = 0;
+
+  always @(negedge probe_dp_rst_n) dp_fell_cycle = cycle;
+
+  always @(negedge probe_regs_rst_n) begin
+    regs_fell_cycle = cycle;
+    regs_closed     = 1;
+    regs_low_seen   = 0;
+  end
+
+  always @(posedge axi_clk) begin
+    logic take;
+    logic [2:0] readies;
+    take    = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)
+              || (s_axi_arvalid && s_axi_arready);
+    readies = {s_axi_awready, s_axi_wready, s_axi_arready};
+    if (judge && regs_closed && probe_regs_rst_n === 1'b1) begin
+      if (readies == 3'b000) regs_low_seen = 1;
+      else if (regs_low_seen) regs_closed = 0;
+    end
+    if (judge && !test_mode && take && (probe_regs_rst_n !== 1'b1 || regs_closed)) begin
+      closed_takes++;
+      fail($sformatf("transfer accepted at axi_clk edge %0d with the register reset %s",
+                     axi.edges, probe_regs_rst_n !== 1'b1 ? "asserted" : "not yet reopened"));
+    end
+  end
+
+  // Clock edges from the fall of rst_n to the register reset, or -1
+  function automatic int regs_reset_delay();
+    return regs_fell_cycle >= core_fell_cycle ? int'(regs_fell_cycle - core_fell_cycle) : -1;
+  endfunction
+
+  task automatic wait_readies(string what);
+    int unsigned waited = 0;
+    while (!(rst_n && s_axi_arready && s_axi_awready && s_axi_wready) && waited < 200) begin
+      axi.sync();
+      waited++;
+    end
+    if (waited >= 200) fail($sformatf("%s: readies still low 200 edges after release", what));
+  endtask
+
+  // rst_n falls 3 ns after the axi_clk edge A0 and stays low `width` clk
+  // periods. The access is offered at the drive point after A0 (`late` 0)
+  // or after A1 (`late` 1). Answers are counted on the ports.
+  task automatic offered_at_fall(bit write, bit late, int width, output int taken_at,
+                                 output logic [1:0] resp, output int answered_at);
+    logic [31:0] data;
+    bit          ok = 0;
+    int unsigned answers;
+    int unsigned closed_before = closed_takes;
+    string       what = $sformatf("%s offered after A%0d, rst_n low %0d clk periods",
+                                  write ? "write" : "read", late, width);
+
+    claim_axi();
+    answers = write ? b_answers : r_answers;
+    @(posedge axi_clk);
+    #3.0;
+    core_fall();
+    fork
+      begin
+        #(width * period_ns);
+        readies_high_edge = 0;
+        rst_n = 1;
+        release_edge = axi.edges;
+      end
+      begin
+        @(negedge clk);
+        if (late) axi.sync();
+        if (write) axi.write(COUNTERS, 32'h0000_0ACE, 4'hF, resp, ok);
+        else       axi.read(ID, data, resp, ok);
+      end
+    join
+    wait_readies(what);
+    repeat (4) axi.sync();
+    taken_at    = after(write ? aw_edge : ar_edge, fall_edge);
+    answered_at = after(write ? b_edge : r_edge, fall_edge);
+    if (!ok)
+      fail($sformatf("%s: no answer", what));
+    else if (resp !== OKAY && resp !== SLVERR)
+      fail($sformatf("%s: answered %b", what, resp));
+    else if (!write && data !== (resp === OKAY ? id_value : 32'h0))
+      fail($sformatf("%s: read %h with %b", what, data, resp));
+    if ((write ? b_answers : r_answers) != answers + 1)
+      fail($sformatf("%s: %0d answers", what, (write ? b_answers : r_answers) - answers));
+    $display("reset case: %s: taken at A%0d, answered %s at A%0d, readies low at A%0d, datapath reset %0d and register reset %0d clk edges after the fall, readies high %0d edges after release%s",
+             what, taken_at, resp === OKAY ? "OKAY" : resp === SLVERR ? "SLVERR" : "none",
+             answered_at, after(readies_low_edge, fall_edge),
+             int'(dp_fell_cycle) - int'(core_fell_cycle), regs_reset_delay(),
+             after(readies_high_edge, release_edge),
+             closed_takes != closed_before ? ", ACCEPTED IN RESET" : "");
+    axi_lock = 0;
+  endtask
+
+  // The access is offered at the drive point before edge E, where it is
+  // taken when the readies are up, and rst_n falls `lead_ps` before E.
+  task automatic fall_before_take(bit write, int unsigned lead_ps, output bit closed);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok = 0;
+    int unsigned answers;
+    int unsigned closed_before = closed_takes;
+    realtime     take_time;
+    string       what = $sformatf("%s, rst_n %0.3f ns before the edge that takes it",
+                                  write ? "write" : "read", lead_ps / 1000.0);
+
+    claim_axi();
+    answers = write ? b_answers : r_answers;
+    @(posedge axi_clk);
+    take_time = $realtime + 4 * 2 * period_ns;
+    fork
+      begin
+        #(take_time - $realtime - lead_ps / 1000.0);
+        core_fall();
+        #(4 * period_ns);
+        readies_high_edge = 0;
+        rst_n = 1;
+        release_edge = axi.edges;
+      end
+      begin
+        repeat (3) axi.sync();
+        if (write) axi.write(COUNTERS, 32'h0000_0BEE, 4'hF, resp, ok);
+        else       axi.read(ID, data, resp, ok);
+      end
+    join
+    wait_readies(what);
+    repeat (4) axi.sync();
+    closed = closed_takes != closed_before;
+    if (!ok)
+      fail($sformatf("%s: no answer", what));
+    else if (!write && data !== (resp === OKAY ? id_value : 32'h0))
+      fail($sformatf("%s: read %h with %b", what, data, resp));
+    if ((write ? b_answers : r_answers) != answers + 1)
+      fail($sformatf("%s: %0d answers", what, (write ? b_answers : r_answers) - answers));
+    $display("sweep case: %s: taken at A%0d, answered %s at A%0d%s", what,
+             after(write ? aw_edge : ar_edge, fall_edge),
+             resp === OKAY ? "OKAY" : resp === SLVERR ? "SLVERR" : "none",
+             after(write ? b_edge : r_edge, fall_edge), closed ? ", ACCEPTED IN RESET" : "");
+    axi_lock = 0;
+  endtask
+
+  task automatic regs_reset_part();
+    int          taken_at;
+    int          answered_at;
+    logic [1:0]  resp;
+    bit          closed;
+    int unsigned in_reset = 0;
+
+    axi.random_ready = 0;
+    for (int write = 0; write < 2; write++)
+      for (int late = 0; late < 2; late++)
+        for (int width = 1; width <= 10; width++)
+          offered_at_fall(write[0], late[0], width, taken_at, resp, answered_at);
+
+    // Twelve points, half a clk period apart, over the six clk periods
+    // before the edge that takes the access
+    for (int write = 0; write < 2; write++)
+      for (int point = 0; point < 12; point++) begin
+        fall_before_take(write[0], (point * period_ps) / 2 + 1000, closed);
+        if (closed) in_reset++;
+      end
+    $display("sweep: %0d of 24 accesses accepted with the register reset asserted", in_reset);
+    axi.random_ready = 1;
+    write_ok(COUNTERS, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // A write beside a stream of reads
+  // ==========================================================================
+
+  // From issue to the next issue a request occupies the front end for four
+  // axi_clk edges: ack is seen two edges after issue, the answer is taken at
+  // the next edge and the one after can issue. A write that completes as a
+  // read issues waits for that read and the read held behind it, so it is
+  // issued at most eight edges after its handshake and answered two later.
+  localparam int WRITE_WAIT_EDGES = 10;
+  localparam int STREAM_EDGES     = 400;
+
+  task automatic read_stream_write();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok;
+    bit          stop = 0;
+    bit          reads_done = 0;
+    bit          write_done = 0;
+    int unsigned start;
+    int unsigned reads_after = 0;
+    int unsigned write_taken = 0;
+    int unsigned write_answered = 0;
+    logic [1:0]  write_resp;
+    bit          write_ok_flag;
+
+    claim_axi();
+    axi.random_ready = 0;
+    start = axi.edges;
+    fork
+      begin
+        logic [15:0] addr = STATUS;
+        while (!stop) begin
+          bit taken;
+          axi.address_read(addr, taken);
+          if (!taken) fail("a read of the stream was not taken");
+          addr = $urandom_range(0, 1) ? STATUS : ID;
+        end
+        reads_done = 1;
+      end
+      while (!reads_done || axi.r_count < axi.ar_count) begin
+        bit answered;
+        axi.read_response(data, resp, answered);
+        if (!answered || resp !== OKAY || (data !== 32'h0 && data !== id_value))
+          fail($sformatf("a read of the stream answered %b %h (ok %0d)", resp, data, answered));
+        if (write_done) reads_after++;
+      end
+      begin
+        repeat (20) axi.sync();
+        fork
+          begin
+            bit address_ok;
+            bit data_ok;
+            fork
+              axi.address_write(COUNTERS, address_ok);
+              axi.data_write(32'h0000_5A5A, 4'hF, data_ok);
+            join
+            axi.write_response(write_resp, write_ok_flag);
+            write_taken    = aw_edge;
+            write_answered = b_edge;
+            if (!address_ok || !data_ok || aw_edge != w_edge)
+              fail("AW and W beside the reads were not taken together");
+            write_done = 1;
+          end
+          begin
+            while (!write_done && axi.edges - start < STREAM_EDGES) axi.sync();
+            repeat (24) axi.sync();
+            stop = 1;
+          end
+        join
+      end
+    join
+    axi.random_ready = 1;
+    axi_lock = 0;
+
+    if (!write_ok_flag || write_resp !== OKAY)
+      fail($sformatf("write beside the reads answered %b (ok %0d)", write_resp, write_ok_flag));
+    else if (after(write_answered, write_taken) > WRITE_WAIT_EDGES)
+      fail($sformatf("write beside the reads answered %0d edges after its handshake, at most %0d expected",
+                     after(write_answered, write_taken), WRITE_WAIT_EDGES));
+    if (reads_after < 3)
+      fail($sformatf("only %0d reads answered after the write", reads_after));
+    $display("read stream: write taken at edge %0d, answered at edge %0d, %0d reads after it, %0d reads in all",
+             write_taken - start, write_answered - start, reads_after, axi.r_count);
+    expect_read(COUNTERS, 32'h0000_5A5A);
+    write_ok(COUNTERS, 32'h0);
+  endtask
+
   task automatic test_resets();
     read_case("resets");
+    read_stream_write();
+    turn_over_axi_reset();
     axi_reset_part();
     core_reset_part();
+    edge_reset_part();
+    regs_reset_part();
+    test_mode_pulses();
   endtask
 
   task automatic test_backpressure();
@@ -1243,7 +2403,44 @@ module stx_tb;
       end
     end
     expect_read(STATUS, 32'h0);
+    read_stream_write();
   endtask
+
+  // ==========================================================================
+  // Core reset handshakes
+  // ==========================================================================
+
+  // core_run may rise no sooner than two axi_clk edges after core_ready
+  // fell, which leaves one axi_clk period of margin for the skew between
+  // the two synchronizers in the layout.
+  int unsigned run_fell_edge   = 0;
+  int unsigned ready_fell_edge = 0;
+  logic        run_before      = 0;
+  logic        ready_before    = 0;
+
+  always @(negedge axi_clk) begin
+    if (run_before && !probe_core_run) run_fell_edge = axi.edges;
+    if (ready_before && !probe_core_ready) ready_fell_edge = axi.edges;
+    if (judge && !run_before && probe_core_run && axi_rst_n
+        && !(ready_fell_edge >= run_fell_edge && ready_fell_edge + 2 <= axi.edges))
+      fail($sformatf("core_run rose at axi_clk edge %0d, core_ready fell at %0d", axi.edges,
+                     ready_fell_edge));
+    run_before   = probe_core_run;
+    ready_before = probe_core_ready;
+  end
+
+  // Every fall of clk_ready must be seen by the front end as core_ready low
+  // before clk_ready rises again.
+  bit clk_ready_unseen = 0;
+
+  always @(negedge probe_clk_ready) clk_ready_unseen = 1;
+
+  always @(posedge clk)
+    if (probe_core_ready === 1'b0) clk_ready_unseen = 0;
+
+  always @(posedge probe_clk_ready)
+    if (judge && clk_ready_unseen)
+      fail("clk_ready rose before the front end saw it low");
 
   // ==========================================================================
   // Watchdog
@@ -1284,6 +2481,7 @@ module stx_tb;
       "framing":      test_framing();
       "channels":     test_channels();
       "registers":    test_registers();
+      "throughput":   test_throughput();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

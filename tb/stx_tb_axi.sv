@@ -44,6 +44,7 @@ module stx_tb_axi (
   int unsigned aborts = 0;
   int unsigned errors = 0;
   int unsigned edges = 0;
+  int unsigned core_reset_edges = 0;
 
   logic        b_held = 0, r_held = 0;
   logic [1:0]  b_held_resp = 0, r_held_resp = 0;
@@ -72,6 +73,7 @@ module stx_tb_axi (
 
   always @(posedge axi_clk) begin
     edges++;
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     aw_fire = s_axi_awvalid && s_axi_awready;
     w_fire  = s_axi_wvalid && s_axi_wready;
     ar_fire = s_axi_arvalid && s_axi_arready;
@@ -93,7 +95,9 @@ module stx_tb_axi (
         b_held   = 0;
         r_held   = 0;
       end else begin
-        if (!rst_n && (s_axi_awready || s_axi_wready || s_axi_arready))
+        // The readies fall at the second axi_clk edge of a core reset, and
+        // this edge sees the values that edge left.
+        if (core_reset_edges >= 3 && (s_axi_awready || s_axi_wready || s_axi_arready))
           fail("a ready is high during the core reset");
 
         // responses stay put until taken

@@ -676,6 +676,37 @@ def case_registers():
     return case
 
 
+def case_throughput():
+    case = Case("throughput", "throughput run", 909)
+    rng = case.rng
+    cal = shapes.make_calibration(pedestal=350, pedestal_spread=250, time_spread=40,
+                                  origin=128, seed=91)
+    memory = case.memory(cal)
+
+    # Pulses start 5 to 9 cells into the window, so every peak is stored.
+    def pulses(channels):
+        return lambda r: full_pulses(r, channels, amplitude=(800.0, 3000.0),
+                                     start=(128.0 + 5 * 256, 128.0 + 9 * 256))
+
+    # Every pulse a full fit, for the hit interval
+    phase = case.phase(memory, noise_thr=30, amp_thr=0)
+    tag = add_windows(phase, cal, 160, rng, tag=0x9000, pulses=pulses(range(8)))
+
+    # One round a pulse, for the window time with 8, 4, 2 and 1 kept channels
+    for channels in ((0, 1, 2, 3, 4, 5, 6, 7), (0, 1, 6, 7), (2, 3), (5,)):
+        phase = case.phase(memory, noise_thr=30, amp_thr=0x1FFF)
+        tag = add_windows(phase, cal, 48, rng, tag, pulses=pulses(channels))
+
+    evaluate(case)
+    for phase, channels in zip(case.phases, (8, 8, 4, 2, 1)):
+        counters = phase.outcome.counters
+        require(counters["PULSES"] == channels * counters["WINDOWS"],
+                f"throughput: {counters['PULSES']} pulses in {counters['WINDOWS']} windows")
+    require(case.phases[0].outcome.counters["RESULTS"] == 640,
+            "throughput: every full window must give four paired results")
+    return case
+
+
 CASES = {
     "workload":     case_workload,
     "resets":       case_resets,
@@ -683,6 +714,7 @@ CASES = {
     "framing":      case_framing,
     "channels":     case_channels,
     "registers":    case_registers,
+    "throughput":   case_throughput,
 }
 
 

@@ -14,6 +14,7 @@ module stx_gate_sweep_tb;
 
   localparam int REGISTERS = 18;
   localparam int REG_CTRL    = 0;
+  localparam int REG_STATUS  = 1;
   localparam int REG_ID      = 2;
   localparam int REG_CHI_THR = 7;
 
@@ -230,7 +231,10 @@ module stx_gate_sweep_tb;
     end
   endtask
 
-  task automatic read_back(input bit core_reset, input logic [31:0] id_value);
+  // With ctrl_either, CTRL may hold its programmed value or its reset value,
+  // and STATUS follows the one read.
+  task automatic read_back(input bit core_reset, input logic [31:0] id_value,
+                           input logic [31:0] ctrl_value, input bit ctrl_either = 0);
     logic [31:0] data;
     logic [31:0] expected;
     logic [1:0]  resp;
@@ -239,7 +243,15 @@ module stx_gate_sweep_tb;
       expected = core_reset ? reset_values[index] : programmed[index];
       if (index == REG_ID)
         expected = id_value;
+      if (index == REG_CTRL)
+        expected = ctrl_value;
+      if (index == REG_STATUS)
+        expected = {30'd0, ctrl_value[0], 1'b0};
       axi.read(addresses[index], data, resp, ok);
+      if (index == REG_CTRL && ctrl_either && data === programmed[REG_CTRL]) begin
+        expected   = data;
+        ctrl_value = data;
+      end
       if (!ok || resp !== OKAY)
         miss($sformatf("%s read answered %b (ok %0d)", names[index], resp, ok));
       else if (data !== expected)
@@ -254,16 +266,26 @@ module stx_gate_sweep_tb;
   // The access starts at a drive point. Its address is taken on the next
   // rising axi_clk edge of the block, and the request passes to the clk
   // domain on the edge after that. The reset falls offset_ps after that
-  // second edge, at the end of its time step when the offset is 0.
+  // second edge, at the end of its time step when the offset is 0. With
+  // pulse_ps it rises again pulse_ps later, and a read is followed by a CTRL
+  // write offered at the next drive point.
+  int pulse_ps = 0;
+
   task automatic sweep_case(input bit core_reset, input bit is_read, input int offset_ps,
                             input logic [31:0] id_value);
     logic [31:0] data;
     logic [1:0]  resp;
+    logic [1:0]  ctrl_resp;
+    logic [31:0] ctrl_value;
     bit          ok;
+    bit          ctrl_ok;
+    bit          ctrl_written;
+    bit          ctrl_either;
 
     case_name = $sformatf("%s %s %5.1f ns", core_reset ? "rst_n    " : "axi_rst_n",
                           is_read ? "read " : "write", offset_ps / 1000.0);
     case_errors = 0;
+    ctrl_written = 0;
     full_reset();
     program_registers();
 
@@ -282,7 +304,18 @@ module stx_gate_sweep_tb;
           rst_n <= 0;
         else
           axi_rst_n <= 0;
-        repeat (HOLD_CYCLES) @(posedge bench_axi_clk);
+        if (pulse_ps > 0) begin
+          #(pulse_ps / 1000.0);
+          rst_n     <= 1;
+          axi_rst_n <= 1;
+          if (is_read) begin
+            drive_point();
+            axi.write(addresses[REG_CTRL], programmed[REG_CTRL], 4'hF, ctrl_resp, ctrl_ok);
+            ctrl_written = 1;
+          end
+        end else begin
+          repeat (HOLD_CYCLES) @(posedge bench_axi_clk);
+        end
       end
     join
     drive_point();
@@ -290,20 +323,38 @@ module stx_gate_sweep_tb;
     axi_rst_n = 1;
     repeat (RESET_CYCLES) drive_point();
 
-    // The clk reset cuts an outstanding request with SLVERR and data 0. The
-    // axi_clk reset discards the answer.
+    // A write answered OKAY has set CTRL, one answered SLVERR has left it.
+    // The register reset of rst_n comes after every access that the port
+    // took before it closed, so a CTRL write then may be undone by it.
+    ctrl_value  = core_reset ? reset_values[REG_CTRL] : programmed[REG_CTRL];
+    ctrl_either = 0;
+    if (!is_read && ok && resp === OKAY && !core_reset)
+      ctrl_value = programmed[REG_CTRL];
+    if (ctrl_written) begin
+      if (!ctrl_ok)
+        miss("the CTRL write after the pulse got no answer");
+      else if (ctrl_resp !== OKAY && ctrl_resp !== SLVERR)
+        miss($sformatf("the CTRL write after the pulse answered %b", ctrl_resp));
+      else if (ctrl_resp === OKAY && core_reset)
+        ctrl_either = 1;
+      else if (ctrl_resp === OKAY)
+        ctrl_value = programmed[REG_CTRL];
+    end
+
+    // The request is with the registers when rst_n falls, so it is run and
+    // answered OKAY before their reset. The axi_clk reset discards the answer.
     if (core_reset) begin
       if (!ok)
         miss("the cut access got no answer");
-      else if (resp !== SLVERR)
-        miss($sformatf("the cut access answered %b, not SLVERR", resp));
-      else if (is_read && data !== 32'd0)
-        miss($sformatf("the cut read returned %h, not 0", data));
+      else if (resp !== OKAY)
+        miss($sformatf("the cut access answered %b, not OKAY", resp));
+      else if (is_read && data !== programmed[REG_CHI_THR])
+        miss($sformatf("the cut read returned %h, not %h", data, programmed[REG_CHI_THR]));
     end else if (ok) begin
       miss($sformatf("the access answered %b across the AXI reset", resp));
     end
 
-    read_back(core_reset, id_value);
+    read_back(core_reset, id_value, ctrl_value, ctrl_either);
 
     cases++;
     case_count[core_reset][is_read]++;
@@ -317,6 +368,55 @@ module stx_gate_sweep_tb;
   // Sweep
   // --------------------------------------------------------------------------
 
+  // One case a line: reset (rst_n or axi_rst_n), access (read or write) and
+  // the offset in ns. Text after '#' is a comment.
+  int    list_reset  [$];
+  int    list_read   [$];
+  int    list_offset [$];
+  string cases_file = "";
+  int    list_errors = 0;
+
+  task automatic read_cases(string path);
+    int    file;
+    int    line_number = 0;
+    string line;
+    string reset_name;
+    string access_name;
+    real   offset_ns;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("sweep: cannot open case list %s", path);
+      list_errors++;
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      for (int i = 0; i < line.len(); i++)
+        if (line[i] == "#") begin
+          line = line.substr(0, i - 1);
+          break;
+        end
+      if ($sscanf(line, "%s", reset_name) < 1)
+        continue;
+      if ($sscanf(line, "%s %s %f", reset_name, access_name, offset_ns) != 3
+          || !(reset_name inside {"rst_n", "axi_rst_n"})
+          || !(access_name inside {"read", "write"})
+          || offset_ns < 0.0) begin
+        $display("sweep: %s line %0d is no case: %s", path, line_number, line);
+        list_errors++;
+        continue;
+      end
+      list_reset.push_back(reset_name == "rst_n");
+      list_read.push_back(access_name == "read");
+      list_offset.push_back($rtoi(offset_ns * 1000.0 + 0.5));
+    end
+    $fclose(file);
+    if (list_reset.size() == 0) begin
+      $display("sweep: no case in %s", path);
+      list_errors++;
+    end
+  endtask
+
   initial begin
     logic [31:0] id_value;
     logic [1:0]  resp;
@@ -327,6 +427,9 @@ module stx_gate_sweep_tb;
     if (!$value$plusargs("step_ps=%d", step_ps))
       step_ps = 100;
     offsets = (AXI_PERIOD_PS + step_ps - 1) / step_ps;
+    void'($value$plusargs("pulse_ps=%d", pulse_ps));
+    if ($value$plusargs("cases=%s", cases_file))
+      read_cases(cases_file);
     axi.random_ready = 0;
     foreach (case_count[reset, operation]) begin
       case_count[reset][operation] = 0;
@@ -350,14 +453,26 @@ module stx_gate_sweep_tb;
     end
 
     // axi_rst_n first, then rst_n, each during a write and then a read
-    for (int reset = 0; reset < 2; reset++)
-      for (int operation = 0; operation < 2; operation++)
-        for (int offset = 0; offset < offsets; offset++)
-          sweep_case(reset[0], operation[0], offset * step_ps, id_value);
+    if (cases_file != "") begin
+      foreach (list_reset[i])
+        sweep_case(list_reset[i][0], list_read[i][0], list_offset[i], id_value);
+    end else begin
+      for (int reset = 0; reset < 2; reset++)
+        for (int operation = 0; operation < 2; operation++)
+          for (int offset = 0; offset < offsets; offset++)
+            sweep_case(reset[0], operation[0], offset * step_ps, id_value);
+    end
 
-    $display("sweep: clk %0.3f ns, axi_clk %0.3f ns, offsets 0 to %0.1f ns in %0d ps steps, ID %h",
-             PERIOD_PS / 1000.0, AXI_PERIOD_PS / 1000.0, (offsets - 1) * step_ps / 1000.0,
-             step_ps, id_value);
+    if (cases_file != "")
+      $display("sweep: clk %0.3f ns, axi_clk %0.3f ns, %0d cases from %s, ID %h",
+               PERIOD_PS / 1000.0, AXI_PERIOD_PS / 1000.0, list_reset.size(), cases_file,
+               id_value);
+    else
+      $display("sweep: clk %0.3f ns, axi_clk %0.3f ns, offsets 0 to %0.1f ns in %0d ps steps, ID %h",
+               PERIOD_PS / 1000.0, AXI_PERIOD_PS / 1000.0, (offsets - 1) * step_ps / 1000.0,
+               step_ps, id_value);
+    if (pulse_ps > 0)
+      $display("sweep: reset pulses of %0d ps", pulse_ps);
     $display("sweep: reset      access  cases  misses");
     for (int reset = 0; reset < 2; reset++)
       for (int operation = 0; operation < 2; operation++)
@@ -365,10 +480,11 @@ module stx_gate_sweep_tb;
                  operation ? "read" : "write", case_count[reset][operation],
                  miss_count[reset][operation]);
     $display("sweep: %0d cases, %0d misses, %0d setup errors, %0d protocol errors", cases,
-             misses, setup_errors, axi.errors);
-    if (misses != 0 || setup_errors != 0 || axi.errors != 0)
+             misses, setup_errors + list_errors, axi.errors);
+    if (misses != 0 || setup_errors != 0 || list_errors != 0 || axi.errors != 0 || cases == 0)
       $error("sweep: %0d of %0d cases missed", misses, cases);
-    $display("sweep: %s", misses == 0 && setup_errors == 0 && axi.errors == 0 ? "pass" : "FAIL");
+    $display("sweep: %s", misses == 0 && setup_errors == 0 && list_errors == 0 && axi.errors == 0
+             && cases != 0 ? "pass" : "FAIL");
     $finish;
   end
 

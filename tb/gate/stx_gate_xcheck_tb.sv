@@ -8,7 +8,7 @@ module stx_gate_xcheck_tb;
 
   localparam int PERIOD_PS      = 6666;
   localparam int SKEW_PS        = 1000;
-  localparam int RESET_CYCLES   = 8;
+  localparam int RESET_CYCLES   = 10;
   localparam int RELEASE_CYCLES = 2;
   localparam int JUDGED_CYCLES  = 64;
 

@@ -104,6 +104,7 @@ module stx_fit_lane_tb;
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_regs_n    (rst_n),
     .scan_en       (scan_en),
     .cfg_chi_thr   (cfg_chi_thr),
     .tpl_wr_en     (tpl_wr_en),

@@ -99,6 +99,7 @@ module stx_ingress_tb;
   stx_ingress u_ingress (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_regs_n      (rst_n),
     .scan_en         (1'b0),
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),

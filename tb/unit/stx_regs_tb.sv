@@ -67,9 +67,14 @@ module stx_regs_tb;
   logic             axi_rst_n;
   logic             test_mode;
   logic             rst_clk_n;
+  logic             rst_dp_n;
+  logic             core_hold;
+  logic             hold_s;
+  logic             axi_busy;
   logic             rst_axi_n;
   logic             clk_ready;
   logic             clk_ready_sync;
+  logic             core_ready;
   logic             axi_rst_sync_n;
 
   logic             s_axi_awvalid;
@@ -127,11 +132,16 @@ module stx_regs_tb;
   logic [LANES-1:0] ev_fit_fail;
   logic [LANES-1:0] ev_chi_flag;
 
-  stx_reset_sync u_rst_sync_clk (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_clk_n)
+  // rst_clk_n is the register reset
+  stx_core_reset u_core_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .axi_busy   (axi_busy),
+    .rst_dp_n   (rst_dp_n),
+    .rst_regs_n (rst_clk_n),
+    .core_hold  (core_hold),
+    .hold_s     (hold_s)
   );
 
   stx_reset_sync u_rst_sync_axi (
@@ -159,6 +169,9 @@ module stx_regs_tb;
     .axi_clk        (axi_clk),
     .axi_rst_n      (rst_axi_n),
     .clk_ready_sync (clk_ready_sync),
+    .core_hold      (core_hold),
+    .core_ready     (core_ready),
+    .axi_busy       (axi_busy),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -192,6 +205,7 @@ module stx_regs_tb;
     .clk             (clk),
     .rst_n           (rst_clk_n),
     .axi_rst_sync_n  (axi_rst_sync_n),
+    .hold_s          (hold_s),
     .req             (req),
     .req_write       (req_write),
     .req_addr        (req_addr),
@@ -201,6 +215,7 @@ module stx_regs_tb;
     .ack_error       (ack_error),
     .ack_rdata       (ack_rdata),
     .clk_ready       (clk_ready),
+    .core_ready      (core_ready),
     .cfg_enable      (cfg_enable),
     .cfg_noise_thr   (cfg_noise_thr),
     .cfg_amp_thr     (cfg_amp_thr),
@@ -390,6 +405,8 @@ module stx_regs_tb;
   logic [31:0] wdata_before;
   logic [3:0]  wstrb_before;
   logic        idle_before;
+  logic        hold_before;
+  int          refused_accesses;
   int          executed_accesses;
   int          counter_write_races;
   int          counter_read_races;
@@ -401,13 +418,21 @@ module stx_regs_tb;
       model_reset();
       ack_before = 1'b0;
       idle_before = 1'b1;
+      hold_before = 1'b0;
       if (bus_expected.size() != 0) begin
         bus_expected.delete();
       end
     end else begin
       if (ack && !ack_before) begin
         executed_accesses++;
-        error_expected = expect_error(addr_before, write_before, wstrb_before, idle_before);
+        error_expected = expect_error(addr_before, write_before, wstrb_before, idle_before)
+                         || hold_before;
+        if (hold_before) begin
+          refused_accesses++;
+          if (ack_rdata !== 32'h0) begin
+            fail($sformatf("access refused in a core reset returned 0x%08h", ack_rdata));
+          end
+        end
         if (ack_error !== error_expected) begin
           fail($sformatf("access %s 0x%04h answered error %0b, expected %0b",
                          write_before ? "write" : "read", addr_before, ack_error, error_expected));
@@ -485,6 +510,10 @@ module stx_regs_tb;
       events_before[5] = int'(ev_result);
       events_before[6] = lanes_set(ev_fit_fail);
       events_before[7] = lanes_set(ev_chi_flag);
+      if (hold_s) begin
+        events_before = '{default: 0};
+      end
+      hold_before  = hold_s;
       idle_before  = dp_idle;
       write_before = req_write;
       addr_before  = req_addr;
@@ -573,17 +602,39 @@ module stx_regs_tb;
     end
   end
 
-  // no transfer is accepted while the registers are in reset
-  always @(posedge axi_clk) begin
-    if ((!rst_n || !clk_ready_sync) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-      fail("ready high while the clk domain is in reset");
+  // No transfer is accepted while the registers are in reset. The readies
+  // follow clk_ready_sync through two axi_clk stages, modelled here.
+  logic core_stage1 = 1'b0;
+  logic core_stage2 = 1'b0;
+
+  always @(posedge axi_clk or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      core_stage1 = 1'b0;
+      core_stage2 = 1'b0;
+    end else begin
+      if (!core_stage2 && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+        fail("ready high while the clk domain is in reset");
+      end
+      if (core_ready !== core_stage2) begin
+        fail("core_ready is not clk_ready_sync two axi_clk edges later");
+      end
+      core_stage2 = core_stage1;
+      core_stage1 = clk_ready_sync;
     end
   end
 
-  always @(negedge rst_n) begin
+  always @(negedge rst_clk_n) begin
     #0.001;
-    if (s_axi_awready || s_axi_wready || s_axi_arready) begin
-      fail("ready still high 1 ps after rst_n fell");
+    if (clk_ready_sync) begin
+      fail("clk_ready_sync still high 1 ps after the register reset");
+    end
+  end
+
+  // no transfer accepted into registers in reset
+  always @(posedge axi_clk) begin
+    if (rst_axi_n && rst_clk_n !== 1'b1 && ((s_axi_awvalid && s_axi_awready)
+        || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))) begin
+      fail("transfer accepted while the registers are in reset");
     end
   end
 
@@ -780,9 +831,12 @@ module stx_regs_tb;
     end
   endtask
 
+  // The port closes two axi_clk edges after rst_n falls, and a request
+  // offered before then is held and refused, so those edges pass first.
   task automatic wait_link_up();
     int cycles = 0;
-    while (!clk_ready_sync || !rst_axi_n) begin
+    axi_cycles(2);
+    while (!core_ready || !u_axi.core_run || !rst_axi_n) begin
       axi_cycles(1);
       cycles++;
       if (cycles > 100) begin
@@ -1087,8 +1141,10 @@ module stx_regs_tb;
     int          outcome [3];
     $display("%t test: clk reset against requests", $realtime);
 
-    // Each loop must see all three outcomes: answered before the reset,
-    // cut off with SLVERR, and held in the front end and run after it.
+    // Outcomes: answered before the register reset, cut off with SLVERR, and
+    // held in the front end and run after it. A request that reaches stx_regs
+    // after hold_s has risen is refused, so the first two occur, never the
+    // third.
     outcome = '{0, 0, 0};
 
     // between AR and R, over the whole request
@@ -1134,16 +1190,19 @@ module stx_regs_tb;
     end
     $display("clk reset outcomes, reads and writes: %0d before, %0d cut, %0d after",
              outcome[0], outcome[1], outcome[2]);
-    if (outcome[0] < 2 || outcome[1] < 2) begin
-      fail("clk reset loops missed an outcome");
+    if (outcome[0] + outcome[1] != 28 || outcome[0] == 0 || outcome[1] == 0) begin
+      fail("clk reset loop missed an outcome");
     end
     if (outcome[2] != 0) begin
       fail("a request cut by a clk reset was run after the release");
     end
 
-    // write data before its address, both during the reset
-    accepted_before = aw_count + w_count;
+    // Write data before its address, both during the reset. The port
+    // stays open for two axi_clk edges after rst_n falls, so the write is
+    // offered once they are down.
     rst_n = 1'b0;
+    axi_cycles(2);
+    accepted_before = aw_count + w_count;
     fork
       write_timed(A_AMP_THR, 32'h0321, 4'hF, 6, 1, 0, resp);
       begin
@@ -1280,6 +1339,92 @@ module stx_regs_tb;
     read_expect(A_CHI_THR, m_config[8], OKAY);
   endtask
 
+  // A complete write waits with its turn set when axi_rst_n comes. After
+  // release, a stream of reads must all be answered, and a read offered
+  // with a complete write still goes first.
+  task automatic test_turn_reset();
+    logic [1:0]  resp;
+    logic [31:0] data;
+    int          waited;
+    int          answered;
+    int          order [$];
+    $display("%t test: write turn over an axi_clk reset", $realtime);
+
+    // turn set
+    fork
+      begin
+        send_address_read(A_CFD_FRAC, 0);
+        send_address_read(A_CFD_FRAC, 0);
+      end
+      begin
+        take_read_response(0, resp, data);
+        take_read_response(0, resp, data);
+      end
+      send_address_write(A_NOISE_THR, 1);
+      send_write_data(32'h0123, 4'hF, 1);
+      begin
+        waited = 0;
+        while (!(u_axi.write_turn && u_axi.aw_full && u_axi.w_full) && waited < 40) begin
+          @(posedge axi_clk);
+          waited++;
+        end
+        if (waited >= 40) begin
+          fail("no complete write waited with its turn");
+        end
+        #0.5;
+        axi_rst_n = 1'b0;
+        axi_abort = 1'b1;
+        axi_cycles(2);
+        axi_rst_n = 1'b1;
+      end
+    join
+    axi_abort = 1'b0;
+    wait_link_up();
+
+    // reads only
+    answered = 0;
+    for (int n = 0; n < 4; n++) begin
+      fork
+        send_address_read(A_CFD_FRAC, 0);
+        begin
+          s_axi_rready = 1'b1;
+          waited = 0;
+          do begin
+            @(posedge axi_clk);
+            waited++;
+          end while (!s_axi_rvalid && waited < 40);
+          if (s_axi_rvalid) begin
+            answered++;
+          end
+          axi_abort = 1'b1;
+          #1;
+          s_axi_rready = 1'b0;
+        end
+      join
+      axi_abort = 1'b0;
+    end
+    if (answered != 4) begin
+      fail($sformatf("%0d of 4 reads answered after an axi_clk reset over a waiting write",
+                     answered));
+    end
+
+    // read first again
+    fork
+      begin
+        write_timed(A_AMP_THR, 32'h0042, 4'hF, 0, 0, 0, resp);
+        order.push_back(1);
+      end
+      begin
+        read_timed(A_AMP_THR, 0, 0, resp, data);
+        order.push_back(0);
+      end
+    join
+    if (order[0] != 0) begin
+      fail("a write went ahead of a read after an axi_clk reset");
+    end
+    write_expect(A_AMP_THR, m_config[5], 4'hF, OKAY);
+  endtask
+
   task automatic test_random(input int operations);
     logic [15:0] pool [] = '{A_CTRL, A_STATUS, A_ID, A_NOISE_THR, A_AMP_THR, A_CFD_FRAC,
                              A_CFD_OFFSET, A_CHI_THR, A_VELOCITY, A_RING_PERIOD,
@@ -1362,7 +1507,8 @@ module stx_regs_tb;
     events_stop();
     model_reset();
 
-    #20.3;
+    // both resets together for nine clk periods
+    #60.3;
     axi_rst_n = 1'b1;
     #7.1;
     rst_n = 1'b1;
@@ -1377,6 +1523,7 @@ module stx_regs_tb;
     test_clk_reset();
     test_stale_request();
     test_axi_reset();
+    test_turn_reset();
     test_axi_clock_stop();
     test_random(operations);
 
