@@ -11,14 +11,13 @@ all: test
 
 # the test command: unit benches, sign-off of the function, the flow
 # through placement with its checks, then detailed routing with the
-# sign-off checks of the routed layout and the proof of its netlist, for
-# release 1.0 and for its ECO 1; a stage needs the ones before it in its
-# lane, and lanes ('--') of one phase run side by side
-TEST_PHASE_1 := model-test ingress-sim queue-sim lane-sim axi-sim -- synth sinks -- eco1-src eco1-synth
-TEST_PHASE_2 := signoff-function -- equiv-synth reset-xcheck reset-sweep -- \
-                flow scan-check scan-shift early sinks-placed route eco1-route -- eco1-function eco1-axi-sim eco1-mutants-resets
-TEST_PHASE_3 := routed-check -- retimed-check equiv-final-listed sinks-final scan-check-final -- \
-                eco1-routed-check -- eco1-equiv eco1-sync-check eco1-scan-check eco1-scan-shift eco1-sinks
+# sign-off checks of the routed layout and the proof of its netlist; a
+# stage needs the ones before it in its lane, and lanes ('--') of one phase
+# run side by side
+TEST_PHASE_1 := model-test ingress-sim queue-sim lane-sim axi-sim -- synth sinks -- throughput-cases-check throughput
+TEST_PHASE_2 := signoff-function -- equiv-synth reset-xcheck reset-sweep -- mutants-resets -- \
+                flow scan-check scan-shift early sinks-placed route
+TEST_PHASE_3 := routed-check -- retimed-check equiv-final-listed sinks-final scan-check-final sync-check sync-check-broken
 
 test:
 	@bash scripts/stages.sh $(TEST_PHASE_1); one=$$?; \

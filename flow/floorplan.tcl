@@ -124,7 +124,7 @@ proc column_of {name} {
   if {[regexp {^gen_lane\[(\d+)\]\.} $name -> index]} {
     return lane$index
   }
-  if {[regexp {^(u_regs|u_axi|u_rst_sync_|u_ready_sync|u_axi_state_sync)} $name]} {
+  if {[regexp {^(u_regs|u_axi|u_core_reset|u_rst_sync_|u_ready_sync|u_axi_state_sync)} $name]} {
     return regs
   }
   if {[regexp {^(u_pairing|pair_)} $name]} {

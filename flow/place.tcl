@@ -147,7 +147,7 @@ foreach inst [$block getInsts] {
     lappend members(cfd_queue) $inst
   } elseif {[regexp {^gen_lane\[(\d+)\]\.} $name -> lane]} {
     lappend members(lane$lane) $inst
-  } elseif {[regexp {^(u_regs|u_axi|u_rst_sync_|u_ready_sync|u_axi_state_sync)} $name]} {
+  } elseif {[regexp {^(u_regs|u_axi|u_core_reset|u_rst_sync_|u_ready_sync|u_axi_state_sync)} $name]} {
     lappend members(regs) $inst
   } elseif {[regexp {^(u_pairing|pair_)} $name]} {
     lappend members(pairing) $inst

@@ -1,5 +1,5 @@
 # ============================================================================
-# reset_tree.tcl  Buffer tree of the clk domain's reset
+# reset_tree.tcl  Buffer tree of the datapath reset
 # ============================================================================
 
 # The repairs strung the synchronized reset of clk out as chains of up to 25
@@ -10,7 +10,7 @@
 # two lower levels are kept from the repairs.
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set reset_source [[$block findInst u_rst_sync_clk.u_bypass] findITerm X]
+set reset_source [[$block findInst u_core_reset.u_dp_sync.u_bypass] findITerm X]
 set reset_net    [$reset_source getNet]
 
 # loads behind the buffers and inverters of synthesis and the floorplan's

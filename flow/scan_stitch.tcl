@@ -9,7 +9,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set chain_count   16
 set axi_chain     15
 set tree_fanout   8
-set sync_stage1   {u_rst_sync_*.stage1* u_ready_sync.stage1* u_axi_state_sync.stage1*}
+set sync_stage1   {u_rst_sync_*.stage1* u_core_reset.u_*_sync.stage1* u_axi.u_*_sync.stage1* u_ready_sync.stage1* u_axi_state_sync.stage1*}
 set chain_file    [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS)
                          : "$::env(RESULTS_DIR)/scan_chains.txt"}]
 
@@ -325,13 +325,22 @@ dict for {chain order} $chains {
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
-  # scan_in into the first flop
+  # scan_in into the first flop, through a buffer at the pin
+  # Every switching port needs a buffer, and the hold repair's buffers at
+  # these ports come only where a chain's first flop stands close to them
+  # (R33 left scan_in[12] and scan_in[14] bare).
   set in_net [$scan_in getNet]
   if {$in_net eq "NULL"} {
     set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $in_net
   }
-  set previous $in_net
+  set pin [[lindex [$scan_in getBPins] 0] getBBox]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_${chain}_buf"]
+  $in_buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$in_buffer findITerm X] connect $previous
   set length_dbu 0
   set place {}
   set ys [lmap flop $order {lindex $flop 1}]

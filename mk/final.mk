@@ -84,7 +84,7 @@ equiv-final-listed:
 
 # every own check of the routed database, each run whatever the others give
 FINAL_CHECKS := retimed-check scan-check-final scan-shift-final sinks-final loop-latency-final stage-balance-final \
-                utilization-final clock-report-final reset-xcheck-final reset-sweep
+                utilization-final clock-report-final reset-xcheck-final reset-sweep sync-check
 
 final-checks: final-netlist
 	@bash scripts/stages.sh $(FINAL_CHECKS)

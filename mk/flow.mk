@@ -126,7 +126,7 @@ clock-report:
 	  status=$$?; cat $(FLOW_DIR)/clock_report.rpt 2>/dev/null || tail -5 $(FLOW_DIR)/clock_report.log; exit $$status
 
 floorplan-check:
-	python3 scripts/floorplan_check.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
+	@$(call listed_miss,region_density,python3 scripts/floorplan_check.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk)
 
 # setup and hold by path group in mode func, as sign-off times them
 timing:

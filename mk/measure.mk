@@ -80,3 +80,39 @@ utilization-broken:
 	@grep -q '^FAIL: utilization .* over the limit of 66.0%' $(MEASURE_DIR)/util_half.rpt \
 	  || { echo "utilization-broken: the limit was not named"; exit 1; }
 	@echo "utilization-broken: the cut DEF and the half core are both caught"
+
+# ----------------------------------------------------------------------------
+# Clock offset and reset timing of the routed layout
+# ----------------------------------------------------------------------------
+
+# The sign-off SPEF of each corner, as make routed-check leaves it. One
+# timer session a corner, since a session with several corners loaded
+# mixes their delays.
+ROUTED_SPEF_DIR   ?= $(SIGNOFF_OUT)/routed/parasitics
+ROUTED_SPEF_slow    = $(ROUTED_SPEF_DIR)/slow_1p08V_125C.spef
+ROUTED_SPEF_typical = $(ROUTED_SPEF_DIR)/typ_1p20V_25C.spef
+ROUTED_SPEF_fast    = $(ROUTED_SPEF_DIR)/fast_1p32V_m40C.spef
+
+.PHONY: clock-offset reset-timing
+
+clock-offset:
+	@mkdir -p $(MEASURE_DIR)
+	@for corner in slow typical fast; do \
+	  case $$corner in slow) spef=$(ROUTED_SPEF_slow);; typical) spef=$(ROUTED_SPEF_typical);; fast) spef=$(ROUTED_SPEF_fast);; esac; \
+	  OFFSET_CORNER=$$corner OFFSET_DEF=$(FINAL_DEF) OFFSET_SPEF=$$spef OFFSET_SDC=$(FLOW_SDC) \
+	    OFFSET_REPORT=$(MEASURE_DIR)/clock_offset_$$corner.rpt \
+	    $(STA_RUN) scripts/clock_offset.tcl > $(MEASURE_DIR)/clock_offset_$$corner.log 2>&1 \
+	    || { tail -20 $(MEASURE_DIR)/clock_offset_$$corner.log; exit 1; }; \
+	  cat $(MEASURE_DIR)/clock_offset_$$corner.rpt; \
+	done
+
+reset-timing:
+	@mkdir -p $(MEASURE_DIR)
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=$(ROUTED_SPEF_slow);; fast) spef=$(ROUTED_SPEF_fast);; esac; \
+	  RESET_CORNER=$$corner RESET_DEF=$(FINAL_DEF) RESET_SPEF=$$spef RESET_SDC=$(FLOW_SDC) \
+	    RESET_REPORT=$(MEASURE_DIR)/reset_timing_$$corner.rpt \
+	    $(STA_RUN) scripts/reset_timing.tcl > $(MEASURE_DIR)/reset_timing_$$corner.log 2>&1 \
+	    || { tail -20 $(MEASURE_DIR)/reset_timing_$$corner.log; exit 1; }; \
+	  cat $(MEASURE_DIR)/reset_timing_$$corner.rpt; \
+	done

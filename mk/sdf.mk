@@ -48,15 +48,19 @@ SDF_RUNS ?= workload resets sweep
 
 # Every input of the benches changes at time 0 and the netlist settles from
 # X through its longest paths, so the first clock edges report setup misses
-# while both resets are held. Checks count from the third clk edge on.
-SDF_SETTLE_PS := 15000
+# while both resets are held. With both resets low the core's registers are
+# reset by the reset sequence 3 to 4 clk edges after power-up, and run from
+# X until then (the slow workload of R35 showed checks up to 32.1 ns).
+# Checks count from 45 ns on, inside the benches' shortest power-up reset
+# (four axi_clk periods, 53 ns).
+SDF_SETTLE_PS := 45000
 
 # top, plusargs and closing line of each run
 sdf_top_workload   = stx_tb
 sdf_args_workload  = +test=workload +sink=after_valid +period_ns=$(BENCH_PERIOD_NS)
 sdf_pass_workload  = BENCH PASS
 sdf_top_resets     = stx_tb
-sdf_args_resets    = +test=resets +period_ns=$(BENCH_PERIOD_NS)
+sdf_args_resets    = +test=resets +period_ns=$(BENCH_PERIOD_NS) +min_reset_pulse_ns=$(BENCH_PERIOD_NS)
 sdf_pass_resets    = BENCH PASS
 sdf_top_sweep      = stx_gate_sweep_tb
 sdf_args_sweep     = $(GATE_SWEEP_PLUSARGS)

@@ -23,20 +23,15 @@ signoff-function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off of release 1.0 (R30) and of release 1.1 (its ECO 1),
-# each built to GDS first and followed by the project's own checks of its
-# routed database. All four run to their end, one after the other, since a
-# whole run takes most of the machine's memory, and the target fails if any
-# does.
-# SIGNOFF_FLAGS=--record has the runs write their rows of runs/signoff.csv
-# for the record check of later runs.
-signoff: gds final-netlist eco1-route eco1-netlist
+# The whole sign-off, built to GDS first and followed by the project's own
+# checks of the routed database. Both run to their end and the target
+# fails if either does. SIGNOFF_FLAGS=--record has the run write its rows
+# of runs/signoff.csv for the record check of later runs.
+signoff: gds final-netlist
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/stx_top; verdict=$$?; \
 	  $(MAKE) --no-print-directory final-checks; checks=$$?; \
-	  echo "signoff: release 1.0, command exit $$verdict, own checks exit $$checks"; \
-	  $(MAKE) --no-print-directory eco1-signoff; eco=$$?; \
-	  echo "signoff: release 1.1, exit $$eco"; \
-	  [ $$verdict -eq 0 ] && [ $$checks -eq 0 ] && [ $$eco -eq 0 ]
+	  echo "signoff: command exit $$verdict, own checks exit $$checks"; \
+	  [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
 # The kit's extra rule sets, which the whole run leaves out (see [decks] in
 # the configuration), on the same GDS: a copy of the configuration with

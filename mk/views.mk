@@ -5,13 +5,12 @@
 .PHONY: views views-gds views-lef views-liberty views-netlist views-spef views-sdc \
         views-check views-check-gds views-check-lef views-check-sdc views-compare views-broken
 
-# The released database by default, that of ECO 1 (release 1.1);
-# VIEWS_RESULTS=$(FLOW_RESULTS) gives release 1.0's. For trials on an unrouted database
+# The released database by default, the flow's routed layout. For trials on an unrouted database
 # (VIEWS_STAGE=4_cts, which has the clock trees that the port budgets need),
 # VIEWS_PARASITICS=none leaves out the SPEF, and every session times the
 # wires as pin loads alone. The GDS exists only at 6_final.
 VIEWS_DIR     ?= $(BUILD)/views
-VIEWS_RESULTS ?= $(ECO1_RESULTS)
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_STAGE   ?= 6_final
 VIEWS_ODB     ?= $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb
 VIEWS_DEF     ?= $(VIEWS_RESULTS)/$(VIEWS_STAGE).def

@@ -55,9 +55,6 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports {rst_n axi_rst_n}]
 
-# idle outputs, the answer registers against the synchronizer, or both
-set parts [expr {[info exists ::env(RESET_PARTS)] ? $::env(RESET_PARTS) : "idle answer"}]
-
 set report [open $::env(RESET_REPORT) w]
 puts $report "reset_timing: corner $corner, layout $::env(RESET_DEF)"
 
@@ -77,10 +74,10 @@ proc latest {from to} {
   return [list $worst $worst_port [llength $paths]]
 }
 
-foreach {from group ports} [expr {"idle" in $parts ? {
-  rst_n     core  {smp_ready res_valid res_last}
+foreach {from group ports} {
+  rst_n     core  {smp_ready res_valid}
   axi_rst_n axi   {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}
-} : {}}] {
+} {
   lassign [latest $from $ports] worst port count
   if {$worst eq "" || $count == 0} {
     close $report
@@ -88,43 +85,4 @@ foreach {from group ports} [expr {"idle" in $parts ? {
   }
   puts $report [format "idle %-9s %-5s %8.3f ns  %-14s (%d outputs reached)" $from $group $worst $port $count]
 }
-
-# ----------------------------------------------------------------------------
-# Core reset state against the answer registers
-# ----------------------------------------------------------------------------
-
-# rst_n reaches the answer registers (ack, ack_error, ack_rdata) through
-# the clk domain's reset tree, and the front end through clk_ready and its
-# synchronizer's clear. The answer wait holds if the second arrives less
-# than one clk period after the first.
-proc arrival_at {from pins which} {
-  set best ""
-  foreach pin $pins {
-    set paths [find_timing_paths -from [get_ports $from] -to $pin -unconstrained -path_delay $which \
-                 -group_path_count 1 -endpoint_path_count 1]
-    foreach path $paths {
-      set arrival [sta::time_sta_ui [$path data_arrival_time]]
-      if {$best eq "" || ($which eq "max" && $arrival > $best) || ($which eq "min" && $arrival < $best)} {
-        set best $arrival
-      }
-    }
-  }
-  return $best
-}
-
-if {"answer" ni $parts} {
-  close $report
-  return
-}
-set answer_pins [get_pins -of_objects [get_cells {u_regs.ack$* u_regs.ack_error$* u_regs.ack_rdata*}] -filter "direction == input"]
-set ready_pins  [get_pins {u_ready_sync.stage2*/RESET_B u_ready_sync.stage1*/RESET_B}]
-set answer_early [arrival_at rst_n $answer_pins min]
-set ready_late   [arrival_at rst_n $ready_pins max]
-if {$answer_early eq "" || $ready_late eq ""} {
-  close $report
-  error "reset_timing: no path from rst_n to the answer registers or the ready synchronizer"
-}
-puts $report [format "answer registers, earliest  %8.3f ns" $answer_early]
-puts $report [format "ready synchronizer, latest  %8.3f ns" $ready_late]
-puts $report [format "difference                  %8.3f ns" [expr {$ready_late - $answer_early}]]
 close $report

@@ -32,7 +32,7 @@ AXI_CHAIN = 15
 FANOUT = 8
 LENGTH_SPREAD = 0.01
 RESET_PORTS = {"rst_n", "axi_rst_n"}
-SYNC_STAGE1 = ["u_rst_sync_*.stage1*", "u_ready_sync.stage1*", "u_axi_state_sync.stage1*"]
+SYNC_STAGE1 = ["u_rst_sync_*.stage1*", "u_core_reset.u_*_sync.stage1*", "u_ready_sync.stage1*", "u_axi_state_sync.stage1*"]
 
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 PASS_CELLS = re.compile(r"^sg13g2_(buf|dlygate\w*|dlygate4sd\w*)_\d+$")

@@ -28,7 +28,7 @@ UNITS = [
     ("lane 1",                 "#86bcb6", r"gen_lane\[1\]\."),
     ("pairing",                "#b07aa1", r"u_pairing\.|pair_"),
     ("registers",              "#edc948", r"u_regs\."),
-    ("AXI and synchronizers",  "#9c755f", r"u_axi\.|u_axi_state_sync\.|u_ready_sync\.|u_rst_sync_"),
+    ("AXI and synchronizers",  "#9c755f", r"u_axi\.|u_axi_state_sync\.|u_ready_sync\.|u_rst_sync_|u_core_reset\."),
     ("clock tree",             "#505050", r"clkbuf_|clkload|\w+_match\d*$"),
     ("buffers, ties, repairs", "#b4b4b4", r""),
 ]

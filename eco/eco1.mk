@@ -6,9 +6,13 @@
         eco1-equiv eco1-checks eco1-signoff eco1-picture eco1-sdf-sim-slow eco1-sdf-sim-fast \
         eco1-cases-slow eco1-cases-fast eco1-tchk-slow eco1-tchk-fast eco1-tchk-broken
 
-# Release 1.0's RTL, testbench and flow stay as they are, so make still
-# builds R30. The ECO patches a copy of rtl/ and tb/, synthesizes it with
-# the frozen settings and changes R30's routed database by a script.
+# The build no longer includes this file: rtl/ and tb/ hold the patched
+# sources, and the layout is made by the whole flow. It runs as it stands
+# at the commit tagged release-1.1 (37459eb), where it was mk/eco1.mk and
+# tools/eco1/ held tools/eco1.mk and tools/eco1_route.tcl; there, release
+# 1.0's RTL, testbench and flow built R30, and the ECO patched a copy of
+# rtl/ and tb/, synthesized it with the frozen settings and changed R30's
+# routed database by a script.
 ECO1_DIR      := $(BUILD)/eco1
 ECO1_SRC      := $(ECO1_DIR)/src
 ECO1_PATCHES  := eco/eco1_rtl.patch eco/eco1_tb.patch
