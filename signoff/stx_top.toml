@@ -62,8 +62,8 @@ reason = "the scan chains are stitched by the flow after the first global placem
 
 [[retimed]]
 registers = [
-  "gen_lane[0].u_lane.s05_sfd[19]",
-  "gen_lane[1].u_lane.s05_sfd[23]",
+  "gen_lane[0].u_lane.s05_sfd[21]",
+  "gen_lane[1].u_lane.s05_sfd[17]",
   "gen_lane[*].u_lane.bus_even",
   "gen_lane[*].u_lane.bus_odd",
   "gen_lane[*].u_lane.done_valid",
@@ -78,6 +78,7 @@ registers = [
   "gen_lane[*].u_lane.s03_sample[13]",
   "gen_lane[*].u_lane.s04_first",
   "gen_lane[*].u_lane.s05_last",
+  "gen_lane[*].u_lane.s05_sfd[19]",
   "gen_lane[*].u_lane.s06_det_low[34]",
   "gen_lane[*].u_lane.s06_det_upper",
   "gen_lane[*].u_lane.s06_numa_low[34]",
@@ -100,15 +101,15 @@ registers = [
   "u_cfd.div_negative",
   "u_cfd.found_q",
   "u_cfd.mux_chan[0]",
-  "u_cfd.out_phase",
   "u_cfd.peak_q",
   "u_cfd.pls_amp_only",
   "u_cfd.pls_chan",
   "u_cfd.pls_first_cell",
   "u_cfd.pls_no_cross",
-  "u_cfd.pls_paired",
   "u_cfd.pls_start",
   "u_cfd.pls_tag",
+  "u_cfd.rise_q[1]",
+  "u_cfd.short_q",
   "u_cfd.step_q[0]",
   "u_cfd.threshold_q[1]",
   "u_cfd.threshold_q[2]",
@@ -123,6 +124,7 @@ registers = [
   "u_cfd.threshold_q[11]",
   "u_cfd.threshold_q[12]",
   "u_cfd.threshold_q[13]",
+  "u_cfd.u_divider.busy",
   "u_ingress.cal_chan_q[0]",
   "u_ingress.cal_en_q",
   "u_ingress.drain_bank",
@@ -137,28 +139,27 @@ registers = [
   "u_pairing.report_end",
   "u_pairing.report_entry",
   "u_pairing.sum_diff",
-  "u_pairing.velocity[0]",
   "u_queue.rsv_valid_q",
 ]
 reason = "After scan stitching the layout clones each flop that drives over 20 sinks, counted through buffers and inverters, in groups of 16. These registers are over that limit in the synthesized netlist."
 
 [[retimed]]
 registers = [
-  "gen_lane[0].u_lane.s04_ff[0]",
-  "gen_lane[0].u_lane.s05_sfd[18]",
-  "gen_lane[0].u_lane.s09_divide_b.shift[0]",
-  "gen_lane[0].u_lane.u_chi.one_left[1]",
-  "gen_lane[1].u_lane.s09_divide_a.divisor[0]",
-  "gen_lane[1].u_lane.tpl_write",
-  "gen_lane[1].u_lane.u_chi.hold_yd[26]",
-  "gen_lane[1].u_lane.u_chi.one_v[41]",
-  "u_cfd.threshold_q[0]",
-  "u_ingress.bank_peak[0][100]",
-  "u_ingress.bank_peak[1][103]",
-  "u_queue.release_ptr[5]",
-  "u_queue.write_even[19]",
+  "gen_lane[0].u_lane.s05_sfd[20]",
+  "gen_lane[0].u_lane.s05_syd[0]",
+  "gen_lane[0].u_lane.s06_nfd[11]",
+  "gen_lane[0].u_lane.s06_nfd[12]",
+  "gen_lane[0].u_lane.s08_only_divisor[15]",
+  "gen_lane[0].u_lane.u_chi.two_x[1]",
+  "gen_lane[1].u_lane.s04_fd[24]",
+  "gen_lane[1].u_lane.s09_divide_a.remainder[0]",
+  "gen_lane[1].u_lane.u_chi.two_v[21]",
+  "ing_cfg_noise_thr[3]",
+  "u_cfd.pls_time[162]",
+  "u_cfd.pls_time[179]",
+  "u_ingress.cal_data_q[31]",
 ]
-reason = "The clones of a flop load the scan output of the flop before it in the chain, which takes that flop over 20 sinks in a later round. These registers follow the chain order of the placement of R27 to R30."
+reason = "The clones of a flop load the scan output of the flop before it in the chain, which takes that flop over 20 sinks in a later round. These registers follow the chain order of this layout."
 
 [[retimed]]
 registers = ["gen_lane[*].u_lane.slot_busy"]
@@ -168,17 +169,36 @@ reason = "The three slot_busy flags are indexed by the cloned issue_slot. With i
 # Crossings
 # ----------------------------------------------------------------------------
 
+# rst_n sets u_core_reset.hold at once, which closes the sample and result
+# ports and clears the datapath and register reset synchronizers in
+# sequence; hold feeds one synchronizer in each domain (hold_s on clk,
+# u_axi.u_run_sync on axi_clk), and each of those the reset sequence alone.
+# It is no two-stage chain, so the reset scheme can't take it.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core_reset.hold"]
+modes  = ["func"]
+reason = "rst_n is held by one asynchronously set flop that starts the reset sequence of the specification, section Resets; its two synchronized copies (hold_s, u_axi.u_run_sync) and the ports it gates are checked by the reset test and the reset sweep"
+
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "axi_rst_n"]
+from   = ["axi_rst_n"]
 modes  = ["func"]
-reason = "each domain's reset asserts asynchronously and is released through its two-stage reset synchronizer"
+reason = "the axi_clk domain's reset asserts asynchronously and is released through its two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in shift the resets come straight from the pins"
+
+# clk_ready_sync falls at once with the clk domain's reset, and the front
+# end takes it through the two stages of u_axi.u_core_sync. The crossing
+# check takes clk and axi_clk as one domain (related_clocks) and leaves
+# reset-domain crossings out, so an entry for this synchronizer matches no
+# crossing. make sync-check holds its structure on the routed netlist
+# instead (signoff/pending, core_ready_crossing).
 
 # ----------------------------------------------------------------------------
 # Structure
