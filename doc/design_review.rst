@@ -272,3 +272,46 @@ asynchronously changing signal. Their state in release 1.1 is as follows:
   ``w_strb`` and ``ar_addr``, and the clear of ``req_take`` into the loads of
   ``cal_wr_*`` and ``tpl_wr_*``. Partial loads there are harmless, because the
   full flags and the write enables are cleared with them.
+
+4 Findings of the reset sequence
+================================
+
+The second change of the AXI front end's reset (this release) closes the
+port before ``stx_regs`` is reset: ``u_core_reset`` holds a ``rst_n`` event
+in ``hold``, the front end closes its readies two ``axi_clk`` edges later,
+and ``stx_regs`` is reset only once the front end is closed and idle, or in
+reset. The plan of that change was reviewed before its RTL was merged by a
+reviewer who had no part in it, with the requirements, the specification's
+reset sections and the plan. Each finding below failed in the plan, and the
+RTL differs from the plan by the fixes listed.
+
+.. table:: Findings of the reset sequence
+
+   ====  ========  =====================================================  ====================================================  ================================================
+   No.   Severity  Failing case                                           Fix                                                   Test or run
+   ====  ========  =====================================================  ====================================================  ================================================
+   S0    serious   A read stream with two reads outstanding held an       A write that has waited through one read goes next    ``test=resets``, write-starvation case of the
+                   accepted write unanswered for ever                     (``write_turn``)                                      top-level bench; AXI unit bench
+   S1    serious   After a one-period ``rst_n`` pulse, a write accepted   ``stx_regs`` executes a request only while            ``test=resets``, short-pulse cases
+                   at A1 was executed, answered OKAY, and undone by the   ``hold_s`` is 0, and answers SLVERR otherwise
+                   register reset that followed
+   S2    serious   The datapath's asynchronous reset reached the live     The datapath reset is asserted from ``hold_s`` at a   ``test=resets``; timing-annotated reset runs
+                   ``stx_regs`` as data (``dp_idle``, counter events),    ``clk`` edge at which ``stx_regs`` already refuses
+                   so ``ack_error`` and the write bus could split         requests; ``smp_ready`` and ``res_valid`` are gated
+                                                                          by ``hold`` at the ports
+   S3    minor     The calibration and template write copies in the top   Both copies take the register reset                   ``test=resets``, memory write at A1
+                   level took the datapath reset, so a write accepted at
+                   A1 was answered OKAY and never reached the SRAM
+   S4    minor     With ``axi_clk`` stopped, or at power-up without       The specification requires both clocks to run while   specification, section 5.2
+                   ``axi_rst_n``, the front end never closes and the      ``rst_n`` is low, and both resets at power-up
+                   core stays in reset
+   S5    minor     Flops of the sequencer have no reset, and a power-up   The power-up reset holds both pins low for 8 ``clk``  reset X check of the routed netlist
+                   reset shorter than three ``clk`` periods left its      periods with both clocks running
+                   loop unknown in four-state simulation
+   S6    minor     ``core_run`` rising and ``core_ready`` falling could   ``hold`` clears only once the register reset has      ``test=resets``
+                   meet at one edge, and a slow clear chain opened the    been asserted for three ``clk`` edges
+                   port while ``stx_regs`` was still in reset
+   S7    minor     ``write_turn`` had no reset, and an ``axi_clk``        ``write_turn`` is cleared by the ``axi_clk`` reset    AXI unit bench
+                   reset left it set with no write held, so no read was   and counts only with a complete write held
+                   issued
+   ====  ========  =====================================================  ====================================================  ================================================

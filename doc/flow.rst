@@ -616,7 +616,9 @@ wires (``flow/route_eco.tcl``): the layout
 tool's routed repair (``tools/eco.tcl``) resizes and buffers in rounds that
 it routes and extracts again, and undoes a round that makes timing worse,
 with a hold margin of 0.1 ns and a setup margin of 0.2 ns, in up to ten
-rounds. The sign-off extraction scales the rules' wire capacitance by 1.12
+rounds. A round is kept for any gain, and a narrow miss at the end gets its
+late nets shortened, since in R34 the third round was undone for too little
+gain with 17 ends still missing setup. The sign-off extraction scales the rules' wire capacitance by 1.12
 at the slow corner, and the repair's fill share of 0.012 puts the same 12%
 on the wires near its target. The databases before and after it are kept,
 and its timing, on the extracted wires without that scaling, is reported in
@@ -636,8 +638,10 @@ short to red at twenty or more.
 
 A functional change after the RTL freeze is made as an ECO on the routed
 database of the frozen release, so that the frozen RTL and flow still
-rebuild that release. ECO 1 (release 1.1) is built by ``make eco1-route``
-in ``build/eco1`` in the stages below. Each stage runs again only when its
+rebuild that release. ECO 1 made release 1.1. Its make include is kept in
+``eco/eco1.mk``, outside the build, and the targets below run at the commit
+tagged release-1.1 (37459eb), where it was ``mk/eco1.mk``. There ECO 1 is
+built by ``make eco1-route`` in ``build/eco1`` in the stages below. Each stage runs again only when its
 inputs change, as the flow's stages do, and a stage that fails stops the
 build.
 

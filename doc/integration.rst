@@ -15,16 +15,12 @@ and one supply domain. The flow writes its final DEF, its GDS merged with
 the SRAMs' GDS and its routed netlist, and the hand-off views of section 9
 are written from them.
 
-This datasheet is that of release 1.1, the routed layout R32: the closing
-layout of release 1.0, R30 (flow of commit 79a3d74), with the functional
-ECO 1, which mends the reset crossing of the AXI front end. The ECO moved
-no cell of R30 and left its ports, pins, pin order and outline as they were.
-Figures are those of R32 where the ECO can change them (timing, power, drop,
-resets, cells, the ``axi_clk`` scan chain) and those of R30 otherwise, as
-named. The changes for the integrator are listed in section 11. Pin and
-strap positions and the chain lengths are read from the final DEF and the
-chain file. The pins and straps of the final DEF stand exactly where its
-placement put them.
+This datasheet is that of release 1.2, the routed layout R35, made by the
+whole flow from the RTL of this release. Every figure names the run that
+made it. Tables marked R30 (pins, supply pins, scan chains) were read from
+R30's final DEF and chain file; R35 is built by the same pin, grid and scan
+scripts on the same outline, and those tables were not read again from it
+for this release.
 
 The block uses the layers below. The SRAMs block Metal1 to Metal4 over
 their whole area.
@@ -135,10 +131,10 @@ below.
 .. table:: Clocks
 
    ==============  ==================  ===========  ===============  ========================
-   Clock           Period              Constraints  Registers (R30)  Tree buffers (R30)
+   Clock           Period              Constraints  Registers (R35)  Tree buffers (R35)
    ==============  ==================  ===========  ===============  ========================
-   ``clk``         6.667 ns (150 MHz)  6.666 ns     27,634           5,531
-   ``axi_clk``     13.333 ns (75 MHz)  13.332 ns    167              40, with the delay chain
+   ``clk``         6.667 ns (150 MHz)  6.666 ns     27,591           5,784
+   ``axi_clk``     13.333 ns (75 MHz)  13.332 ns    173              39, with the delay chain
    both, in shift  40 ns (25 MHz)      40 ns
    ==============  ==================  ===========  ===============  ========================
 
@@ -146,30 +142,58 @@ The constraints hold the two periods at exactly 1:2, 1 ps under the
 specification's, because 6.667 and 13.333 ns have no common multiple in
 reach and the timer would then pair the wrong edges. Neither clock has a
 source latency, and no uncertainty is set between them beyond the 0.2 ns
-for setup and 0.05 ns for hold that every path gets. The block was
+for setup and 0.05 ns for hold that every path gets. The block is
 therefore timed with the two edges coincident at its pins. Paths between
 the domains are timed within one ``clk`` period, with no synchronizer on
 the request hand-off, and any offset that the chip leaves between the two
 edges comes straight off their slack.
 
-Both trees were built to the same mean insertion delay, within 150 ps at
+The offset that the chip may leave between the two edges at the block's
+pins is the worst slack of the paths between the domains, in the direction
+that the offset takes from. A late ``axi_clk`` edge takes from the hold
+slack of ``clk`` to ``axi_clk`` and from the setup slack of ``axi_clk`` to
+``clk``, and an early one from the other two. The table below gives these
+slacks of R35, with the sign-off extraction at each corner, the 0.2 ns and
+0.05 ns of uncertainty already taken, and the offset that they allow. The
+worst hold path from ``clk`` is the removal check of ``u_ready_sync`` against
+``clk_ready``, and the worst setup path from ``axi_clk`` ends at the counters
+of ``stx_regs``.
+
+.. table:: Slack between the clocks and the allowed offset (R35, make clock-offset)
+
+   ===================  ==============  =============  ==============  =============  =============  ==============
+   Corner               ``clk`` to      ``clk`` to     ``axi_clk`` to  ``axi_clk``    ``axi_clk``    ``axi_clk``
+                        ``axi_clk``,    ``axi_clk``,   ``clk``,        to ``clk``,    may lag        may lead
+                        setup           hold           setup           hold           ``clk`` by     ``clk`` by
+   ===================  ==============  =============  ==============  =============  =============  ==============
+   Slow, 1.08 V, 125 C  3.711 ns        0.333 ns       0.695 ns        0.612 ns       0.333 ns       0.612 ns
+   Typical, 1.20 V,     4.736 ns        0.199 ns       2.999 ns        0.322 ns       0.199 ns       0.322 ns
+   25 C
+   Fast, 1.32 V, -40 C  5.331 ns        0.101 ns       4.259 ns        0.178 ns       0.101 ns       0.178 ns
+   ===================  ==============  =============  ==============  =============  =============  ==============
+
+Across all corners the chip may therefore let ``axi_clk`` arrive at most
+0.101 ns after ``clk`` and at most 0.178 ns before it, at the block's pins.
+The figures change with every layout.
+
+Both trees are built to the same mean insertion delay, within 150 ps at
 the slow corner, and a chain of buffers at the root of ``axi_clk`` brings
 that tree to the depth of ``clk``. After detailed routing the flow trims
 the SRAM clock taps and the root of an early tree on the extracted wires.
 The insertion delays at the registers' clock pins on the routed, extracted
-layout of R30, from the project's clock report at the slow corner, are
+layout of R35, from the project's clock report at the slow corner, are
 given below.
 
-.. table:: Insertion delay at the registers' clock pins, slow corner (R30)
+.. table:: Insertion delay at the registers' clock pins, slow corner (R35)
 
    ===========  ========  =========  ========  ===========
    Clock        Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
    ===========  ========  =========  ========  ===========
-   ``clk``      2.779     2.904      3.404     0.625
-   ``axi_clk``  2.846     2.849      2.852     0.006
+   ``clk``      2.702     2.794      3.210     0.508
+   ``axi_clk``  2.798     2.803      2.807     0.009
    ===========  ========  =========  ========  ===========
 
-The means are 0.055 ns apart (limit 0.150 ns). The clock report takes the
+The means are 0.009 ns apart (limit 0.150 ns). The clock report takes the
 late arrival, derate included, and so reads higher than the figures below.
 
 The port budgets of section 5 count from the mean clock arrival at the
@@ -177,8 +201,10 @@ block's registers, which the constraints take through the register nearest
 that mean. The chip's tree should therefore reach the registers of the
 sampling array and of the result consumer later than the block's clock
 pins by this mean. The sign-off command computes it at every corner as the
-midpoint of early and late arrival, and its figures for R30 are listed
-below for the chip's balancing.
+midpoint of early and late arrival. Its figures for R35 were not extracted
+for this release; those of R30, listed below, are within 0.06 ns of R35's
+slow-corner clock report and must be taken from the release run's timing
+reports for the chip's balancing.
 
 .. table:: Mean clock arrival at the registers, by the sign-off command (R30)
 
@@ -192,10 +218,8 @@ below for the chip's balancing.
 
 Every register on a port path lies within 0.126 ns of its clock's mean at
 every corner, so these means stand for the port registers too. The clock
-pin slew is at most 100.7 ps at the typical corner. The trunk's routes are
-bounded in length from R27 on, but the trees still change with every
-layout (``clk`` arrived 0.185 ns later at every register in R25), so the
-balancing must use the figures of the release run.
+pin slew is at most 100.7 ps at the typical corner. The trees change with
+every layout, so the balancing must use the figures of the release run.
 
 4 Resets
 ========
@@ -210,25 +234,23 @@ Each domain has its own reset pin, listed below.
    ==============  ===========  ======  ===============  ===========================================
    Pin             Domain       Active  Assertion        Release
    ==============  ===========  ======  ===============  ===========================================
-   ``rst_n``       ``clk``      low     asynchronous     two-stage synchronizer on ``clk``
+   ``rst_n``       ``clk``      low     sequenced        two-stage synchronizers on ``clk``
    ``axi_rst_n``   ``axi_clk``  low     asynchronous     two-stage synchronizer on ``axi_clk``
    ==============  ===========  ======  ===============  ===========================================
 
 Either reset can be asserted and released at any time with respect to the
-clocks. The constraints bound only the delay from each pin to its
-synchronizer, to one period of its own clock, and set no budget for the chip
-and no hold check. A domain leaves reset on the second rising edge of its
-own clock after the release reaches its synchronizer. The reset check on
-the routed netlist of R30 held both resets for 8 ``clk`` cycles and found
-every control output known from two cycles after the release. With
-``test_mode`` high the synchronizers are bypassed and the resets act on the
-registers straight from the pins (section 7).
+clocks, but both clocks must run while a reset is low, and at power-up both
+resets must be held low together for at least 8 ``clk`` periods. The
+constraints bound only the delay from each pin to its first registers, to
+one period of its own clock, and set no budget for the chip and no hold
+check. With ``test_mode`` high the synchronizers are bypassed and the resets
+act on the registers straight from the pins (section 7).
 
-Every core output is idle at most 8.0 ns after ``rst_n`` falls, and every
-AXI output at most 2.5 ns after ``axi_rst_n`` falls (Omegna-STX
-specification, section 5.2). In release 1.0 a ``rst_n`` asserted during an
-outstanding AXI access could lose the SLVERR answer to that access with the
-routed delays. Release 1.1 mends this (section 11).
+``rst_n`` is taken at once by one flop, which closes the sample and result
+ports and starts the sequence of section 4.2. The sample and result ports
+are closed at most 3.5 ns after ``rst_n`` falls, and every AXI output is
+idle at most 3.0 ns after ``axi_rst_n`` falls (Omegna-STX specification,
+section 5.2). R35 measures 2.553 ns and 2.399 ns at the slow corner.
 
 4.2 Reset of one domain
 -----------------------
@@ -240,28 +262,32 @@ A reset of one domain alone has the effects listed below.
    =============  ====================================  ================================================
    Reset          In its own domain                     Seen from outside
    =============  ====================================  ================================================
-   ``rst_n``      datapath, configuration and counters  ``smp_ready`` and ``res_valid`` low within 8.0 ns,
-                  cleared, calibration and template     the AXI readies low from the second ``axi_clk``
-                  memories no longer valid              edge, every cut access answered SLVERR, a
-                                                        result can be cut after its first beat
+   ``rst_n``      datapath reset two ``clk`` edges      ``smp_ready`` and ``res_valid`` low within
+                  after the fall; configuration and     3.5 ns, no sample or result transfer after
+                  counters reset once the AXI port is   that, the AXI readies low after the second
+                  closed and idle (9 ``clk`` edges      ``axi_clk`` edge, an access taken before that
+                  after the fall with an idle front     and not yet executed answered SLVERR, a
+                  end); calibration and template        result can be cut after its first beat
+                  memories no longer valid
    ``axi_rst_n``  AXI front end cleared                 no AXI response while it is low, a request
                                                         already passed completes and its answer is
                                                         discarded, datapath and configuration kept
    =============  ====================================  ================================================
 
 The memories are lost at a ``clk`` reset because the reset can fall inside
-an SRAM's address hold window during a read and disturb stored words.
+an SRAM's address hold window during a read and disturb stored words. No
+port accepts a transfer while the logic behind it is in reset.
 
 4.3 Access after release
 ------------------------
 
 The rules below apply once a reset is released.
 
-- The AXI ready outputs stay low until the ``clk`` domain is out of reset
-  and has seen the request line low and the front end's reset state, which
-  reaches the front end through four ``axi_clk`` stages. They rise on the
-  fifth ``axi_clk`` edge after ``rst_n`` is released and on the fourth after
-  ``axi_rst_n``. A master needs only to wait for the readies.
+- The AXI ready outputs stay low until the registers are out of reset and
+  the front end has seen it. They rise on the seventh or eighth ``axi_clk``
+  edge after ``rst_n`` is released, by the phase of the release (up to the
+  fifteenth after a pulse shorter than the reset sequence), and on the
+  fourth after ``axi_rst_n``. A master needs only to wait for the readies.
 - After ``rst_n``, ``CTRL.enable`` is 0 and ``smp_ready`` stays low until
   software sets it.
 - After ``rst_n``, software must write all 2,048 calibration words and all
@@ -269,9 +295,9 @@ The rules below apply once a reset is released.
 - The threshold registers and both memories accept a write only while
   ``CTRL.enable`` and ``STATUS.busy`` are both 0. Any other write answers
   SLVERR and changes nothing.
-- ``res_data`` and ``scan_out`` have no reset. After reset the R30 check found
-  all 64 bits of ``res_data`` and 5 bits of ``scan_out`` unknown, and
-  ``res_data`` is meaningful only with ``res_valid``.
+- ``res_data`` has no reset and is meaningful only with ``res_valid``. The
+  reset check of the synthesized netlist of R35 found all 64 bits of
+  ``res_data`` unknown after reset and every control output known.
 - The result consumer must drop a first beat that is followed by another
   first beat, as only a ``clk`` reset cuts a result.
 
@@ -283,7 +309,7 @@ specification, sections 3 and 5.
 
 Every port path is split at the pin. The constraints give the chip's part
 as the input or output delay, counted from the mean clock arrival at the
-block's registers, and the block was closed on the rest. Every sample input
+block's registers. Every sample input
 enters a register at the port and every result output leaves one. The
 budgets of the functional mode are listed below. The block's part is the
 period less the chip's part and the 0.2 ns setup uncertainty, with a 5%
@@ -310,7 +336,7 @@ the clock edge has reached the block's registers, and an output holds its
 value there until the same point.
 
 In mode ``shift`` every port has a quarter of the 40 ns period outside,
-10 ns. Every input was timed as driven by an ``sg13g2_buf_4`` and every
+10 ns. Every input is timed as driven by an ``sg13g2_buf_4`` and every
 output as loaded with 25 fF. A port that sees a weaker driver or a larger
 load needs a buffer of the chip next to the pin.
 
@@ -348,7 +374,7 @@ tied to ``VDD``.
 ------------------
 
 The power and the static drop of the block are given below, from the
-sign-off of R32. The power was taken on the routed netlist with its
+sign-off of R35. The power was taken on the routed netlist with its
 parasitics, on the workload run at 6.666 ns, with activity from a run
 without cell delays, so glitch power is left out.
 
@@ -357,15 +383,14 @@ without cell delays, so glitch power is left out.
    =============================  ========================  ==============
    Figure                         Value                     Source
    =============================  ========================  ==============
-   Power on the workload          145.41 mW                 R32
-   of which the clock trees       41.85 mW                  R32
-   Static drop in the block       2.03 mV (0.17%)           R32
+   Power on the workload          149.45 mW                 R35
+   Static drop in the block       1.32 mV (0.11%)           R35
    Limit on each supply rail      3.0%                      specification
-   Left to the chip's grid above  2.83%, 34.0 mV at 1.20 V  limit less R32
+   Left to the chip's grid above  2.89%, 34.7 mV at 1.20 V  limit less R35
    =============================  ========================  ==============
 
 The drop was computed with ideal supplies at every TopMetal1 pin shape, 50
-of ``VDD`` and 51 of ``VSS`` in the check of R32.
+of ``VDD`` and 51 of ``VSS`` in the check of R35.
 It therefore holds only where the chip's grid reaches every strap. The
 block has no decap cells, because the kit's decap cells break rule M1.b
 next to some cells.
@@ -413,8 +438,9 @@ listed below.
 
 The lengths and the order of the flops follow each placement, and the flow
 writes them to its chain file. The test program must take both from the
-chain file of the release. The 2,032 flop clones of R30 stay outside the
-chains. The scan check and the shift test pass on the routed netlist of R30,
+chain file of the release. In R35 chains 0 to 9 hold 1,708 flops, chains 10
+to 14 hold 1,707 and chain 15 (``axi_clk``) 173, and its 1,976 flop clones
+stay outside the chains. The scan check and the shift test pass on the routed netlist of R30,
 the shift test without delays.
 
 7.3 SRAMs
@@ -442,45 +468,18 @@ check must include it.
 =======
 
 ``make views`` writes the hand-off views of the routed database into
-``build/views``. Those of R32 are listed below.
-
-.. table:: Hand-off views (R32)
-
-   ======================  ================================================================
-   File                    Content
-   ======================  ================================================================
-   ``stx_top.gds``         layout with the SRAMs' layouts, top cell on the die
-   ``stx_top.lef``         abstract with the pins of section 2 and the supply straps
-   ``stx_top_slow.lib``    timing model at the slow corner, max RC
-   ``stx_top_typ.lib``     timing model at the typical corner, nominal RC
-   ``stx_top_fast.lib``    timing model at the fast corner, min RC
-   ``stx_top.v``           routed netlist without the physical cells (fill, antenna)
-   ``stx_top_physical.v``  routed netlist with the physical cells
-   ``stx_top_max.spef``    parasitics, capacitance of the nominal extraction rules x 1.12
-   ``stx_top_nom.spef``    parasitics, nominal
-   ``stx_top_min.spef``    parasitics, capacitance x 0.88
-   ``stx_top_func.sdc``    constraints of mode ``func``, standalone, port delays as numbers
-   ``stx_top_shift.sdc``   constraints of mode ``shift``, standalone, port delays as numbers
-   ======================  ================================================================
-
-The SPEF names the antenna cells and their nets, so it must be read with
-``stx_top_physical.v``. The timing models were written from mode ``func``
-without driving cells on the inputs. Undriven, they agree with the flat
-timing of the routed netlist to within 20 ps at every port compared, at all
-three corners, but for the hold of ``s_axi_awvalid``, ``s_axi_wvalid`` and
-``s_axi_arvalid`` at the slow corner, where the model asks for 27.6, 21.1
-and 29.2 ps less hold than the flat timing (R32). These inputs feed the
-front end's take logic, which ECO 1 changed. Hold into them should be timed
-on the netlist with its SPEF.
-
-A model gives each input pin one lumped load, so it is pessimistic where a
-strong driver of the chip meets a large pin load. In the slow model
-``smp_first`` and six bits of ``smp_tag`` (9 and 11 to 15) carry 0.33 to
-0.53 pF, against 0.14 pF at most on a data input. With the
-``sg13g2_buf_4`` driver of the constraints, the model shows up to 179 ps
-less setup margin than flat timing at the slow corner and hides up to
-147 ps of hold margin (``smp_first``, R32). Paths into these ports should
-be timed on the netlist with its SPEF where that margin matters.
+``build/views``: the GDS with the SRAMs' layouts, the LEF abstract, timing
+models at the slow, typical and fast corners, the routed netlist with and
+without the physical cells, SPEF at three RC corners and a standalone SDC of
+each mode. ``make views-check`` reads them back and compares the models
+with flat routed timing within 20 ps. The views of R35 were not built or
+read back for this release, so the integrator builds them from the release
+commit. The SPEF names the antenna cells and their nets, so it must be read
+with the netlist that holds the physical cells. A model gives each input
+pin one lumped load, so it is pessimistic where a strong driver of the chip
+meets a large pin load, as on ``smp_first`` and ``smp_tag``. Paths into
+these ports should be timed on the netlist with its SPEF where that margin
+matters.
 
 10 What was run
 ===============
@@ -488,60 +487,40 @@ be timed on the netlist with its SPEF where that margin matters.
 10.1 Sign-off
 -------------
 
-Release 1.1 is R32. Its whole sign-off run, on R32 rebuilt from the
-committed files with the lock beside it, ended ``SIGNOFF OPEN stx_top_eco1
-(not signed off): 30 passed; open: goals``: every check passed but the
-ECO's own goal on rerouted nets (1,335 against 1,200), which is an open
-item (release note, section 4). The project's own checks of the same
-routed database pass, with utilization as a listed open item. ``make
-signoff`` from a clean checkout, with the lock beside it, rebuilt R30 and
-R32 and gave the same verdicts and figures. The results
-that matter to the chip are listed below; those of release 1.0 (R30), whose
-whole run ended ``SIGNOFF PASS stx_top: 28 passed``, are in the release
-note.
+Release 1.2 is R35. Its whole sign-off run, with the lock beside the
+checkout, ended ``SIGNOFF PASS stx_top: 29 passed``, and the project's own
+checks of the same routed database pass with utilization, sinks per flop
+and the lane regions' placed density as listed open items (release note,
+section 3). The results that matter to the chip are listed below.
 
-.. table:: Sign-off results (R32)
+.. table:: Sign-off results (R35)
 
    ========================================  ==========================================================
    Check                                     Result
    ========================================  ==========================================================
-   Setup and hold, both modes, slow,         met, setup +0.026 ns, hold +0.092 ns
+   Setup and hold, both modes, slow,         met, setup +0.095 ns, hold +0.093 ns
    typical and fast corners
    Slew, load and fanout                     met, 19 of 19 items
-   Clock pin slew at the typical corner,     met, 100.7 ps
-   at most 150 ps
-   SRAM clock lead, 0.3 to 0.5 ns            met, 0.305 to 0.424 ns
-   Gap between the clock trees               0.046 ns, limit 0.150 ns
-   Utilization, at most 66%                  open, 66.02% without fill, in the open items
-   Power and static drop                     pass, 145.41 mW and 2.03 mV (section 6.2)
+   Clocks                                    met, 16 of 16 items; SRAM clock leads 0.383 to 0.491 ns,
+                                             trees 0.009 ns apart
+   Utilization, at most 66%                  open, 67.2% without fill
+   Power and static drop                     pass, 149.45 mW and 1.32 mV (0.11%)
    Antennas, routing                         pass, 0 router markers
    DRC, the kit's main deck                  pass, 3 of 3, no marker
    LVS                                       pass, 12 of 12 items, the SRAMs as black boxes
-   Frozen against R30                        pass, 6 of 6: ports, pins, pin order and outline
-                                             unchanged, no cell of R30 moved, 500 removed by the
-                                             listed rules
-   Equivalence                               the sign-off equiv check (against the composed netlist)
-                                             and rtl check (against the patched RTL) pass; the
-                                             equivalence checker proves the patched synthesized
-                                             netlist equal to the patched RTL and the routed one
-                                             equal to the composed netlist
-   ECO size                                  open: 508 cells added, 500 removed, none moved, within
-                                             their goals; 1,335 nets rerouted against 1,200
+   Equivalence                               sign-off equiv (6 of 6) and rtl (7 of 7) pass
    Netlist runs without delays               reset X check, scan check, shift test and 536 reset
                                              sweep cases pass
-   Netlist runs with routed delays           workload passes at both corners; the reset test's bench
-                                             passes and the reset sweep misses 0 of 536 cases at both
-                                             corners, but both report setup timing checks while a
-                                             reset pin is low, in the open items
+   Netlist runs with routed delays           workload passes at the slow corner with no timing check;
+                                             the reset test fails there: after a one-period ``rst_n``
+                                             pulse the AXI port did not reopen (open, cause not found);
+                                             the sweep and the fast corner did not finish
    ========================================  ==========================================================
-
-The routed repair left next to no setup margin (0.026 ns), as in release
-1.0.
 
 10.2 Not run
 ------------
 
-The items below were left out of the sign-off, not run on R32 or not run
+The items below were left out of the sign-off, not run on R35 or not run
 at all.
 
 .. table:: Not run
@@ -550,18 +529,17 @@ at all.
    Item                                      Reason
    ========================================  ==========================================================
    The kit's extra DRC rule sets             left out of the whole run, as a release of over 10,000
-                                             cells leaves them out, and not run alone on R32's GDS.
-                                             On R30's, sets 1, 2, 3 and 5 ended with no marker; sets
-                                             0 and 4 had not ended after 66 minutes (release note)
-   The release bars of release 1.1           not run: an open item fails them
-   Crossing check of the new synchronizer    the sign-off command's crossing check leaves
-                                             reset-domain crossings out and matches no entry for it;
+                                             cells leaves them out, and not run alone on R35's GDS
+   The release bars                          not run: the open items would not pass them
+   Crossing check of the reset-state         the sign-off command's crossing check leaves
+   synchronizer                              reset-domain crossings out and matches no entry for it;
                                              the project's own structure check of the routed netlist
-                                             stands in (``make eco1-sync-check``)
-   Static measure of the reset trees'        no figure: the timer found no path from ``rst_n``
-   difference                                through the clear arcs to the answer registers' inputs
-                                             on R32; the answer wait's margin rests on the design
-                                             and on the timing-annotated sweeps
+                                             stands in (``make sync-check``)
+   Crossing of ``rst_n`` into the reset      taken by the sign-off command on its listed reason;
+   sequencer's ``hold``                      the reset test and sweep cover it
+   Hand-off views and their read-back        not built for R35 (section 9)
+   Timing-annotated reset runs               the sweep at the slow corner and the runs at the fast
+                                             corner did not finish
    Density rules                             not checked by the sign-off DRC, and the block has no
                                              metal fill (section 8)
    DRC and LVS inside the SRAMs              the kit's macros are checked as black boxes
@@ -569,60 +547,10 @@ at all.
    Dynamic drop                              the drop check is static
    Glitch power                              activity from a run without cell delays
    Capture patterns, fault coverage          no fault list is set for the sign-off
-   Reset with ``test_mode`` high             listed as a crossing with its reason and not checked,
-                                             and the shift test holds the resets at 1
+   Reset with ``test_mode`` high             listed as a crossing with its reason, and the shift test
+                                             holds the resets at 1
    Crossings in mode ``shift``               the crossing check does not search that mode
-   Equivalence in mode ``shift``             proofs are made with ``scan_en`` and ``test_mode`` at 0,
-                                             and scan is left to the scan rules and the shift test
+   Equivalence in mode ``shift``             proofs are made with ``scan_en`` and ``test_mode`` at 0
    RC corners                                the kit's extraction rules are nominal only, and the slow
                                              and fast corners scale their capacitance by 1.12 and 0.88
-   LEF abstract, timing models               made of R32 (section 9), outside the sign-off, which
-                                             reads neither
    ========================================  ==========================================================
-
-The routed netlists of R30 and R32 were simulated with their own delays at
-the slow and the fast corner (Omegna-STX top-level verification, sections
-5.3 and 5.4). R30's reset sweep missed 15 (slow) and 6 (fast) of 536 cases
-through the reset-crossing fault of the AXI front end that ECO 1 mends.
-R32 passes the workload, the reset test's bench and all 536 sweep cases at
-both corners, and the 21 cases that missed on R30. The reset runs still
-report setup timing checks, all while a reset pin is low; one of them is on
-an ``axi_clk`` flop that is not in reset (bit 13 of ``s_axi_rdata``), in
-two cases that passed. They are an open item (release note, section 4).
-
-11 Changes in release 1.1
-=========================
-
-Release 1.1 changes the AXI front end's reset behaviour and nothing of the
-block's outline, pins, supplies, scan ports or interfaces. The views of
-release 1.0 can be replaced by those of release 1.1 one for one. The
-changes that an integrator sees are listed below.
-
-.. table:: Changes from release 1.0
-
-   ========================================  ==========================================================
-   Item                                      Release 1.1 (R32)
-   ========================================  ==========================================================
-   Ports, pins, pin order, outline, straps   unchanged, as the sign-off command's ``[frozen]`` check
-                                             compared them with R30
-   AXI readies at a ``rst_n`` reset          fall two ``axi_clk`` edges after ``rst_n`` falls, not at
-                                             once; a transfer offered in between is answered SLVERR
-                                             and never reaches the core (specification, section 5.4)
-   SLVERR answers at a ``rst_n`` reset       one per accepted transfer, in order, at the edges of the
-                                             table "Answers to a ``clk`` reset" of the specification
-   AXI latency                               three ``axi_clk`` cycles longer for every read and write
-   Readies after release                     fifth ``axi_clk`` edge after ``rst_n``, fourth after
-                                             ``axi_rst_n``
-   Timing, slow and fast corners             setup +0.026 ns, hold +0.092 ns (R30: +0.026, +0.099)
-   Power on the workload                     145.41 mW (R30: 149.44 mW); the workload's register
-                                             writes take longer, so its average is lower
-   Static drop                               2.03 mV (0.17%), as in R30
-   Cells                                     508 added and 500 removed in the AXI front end, none
-                                             moved; 166,477 placed without fill (R30: 166,469)
-   Scan chain 15 (``axi_clk``)               174 flops (R30: 167), the seven new registers after
-                                             ``u_axi.s_axi_rresp[0]``
-   ========================================  ==========================================================
-
-A master that must see the ready outputs fall at once at a ``clk`` reset
-cannot rely on release 1.1. The reading of the requirement on which this
-rests is an open item (release note, section 4).

@@ -80,10 +80,10 @@ sink may wait for ``res_valid`` before it raises ``res_ready``.
 ===========
 
 The AXI map has three regions. Addresses are byte addresses, and bits 1 and 0
-are ignored. Every answer of the registers waits three ``axi_clk`` cycles in
-the front end before its valid rises, so a read or write takes three
-``axi_clk`` cycles longer than in release 1.0. The port's behaviour across
-resets is given in sections 5.2 and 5.4 of the specification.
+are ignored. On an idle front end the valid of an answer rises three
+``axi_clk`` cycles after the handshake that completes the request, for reads
+and writes alike. The port's behaviour across resets is given in sections 5.2
+and 5.4 of the specification.
 
 .. table:: Address map
 
@@ -128,7 +128,8 @@ schedule while the block runs. A read of a memory, a write to a read-only
 register, an address outside the map or at an offset of the register region
 that holds no register, and a memory write whose strobes are not all set
 answer SLVERR, and a read answered so returns 0. A register write with no
-strobe set changes nothing and answers OKAY, unless the RWc rule refuses it.
+strobe set changes nothing and answers OKAY, unless the register is
+read-only or the RWc rule refuses it.
 Unused register bits read 0.
 
 A calibration word holds the pedestal in bits 11 to 0 and the cell time in
@@ -157,7 +158,8 @@ channel (2k) of strip k and those with 1 to the odd channel (2k+1).
    47:40     first cell index of the window
    39:38     strip k
    37        single: only one end of the strip was kept
-   36        end of a single result: 0 for channel 2k, 1 for 2k+1
+   36        end of a single result: 0 for channel 2k, 1 for 2k+1, 0 in a paired
+             result
    35        amplitude-only 1
    34        amplitude-only 0
    33        no crossing 1
@@ -190,7 +192,9 @@ The cases below are where two requests can meet on one address or resource.
    ==========================================  ===================================================================
    Case                                        Outcome
    ==========================================  ===================================================================
-   AXI read and write waiting together         one request is served at a time; the read goes first
+   AXI read and write waiting together         one request is served at a time; the read goes first, except
+                                               that a write that has waited through one read goes next
+   answer waiting for its ready                the next request, on either channel, waits until it is taken
    AW and W arrive apart                       each is held one deep; the write runs once both are held
    AXI memory write against datapath reads     cannot meet: the write needs ``enable`` 0 and ``busy`` 0
    AXI threshold write while running           SLVERR, nothing changes
@@ -206,10 +210,10 @@ The cases below are where two requests can meet on one address or resource.
                                                ``smp_ready`` falls; nothing is lost
    ``smp_valid`` low for a long time           a complete window is processed at once; nothing waits for the
                                                next window
-   ``clk`` reset during an AXI request         the readies fall two ``axi_clk`` edges after ``rst_n`` falls; a
-                                               transfer taken before that is never executed, and it answers
-                                               SLVERR, as do a transfer held in the front end and a request
-                                               with the registers; a pending answer is unchanged
+   ``clk`` reset during an AXI request         the readies fall after the second ``axi_clk`` edge after
+                                               ``rst_n`` falls; a transfer taken before that and not yet
+                                               executed answers SLVERR, and ``stx_regs`` is reset only once the
+                                               front end is closed and idle; a pending answer is unchanged
    held transfer cancelled by a ``clk`` reset  the cancel waits until the answer is presented, so answers leave
    while an answer waits                       in order, one per accepted transfer
    ``axi_clk`` reset during a request          the front end clears at once; a request already passed completes

@@ -1,16 +1,142 @@
 .. ============================================================================
-.. release.rst  Omegna-STX releases 1.1 and 1.0
+.. release.rst  Omegna-STX releases 1.2, 1.1 and 1.0
 .. ============================================================================
 
 ==========================
 Omegna-STX releases
 ==========================
 
+Release 1.2
+===========
+
+1 Release
+---------
+
+Release 1.2 of ``stx_top`` is the routed layout R35, made by the whole flow
+from this release's RTL on the locked outline of release 1.0. Its RTL is
+that of release 1.1 with three faults mended. A write held beside a stream
+of reads goes after one read, where release 1.1 could hold it unanswered
+for ever. A ``clk`` reset is sequenced so that each port closes before the
+logic behind it is reset (Omegna-STX specification, sections 5.2 and 5.4),
+where release 1.1 accepted AXI transfers at A1 and A2 into registers
+already in reset. The constant-fraction unit passes a pulse every 8 cycles,
+so five lanes give a strip hit every 19.19 cycles (limit 19.2), where
+release 1.1 gave 22.3. The integration notes (section 3) give the offset
+that the chip may leave between ``clk`` and ``axi_clk`` at each corner. The
+run record is ``runs/r33_reset_sequence.rst``, and the plan of the reset
+sequence was reviewed before its RTL was merged (design review, section 4).
+
+The ECO stage of release 1.1 is no longer part of the build: its make
+include, scripts and patches stay in ``eco/``, ``flow/eco1.tcl``,
+``scripts/eco_cones.py`` and ``tools/eco1/``, and run at the commit tagged
+release-1.1 (37459eb).
+
+2 Sign-off
+----------
+
+The sign-off command's whole run (version 1.6d) on R35, made by ``make
+signoff SIGNOFF_FLAGS=--record`` in the working checkout at commit 2ca5f85
+with the lock beside it, ended ``SIGNOFF PASS stx_top: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record``
+(``runs/evidence/r35_signoff_whole.txt``), and wrote the rows ``stx_top``
+of ``runs/signoff.csv``. The project's own checks of R35, run by the same
+target, passed with utilization and sinks per flop as listed misses. Two
+earlier whole runs of R35 failed: the first on the top-level bench, which
+reached inside the design for the reset test's internal checks, and on the
+crossing of ``rst_n`` into ``hold``, and the second, stopped by hand, on
+the reset scheme's entry that still named ``rst_n``. The figures of R35
+against R32 are listed below.
+
+.. table:: Main figures of R35 against R32
+
+   ==============================  ==========================  ==========================
+   Figure                          R32 (release 1.1)           R35 (release 1.2)
+   ==============================  ==========================  ==========================
+   Setup slack, func, slow         +0.026 ns                   +0.095 ns
+   Hold slack, fast                +0.092 ns                   +0.093 ns
+   Placed cells without fill       166,477 (3,150,354 um2)     174,406 (3,216,507 um2)
+   Utilization without fill        66.02%                      67.2%
+   Power on the workload           145.41 mW                   149.45 mW
+   Static drop                     2.03 mV (0.17%)             1.32 mV (0.11%)
+   Gap between the clock trees     0.046 ns                    0.009 ns
+   Five-lane hit interval          22.3 cycles                 19.19 cycles
+   ==============================  ==========================  ==========================
+
+3 Open items
+------------
+
+The items below are open in release 1.2, each in ``signoff/pending`` with
+its figures and cause.
+
+- Utilization is 67.2% without fill against 66%.
+- Three lane flops drive 25 and 26 sinks after the routed repair, against
+  24 (requirement 11).
+- The lane regions of the placed layout reach 70.7% and 70.9% density
+  against 70%.
+- The timing-annotated runs: the workload passes at the slow corner with no
+  timing check, but the reset test fails there with 17 errors. After a
+  ``rst_n`` pulse of one ``clk`` period starting 1 ns after a ``clk`` edge,
+  a write was taken only at A15 in one phase, and in the other the AXI
+  readies never rose again after the release, so the watchdog ended the
+  run. The RTL passes the same test in both simulators, and no timing check
+  fell on the reset sequencer's flops. The cause has not been found. The
+  sweep at the slow corner and the runs at the fast corner had not
+  finished.
+- The sign-off command's crossing check can't see the synchronizer of the
+  core's ready state (``tool:`` row); ``make sync-check`` stands in. It takes
+  the crossing of ``rst_n`` into ``u_core_reset.hold`` on its listed reason
+  alone, and the reset test and sweep cover it.
+- The global route counts 882 tracks over the cut capacities, with 0 router
+  markers.
+
+4 Not run
+---------
+
+- The release bars (``signoff run --release``), which an open item fails.
+- The kit's extra DRC rule sets on R35's GDS.
+- The hand-off views of R35 (``make views``, ``make views-check``): not
+  rebuilt or read back in this release, so the integrator must build them
+  from the release commit.
+
+5 Changes from release 1.1
+--------------------------
+
+For the integrator, release 1.2 keeps the outline, pins, pin order,
+supplies and scan ports of release 1.1. The changes that an integrator sees
+are listed below.
+
+.. table:: Changes from release 1.1 for the integrator
+
+   ========================================  ==========================================================
+   Item                                      Release 1.2 (R35)
+   ========================================  ==========================================================
+   AXI readies at a ``rst_n`` reset          fall after A2 as before; a transfer taken at A1 or A2 is
+                                             answered SLVERR and not executed, and ``stx_regs`` is
+                                             reset only once the port is closed and idle
+   Sample and result ports at a ``rst_n``    ``smp_ready`` and ``res_valid`` low within 3.5 ns of the
+   reset                                     fall (release 1.1: 8.0 ns), and no transfer after that
+   AXI latency                               three ``axi_clk`` cycles on an idle front end; the answer
+                                             wait of release 1.1, three cycles longer, is gone
+   Readies after release                     seventh or eighth ``axi_clk`` edge after ``rst_n``, by its
+                                             phase (release 1.1: fifth or sixth); fourth after
+                                             ``axi_rst_n``
+   Power-up                                  both resets low together for at least 8 ``clk`` periods
+                                             with both clocks running
+   Write beside a read stream                answered after at most one read
+   Throughput with five lanes                one strip hit every 19.19 cycles (release 1.1: 22.3)
+   Clock offset                              ``axi_clk`` at most 0.101 ns late and 0.178 ns early
+                                             against ``clk`` over all corners
+   Layout                                    a new layout, R35; the views replace those of release 1.1
+   ========================================  ==========================================================
+
 Release 1.1
 ===========
 
 1 Release
 ---------
+
+The make targets and scripts named in this section run at the commit
+tagged release-1.1 (37459eb).
 
 Release 1.1 of ``stx_top`` is the routed layout R32: release 1.0's R30 with
 the functional ECO 1, which mends the reset crossing of the AXI front end
@@ -146,6 +272,59 @@ here.
   answer registers, and on R30 it was stopped unfinished. The wait's margin
   of about 20 ns rests on the design and on the timing-annotated sweeps.
 
+6 Changes from release 1.0
+--------------------------
+
+Release 1.1 changes the AXI front end in four points. In release 1.0 the
+readies fell at once with ``u_ready_sync``, and in release 1.1 they fall
+with ``core_ready``. Release 1.0 presented an answer at the edge that took
+``ack``, and release 1.1 holds it three cycles first, so every read and
+write takes three ``axi_clk`` cycles longer than in release 1.0.
+``clk_ready`` also waits for ``core_ready`` low, and a cancel waits for an
+answer that is being held.
+
+For the integrator, release 1.1 changes nothing of the block's outline,
+pins, supplies, scan ports or interfaces, and its views replace those of
+release 1.0 one for one. The changes that an integrator sees are listed
+below.
+
+.. table:: Changes from release 1.0 for the integrator
+
+   ========================================  ==========================================================
+   Item                                      Release 1.1 (R32)
+   ========================================  ==========================================================
+   Ports, pins, pin order, outline, straps   unchanged, as the sign-off command's ``[frozen]`` check
+                                             compared them with R30
+   AXI readies at a ``rst_n`` reset          fall two ``axi_clk`` edges after ``rst_n`` falls, not at
+                                             once; a transfer offered in between is answered SLVERR
+                                             and never reaches the core (specification, section 5.4)
+   SLVERR answers at a ``rst_n`` reset       one per accepted transfer, in order, at the edges of the
+                                             table "Answers to a ``clk`` reset" of the specification
+   AXI latency                               three ``axi_clk`` cycles longer for every read and write
+   Readies after release                     fifth ``axi_clk`` edge after ``rst_n``, fourth after
+                                             ``axi_rst_n``
+   Timing, slow and fast corners             setup +0.026 ns, hold +0.092 ns (R30: +0.026, +0.099)
+   Power on the workload                     145.41 mW (R30: 149.44 mW); the workload's register
+                                             writes take longer, so its average is lower
+   Static drop                               2.03 mV (0.17%), as in R30
+   Cells                                     508 added and 500 removed in the AXI front end, none
+                                             moved; 166,477 placed without fill (R30: 166,469)
+   Scan chain 15 (``axi_clk``)               174 flops (R30: 167), the seven new registers after
+                                             ``u_axi.s_axi_rresp[0]``
+   ========================================  ==========================================================
+
+A master that must see the ready outputs fall at once at a ``clk`` reset
+cannot rely on release 1.1. The reading of the requirement on which this
+rests is an open item (section 4).
+
+The reset test of release 1.0 checked that ``res_valid`` is low 3.33 ns
+after ``rst_n`` falls. That figure had no basis in the specification, and
+the routed netlist of R30 needs 5.70 ns, so release 1.1 drops it, and its
+reset test checks the reset figures of the specification instead
+(top-level verification, section 5.4). The testbench of release 1.0 fails
+on the RTL of release 1.1 with 12 errors, because the readies stay high up
+to A2.
+
 
 Release 1.0
 ===========
@@ -277,3 +456,43 @@ The items below are open in this release. The first two are in
 - DRC and LVS inside the SRAMs, which are checked as the kit's black boxes,
   and density rules: the block has no metal fill.
 - Dynamic supply drop and glitch power.
+
+6 Timing-annotated runs
+-----------------------
+
+The routed netlists of R27 and R30 were run with their own delays at the
+slow and the fast corner, as the top-level verification (section 5.3)
+describes, with every cell, interconnect and timing-check entry annotated.
+The results are listed below.
+
+.. table:: Timing-annotated runs on the routed netlists of R27 and R30
+
+   ======  ===========  ==========================================  ==========================================
+   Corner  Run          R27                                         R30
+   ======  ===========  ==========================================  ==========================================
+   slow    workload     pass, no timing check fails (194 s)         pass, no timing check fails (201 s)
+   slow    resets       fail: one bench error, 28 setup checks      fail: one bench error, 23 setup checks
+   slow    sweep        fail: 15 of 536 cases, 81 protocol errors   fail: 15 of 536 cases, 81 protocol errors
+   fast    workload     pass, no timing check fails (174 s)         pass, no timing check fails (193 s)
+   fast    resets       pass                                        pass
+   fast    sweep        fail: 7 of 536 cases, 33 protocol errors    fail: 6 of 536 cases, 32 protocol errors
+   ======  ===========  ==========================================  ==========================================
+
+The sweep misses are a fault of the design, which a run without delays
+cannot show. Every one is a ``rst_n`` case whose outstanding access is never
+answered (R27, slow: writes with the reset at 12.0 to 12.5 ns, reads at
+11.7 to 12.5 ns). ``clk_ready_sync`` falls asynchronously with ``rst_n`` and
+feeds several ``axi_clk`` registers as data, over paths about 1 ns apart. In
+the traced read case ``u_axi.req`` sees the fall 0.80 ns before its clock
+edge and clears, while the D input of ``s_axi_rvalid`` changes 0.12 ns after
+the same edge, and the SLVERR answer is lost. The fix (a registered copy of
+the ready flag on ``axi_clk`` feeding both) belongs in the AXI front end,
+whose RTL is frozen for this release, and release 1.1 makes it.
+
+The other misses are checks of the testbench that take a reset to act at
+once. ``res_valid`` is checked 3.33 ns after ``rst_n`` falls, where the
+routed netlist takes 5.70 ns at the slow corner (2.30 ns fast), and the
+ready outputs of the AXI channels take up to 3.43 ns. The 28 setup checks
+of the reset test (R27) fall 5.4 to 6.1 ns after a ``clk`` reset is
+asserted, during the reset. These misses are open items of this release
+(section 4).

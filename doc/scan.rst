@@ -130,14 +130,15 @@ the layout database.
 =============
 
 Each flop's SCD is disconnected from its own Q and connected to the Q net of
-the flop before it. The first flop of chain k takes ``scan_in[k]``.
+the flop before it. The first flop of chain k takes ``scan_in[k]`` through
+an ``sg13g2_buf_2`` (``scan_in_k_buf``) placed at the pin, so that every
+switching port has a buffer.
 
 The RTL ties every ``scan_out`` bit low, which synthesis maps to one
 ``sg13g2_tielo`` per bit. The step removes these 16 tie cells and drives each
 ``scan_out[k]`` from the last Q through an ``sg13g2_buf_2``
 (``scan_out_k_buf``) placed at the last flop, so the flop never sees the
-port load. ``scan_in`` needs no change, as those ports are unread until the
-step connects them.
+port load.
 
 4 scan_en tree
 ==============

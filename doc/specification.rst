@@ -47,9 +47,9 @@ by the constraints, the floorplan queries and the flow scripts.
                                  ``stx_sync``
    ============================  ======================  =========  =====================================================
 
-The lane count is ``stx_pkg::LANES``, accepted from 2 to 5. It was set from
-the first synthesis and placement to the value that brings the placed cell
-count nearest 105,000, which is 2 (section 9).
+The lane count is ``stx_pkg::LANES``, accepted from 2 to 5. It is set to the
+value that brings the placed cell count nearest 105,000, which is 2
+(section 9).
 
 2 Data formats
 ==============
@@ -99,9 +99,9 @@ it is used. A window is the 20 transferred cells that begin with one that has
 The framer follows these rules, in this order, on each transferred cell:
 
 1. While the framer is discarding, a cell without ``smp_first`` is dropped.
-   The framer discards after a reset, after ``CTRL.enable`` is set, and after
-   a framing error.
-2. A cell with ``smp_first`` starts a new window. If a window was open it was
+   The framer discards after a reset, after ``CTRL.enable`` changes from 0
+   to 1, and after a framing error.
+2. A cell with ``smp_first`` starts a new window. A window still open is
    cut short: it is dropped whole and counted in ``SHORT_WINDOWS``.
 3. A cell without ``smp_first`` in an open window is added to it. The 20th
    cell completes the window, which is released at once to the bank's drain
@@ -158,8 +158,9 @@ There are two banks. Each holds 8 channels of 16 words of 30 bits (a stored
 sample and its time), the peaks, the kept and amplitude-only masks, the tag
 and the first cell index. One bank fills while the other drains into the
 queue. The 16 words of a cell index are written together, through one clock
-gate per word position. A bank is free again when the constant-fraction unit
-has taken every kept channel from it. ``smp_ready`` is high only while
+gate per word position. A bank is free again at the edge at which the
+constant-fraction unit loads its last kept channel into its output register,
+even if that pulse still waits there for the queue. ``smp_ready`` is high only while
 ``CTRL.enable`` is 1 and a bank is free or filling.
 
 4 Timing chain
@@ -169,8 +170,15 @@ has taken every kept channel from it. ``smp_ready`` is high only while
 --------------------------
 
 The unit takes the kept channels of a full bank in channel order, so the two
-ends of a strip follow each other, and passes one pulse at most every 8
-cycles. For a channel with stored samples ``y_0 .. y_15`` and times
+ends of a strip follow each other, and passes one pulse every 8 cycles in
+steady state, never two closer. The search of the next channel overlaps the
+division of the one before. A division takes 5 cycles when the time step
+between the two samples around the crossing is under 1024 units, since the
+first three quotient digits are then zero, and 8 cycles otherwise. In the
+testbench's throughput run (``test=throughput``) a window takes 70 cycles at
+the sample port with eight kept channels, 38 with four, 23.9 with two and
+the 20 cycles of its cells with one. Five lanes need a window of eight kept
+channels at least every 76.8 cycles. For a channel with stored samples ``y_0 .. y_15`` and times
 ``t_0 .. t_15``:
 
 .. code-block:: text
@@ -364,61 +372,86 @@ built to the same insertion delay within 150 ps at the slow corner.
 ----------
 
 Each domain has its own reset input (``rst_n`` for ``clk``, ``axi_rst_n`` for
-``axi_clk``), asserted asynchronously and released through a two-stage
-``stx_reset_sync``. The registers that hand requests and answers between the
-domains are cleared synchronously, never asynchronously, so a reset asserted
-in one domain cannot change them in the middle of the other domain's cycle.
-Each domain learns of the other's reset through synchronizers
-(section 10.7).
+``axi_clk``). Both clocks must run while a reset is low, and at power-up both
+resets must be held low together for at least 8 ``clk`` periods. The
+registers that hand requests and answers between the domains are cleared
+synchronously, never asynchronously, so a reset asserted in one domain cannot
+change them in the middle of the other domain's cycle. Each domain learns of
+the other's reset through synchronizers (section 10.7).
 
-A reset of ``clk`` alone clears the datapath, the configuration and the
-counters at once, and ``smp_ready`` and ``res_valid`` are low within the time
-given in the table below. It also invalidates the calibration and template
-memories. A reset can fall inside an SRAM's address hold window during a read
-and disturb stored words, so software must reload both memories before it
-sets ``CTRL.enable``. The AXI front end is not reset. It closes its port two
-``axi_clk`` edges later and answers every cut access with SLVERR
-(section 5.4).
+A reset of ``clk`` is sequenced by ``u_core_reset`` so that each port closes
+before the logic behind it is reset. The flop ``hold`` is set asynchronously
+by ``rst_n`` and remembers a pulse of any length down to the flop's minimum
+pulse width. It closes the sample and result ports at once, as ``smp_ready``
+and ``res_valid`` are gated by it. Two ``clk`` edges later its synchronized
+copy ``hold_s`` resets the datapath, and from then on ``stx_regs`` refuses
+every request. The AXI front end closes its readies after the second
+``axi_clk`` edge and cancels the transfers that it holds. Once the front end
+is closed and no request is with ``stx_regs``, or the front end is itself in
+reset, ``stx_regs`` and the memory write path are reset. ``hold`` clears only
+after that reset has been asserted for three ``clk`` edges and ``rst_n`` is
+high, and the datapath and then ``stx_regs`` leave reset two ``clk`` edges
+later each. The calibration and template memories hold undefined data after
+a ``clk`` reset. A reset can fall inside an SRAM's address hold window during
+a read and disturb stored words, so software must reload both memories
+before it sets ``CTRL.enable``.
+
+A cell that the ingress, or a result beat that the pairing unit, counts as
+taken after ``hold`` has closed its port is discarded by the datapath reset
+that follows two ``clk`` edges later, and the counters that it raised are
+cleared by the register reset. No transfer at the sample or result port
+takes place after the port is closed.
 
 A reset of ``axi_clk`` alone clears only the AXI front end, at once: its
-readies and valids, its answer wait and both stages of ``u_axi.u_core_sync``.
-Its outputs are idle within the time given in the table below. A request
-already passed to ``stx_regs`` completes there, and its answer is discarded.
-The datapath and configuration are not disturbed.
+readies and valids and both stages of ``u_axi.u_core_sync``. Its outputs are
+idle within the time given in the table below. A request already passed to
+``stx_regs`` completes there, and its answer is discarded. The datapath and
+configuration are not disturbed.
 
-After ``rst_n`` rises, the release passes the reset synchronizer (two ``clk``
-edges), ``clk_ready`` (one ``clk`` edge), ``u_ready_sync`` (two ``axi_clk``
-edges) and ``u_axi.u_core_sync`` (two ``axi_clk`` edges) before the AXI
-readies rise again. After ``axi_rst_n`` rises, it passes the front end's reset
+After ``rst_n`` rises, the AXI readies rise once ``core_run`` (``hold``
+cleared, two ``axi_clk`` stages) and ``core_ready`` (``clk_ready`` set by
+``stx_regs`` out of reset, two plus two ``axi_clk`` stages) are both high.
+After ``axi_rst_n`` rises, the release passes the front end's reset
 synchronizer and ``u_axi.u_core_sync``. An access offered in the first cycle
 after either reset ends waits for the readies and is then served normally.
 
-The figures below are those that verification checks for the resets.
+The figures below are those that verification checks for the resets. The
+edge counts are those of the top-level testbench with its inputs changed
+0.5 ns after an ``axi_clk`` edge.
 
 .. table:: Reset figures
 
-   =======================================================  ======================================
-   Interval                                                 Figure
-   =======================================================  ======================================
-   ``rst_n`` falls to ``smp_ready`` and ``res_valid`` low   at most 8.0 ns
-   ``axi_rst_n`` falls to every AXI output idle             at most 2.5 ns
-   ``rst_n`` rises to the AXI readies high                  5 ``axi_clk`` edges
-   ``axi_rst_n`` rises to the AXI readies high              4 ``axi_clk`` edges
-   Shortest low pulse on ``rst_n`` or ``axi_rst_n``         one ``clk`` period, 6.667 ns
-   =======================================================  ======================================
+   ==========================================================  ===========================================
+   Interval                                                    Figure
+   ==========================================================  ===========================================
+   ``rst_n`` falls to ``smp_ready`` and ``res_valid`` low      at most 3.5 ns
+   ``rst_n`` falls to the datapath in reset                    2 ``clk`` edges
+   ``rst_n`` falls to the AXI readies low                      after the second ``axi_clk`` edge (A2)
+   ``rst_n`` falls to ``stx_regs`` in reset                    9 ``clk`` edges with an idle front end,
+                                                               13 with a request taken at A1
+   ``axi_rst_n`` falls to every AXI output idle                at most 3.0 ns
+   ``rst_n`` rises to the AXI readies high                     7 or 8 ``axi_clk`` edges, by the phase of the
+                                                               release, once ``stx_regs`` has been in reset
+                                                               for three ``clk`` edges; up to 15 after a
+                                                               pulse shorter than the sequence
+   ``axi_rst_n`` rises to the AXI readies high                 4 ``axi_clk`` edges
+   Shortest low pulse on ``rst_n`` or ``axi_rst_n``             one ``clk`` period, 6.667 ns
+   ==========================================================  ===========================================
 
-Both times to idle are derived from the reset trees of the routed layout R30
-at the slow corner, where ``rst_n`` reaches ``smp_ready`` after 6.54 ns and
-``axi_rst_n`` reaches ``s_axi_awready`` after 1.95 ns, with the pins driven and
-loaded as the port budgets give. The figures add 20% and round up to the
-next 0.5 ns. A shorter reset pulse can reach some flops of the reset trees
-under their minimum pulse width (0.15 ns at the slow corner) or not at all,
-which leaves the state undefined.
+Both times to idle are derived from the routed layout R35 at the slow
+corner (``make reset-timing``), where ``rst_n`` reaches ``smp_ready`` and
+``res_valid`` after 2.553 ns and ``axi_rst_n`` reaches the AXI
+outputs after 2.399 ns, with the pins driven and loaded as the
+port budgets give. The figures add 20% and round up to the next 0.5 ns. A
+shorter reset pulse can reach some flops of the reset trees under their
+minimum pulse width (0.15 ns at the slow corner) or not at all, which leaves
+the state undefined.
 
-In ``test_mode`` the reset synchronizers are bypassed, ``u_ready_sync``
-included, so the resets come straight from the pins. The two stages of
-``u_axi.u_core_sync`` are not bypassed. Functional traffic with ``test_mode``
-high is not specified.
+In ``test_mode`` the reset synchronizers are bypassed, those of
+``u_core_reset`` and ``u_ready_sync`` included, so the resets come straight
+from the pins. The stages of ``u_axi.u_core_sync`` and ``u_axi.u_run_sync``
+are not bypassed. Functional traffic with ``test_mode`` high is not
+specified.
 
 5.3 Modes
 ---------
@@ -442,29 +475,18 @@ sample stores and result entries.
 -------------------------------
 
 The edges here are counted from the fall of ``rst_n``. A1 is the first rising
-edge of ``axi_clk`` after it, A2 the next, and so on. ``u_ready_sync`` is
-cleared at once, and its output passes the two ``axi_clk`` stages of
-``u_axi.u_core_sync`` to ``core_ready``, which falls at A2. The readies
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are gated by
-``core_ready`` and fall just after A2, synchronously with ``axi_clk``. A
-transfer offered at A1 or A2 can still be accepted. It is held in the front
-end, never executed by ``stx_regs``, and answered SLVERR. From A3 no transfer
-is accepted until the reset has ended and ``core_ready`` is high again. Note
-that a fall of ``rst_n`` that reaches the first stage of ``u_axi.u_core_sync``
-less than a setup time before an edge is first seen at the following edge,
-which then counts as A1.
-
-The readies do not fall at once because a ready that falls asynchronously is
-sampled by the master's registers and by the front end's own take logic at
-different times, and the two could then disagree on whether a transfer was
-taken. The port was kept synchronous instead, and the short window is covered
-by the SLVERR answer.
-
-This is how the design reads the requirement that no port accepts a transfer
-while the logic behind it is in reset. The front end that accepts the
-transfer is out of reset, and no transfer accepted after ``rst_n`` falls
-reaches the core. The reading is listed as an open point for the customer
-and is pending acceptance.
+edge of ``axi_clk`` after it, A2 the next, and so on. ``hold`` passes the two
+``axi_clk`` stages of ``u_axi.u_run_sync`` to ``core_run``, which falls at A2.
+The readies ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
+gated by ``core_run`` and ``core_ready`` and fall just after A2, synchronously
+with ``axi_clk``, so the master and the front end always agree on a
+transfer. A transfer offered at A1 or A2 can still be accepted, while
+``stx_regs`` is out of reset, and from A3 no transfer is accepted until the
+reset has ended and the readies rise again. ``stx_regs`` refuses every
+request that reaches it after ``hold_s`` has risen, so no transfer accepted
+after ``rst_n`` falls is executed. Note that a fall of ``rst_n`` that reaches
+the first stage of ``u_axi.u_run_sync`` less than a setup time before an edge
+is first seen at the following edge, which then counts as A1.
 
 The answer to an access depends on its phase when ``rst_n`` falls, as listed
 below.
@@ -475,45 +497,25 @@ below.
    Phase when ``rst_n`` falls              Answer                                     ``axi_clk`` edge
    ======================================  =========================================  ==========================================
    not offered by A2                       accepted only after the reset ends         none accepted from A3
+   accepted at A1 by an idle front end     issued at A2, refused by ``stx_regs``,     A4
+                                           SLVERR with read data 0
    AR held in the front end                R with SLVERR                              A3
    AW and W both held                      B with SLVERR                              A3
    AW alone or W alone held                the held half is marked cancelled, and     one edge after the other half is
                                            the write is answered B with SLVERR        accepted, after the reset ends
-   request with the core (``req`` high)    SLVERR after the answer wait               A6 (taken at A3)
+   request with the core (``req`` high)    the core's own answer if ``stx_regs``      three edges after it was taken
+                                           took it before ``hold_s`` rose, else
+                                           SLVERR with read data 0
    answer pending (valid high)             unchanged                                  as before the reset
    ======================================  =========================================  ==========================================
 
-As a rule, every answer whose valid rises at A3 or later is SLVERR with read
-data 0, and an answer presented at A2 or earlier is the core's own.
-
-Every answer from ``stx_regs`` waits three ``axi_clk`` cycles in the front
-end's response registers before its valid rises. If ``core_ready`` is low at
-any edge of the wait or at the presenting edge, the answer becomes SLVERR
-with read data 0. The wait is needed because ``ack_rdata`` can be caught half
-cleared at the ``clk`` edge where the core's reset arrives, and ``core_ready``
-shows that reset up to three edges later. The wait relies on one timing
-condition. The fall of ``rst_n`` must reach the first stage of
-``u_axi.u_core_sync`` within 20 ns (one ``clk`` and one ``axi_clk`` period) of
-its earliest effect at the D pins of ``ack``, ``ack_error`` and ``ack_rdata``,
-less the setup time of that stage and the hold time of those flops. The
-timing-annotated reset sweeps of the routed layout at both corners exercise
-the condition; the difference itself has not been measured.
-
-A new request is issued only after the answer wait has ended, and a held
-transfer is cancelled only then too. Answers therefore leave in order, one
-per accepted transfer.
+An OKAY answer to a write means that the write was executed. A write executed
+before ``stx_regs`` is reset is then undone by that reset, as every register
+is.
 
 After its reset, ``stx_regs`` sets ``clk_ready`` again only when ``req`` is low
-and the front end's ``core_ready`` is low. A request left high from before the
-reset is never executed, and a short ``rst_n`` pulse cannot let a request that
-the front end issues after it be executed and then answered SLVERR.
-
-Release 1.1 (ECO 1) changed the front end from release 1.0 in four points.
-The readies used to fall at once with ``u_ready_sync`` and now fall with
-``core_ready``. Answers used to be presented at the edge that took ``ack`` and
-now wait three cycles, so a read or write takes three ``axi_clk`` cycles
-longer than in release 1.0. ``clk_ready`` now also waits for ``core_ready``
-low, and cancels wait for a waiting answer.
+and the front end's ``core_ready`` is low, so the front end has always seen
+the reset before the readies reopen.
 
 6 Memories
 ==========
@@ -542,9 +544,9 @@ The outline is a rectangle of 2.5:1 with the long side north, at 66%
 utilization of cells and macros over the core. The north band, 0.68 mm
 deep, holds the ingress, the constant-fraction unit and the queue; the south
 band holds the lanes, with the registers at its west end and the pairing unit
-at its east end. The band is 30 um deeper than first planned because the
-queue stack and its halo take 374 um of it, and the channel pipelines above
-the stack need 302 um at 60% fill.
+at its east end. The depth of the north band is set by the queue stack and
+its halo, which take 374 um of it, and by the channel pipelines above the
+stack, which need 302 um at 60% fill.
 
 .. table:: Regions
 
@@ -595,10 +597,8 @@ enter each region. No flop drives more than 24 sinks after repair.
 9 Size
 ======
 
-The plan's estimates at LANES = 4 were about 109,000 cells and 25,700 flops
-before the clock tree and repair, and 15 to 20% more after them. The first
-synthesis at four lanes gave 209,693 cells and 37,155 flops, each lane about
-39,000 cells, so four lanes would have placed over 240,000 cells. LANES is
+Synthesis at four lanes gives 209,693 cells and 37,155 flops, each lane
+about 39,000 cells, so four lanes would place over 240,000 cells. LANES is
 therefore 2, which gives about 125,000 cells after synthesis and brings the
 placed count nearest 105,000 within the accepted range. The counts per unit
 stand in the run records (R01 and R03).
@@ -710,8 +710,8 @@ cleared only synchronously: ``req`` (level), ``req_write``, ``req_addr[15:0]``,
 ``req_wdata[31:0]`` and ``req_wstrb[3:0]``. ``stx_regs`` answers on ``ack``
 (level), ``ack_error`` and ``ack_rdata[31:0]``. The exchange is a four-phase
 handshake: ``req`` rises with the payload, ``ack`` rises with the answer,
-``req`` falls, ``ack`` falls. The front end holds each answer for three
-``axi_clk`` cycles before its valid rises (section 5.4).
+``req`` falls, ``ack`` falls. The answer's valid rises at the ``axi_clk``
+edge after the one that sees ``ack``.
 
 ``stx_regs`` drives ``clk_ready`` high once it is out of reset and has seen
 both ``req`` and ``core_ready`` low. The front end takes ``clk_ready`` through
@@ -723,3 +723,12 @@ end reads ``core_ready``. ``stx_regs`` receives ``core_ready`` as a timed
 ``axi_clk`` to ``clk`` path, like the hand-off registers. It takes the
 ``axi_clk`` domain's reset state through two ``clk`` stages and ignores
 ``req`` while it is set.
+
+``u_core_reset`` gives the front end ``hold`` as ``core_hold``, which the
+front end takes through the two stages of ``u_axi.u_run_sync`` to
+``core_run``. The front end returns ``axi_busy``, a register that is high
+while ``core_run`` is high or a request is with ``stx_regs`` and is cleared
+asynchronously by the ``axi_clk`` reset. ``u_core_reset`` takes it through
+two ``clk`` stages, and resets ``stx_regs`` when ``hold_s`` is high and the
+synchronized ``axi_busy`` is low. ``stx_regs`` receives ``hold_s`` and
+refuses every request while it is high.

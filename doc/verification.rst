@@ -10,8 +10,8 @@ Omegna-STX top-level verification
 ===========
 
 The top-level testbench ``stx_tb`` holds one instance of ``stx_top``, named
-``dut``, and works through its ports alone. It was written from the
-specification and the interface specification, and every result it expects
+``dut``, and works through its ports alone. It follows the specification
+and the interface specification, and every result it expects
 comes from the reference model in ``model/``. An AXI4-Lite master
 (``stx_tb_axi``) configures the block and reads its counters, a sample source
 plays a stream of cells, and a result sink (``stx_tb_sink``) takes the result
@@ -50,8 +50,13 @@ cell or on the watchdog, and otherwise counts every error and ends with
    Counters                        All eight equal the model's after every phase
    Result beats                    A beat stays valid and unchanged until it is taken, a first beat
                                    is followed by a second, and only a ``clk`` reset cuts a result
-   ``clk`` reset                   ``smp_ready``, ``res_valid`` and the three AXI readies are low
-                                   at every edge while ``rst_n`` is low
+   ``clk`` reset                   ``smp_ready`` and ``res_valid`` are low at every ``clk`` edge
+                                   from the fall of ``rst_n`` until it ends, no sample or result
+                                   is transferred then, and the three AXI readies are low from
+                                   the third ``axi_clk`` edge after the fall; with the probe of
+                                   the reset sequence compiled in (section 5.4), no AXI transfer
+                                   is accepted while ``stx_regs`` is in reset or until the readies
+                                   have fallen and risen again after it
    ``CTRL.enable`` cleared         ``smp_ready`` is low from 4 cycles after the write's response
                                    until enable is set again
    AXI responses                   One response for every request, held unchanged until taken, and
@@ -298,10 +303,11 @@ falls at 134 offsets, 0 to 13.3 ns in 100 ps steps, after the ``axi_clk``
 edge on which a request passes to the ``clk`` domain, once during a write of
 1 to ``CTRL`` and once during a read of ``CHI_THR``, with both resets pulsed
 and every register programmed before each case. All 18 registers are then
-read back. After ``rst_n`` each must hold its reset value and the cut access
-must answer SLVERR; after ``axi_rst_n`` each must hold its programmed value
-and the access must get no answer. All 536 cases pass on the synthesized
-netlist in under a minute. A copy whose ``req_wdata[0]`` is cleared
+read back. After ``rst_n`` each must hold its reset value and the cut
+access, which is with ``stx_regs`` when ``rst_n`` falls, must be answered
+OKAY with its data before the register reset; after ``axi_rst_n`` each must
+hold its programmed value and the access must get no answer. All 536 cases
+pass on the synthesized netlist of R35 in under a minute. A copy whose ``req_wdata[0]`` is cleared
 asynchronously by the ``axi_clk`` reset misses 67 cases, every write with
 the reset at 6.7 ns or later, with ``CTRL`` read as 0. Without delays only
 the order of the reset against the ``clk`` edges matters, so the 100 ps
@@ -320,149 +326,95 @@ command's parasitics of the corner (maximum delays at the slow corner,
 minimum at the fast one), with the SRAMs' timing models and every timing
 check of the cells reported. Each runs the workload test, the reset test
 and the reset sweep above, and fails on a bench error or a timing check
-after the first 15 ns, during which both resets are held. On the routed
-layouts of runs R27 and R30 every cell, interconnect and timing-check entry
-was annotated, and the results were as follows.
+after the first 45 ns, during which both resets are held and the reset
+sequence resets the registers from their unknown power-up state. Section
+5.4 gives the results on R35.
 
-.. table:: Timing-annotated runs on the routed netlists of R27 and R30
+5.4 Reset test and runs of R35
+------------------------------
 
-   ======  ===========  ==========================================  ==========================================
-   Corner  Run          R27                                         R30
-   ======  ===========  ==========================================  ==========================================
-   slow    workload     pass, no timing check fails (194 s)         pass, no timing check fails (201 s)
-   slow    resets       fail: one bench error, 28 setup checks      fail: one bench error, 23 setup checks
-   slow    sweep        fail: 15 of 536 cases, 81 protocol errors   fail: 15 of 536 cases, 81 protocol errors
-   fast    workload     pass, no timing check fails (174 s)         pass, no timing check fails (193 s)
-   fast    resets       pass                                        pass
-   fast    sweep        fail: 7 of 536 cases, 33 protocol errors    fail: 6 of 536 cases, 32 protocol errors
-   ======  ===========  ==========================================  ==========================================
+The reset test checks the reset figures of the specification (sections 5.2
+and 5.4): ``smp_ready`` and ``res_valid`` low 3.5 ns after ``rst_n`` falls,
+every AXI output idle 3.0 ns after ``axi_rst_n`` falls, the readies low
+after A2 and rising 7 ``axi_clk`` edges after a release 0.5 ns after an
+``axi_clk`` edge once the registers have been in reset for three ``clk``
+edges (up to 4 more otherwise), and 4 edges after ``axi_rst_n`` ends. It
+counts, edge by edge, the answers of the table "Answers to a ``clk`` reset"
+for a read and a write cut at each phase, a lone AW and a lone W, reads and
+writes offered after A0 and after A1 with ``rst_n`` low for one to ten
+``clk`` periods and a sweep of the fall over six ``clk`` intervals before the
+acceptance, a one-period ``rst_n`` pulse with a write of ``NOISE_THR`` taken
+at A1 (answered SLVERR, the register keeping its reset value), the rule
+that no write answered OKAY after the fall is undone, ``rst_n`` pulses
+around a write, back-to-back accesses across a reset, ``axi_rst_n`` at each
+step of a request, both resets together and a few ns apart in either order,
+short ``rst_n`` pulses with ``test_mode`` high, and an access offered in the
+first cycle after each reset ends. It also runs a stream of reads with two
+outstanding and a write offered beside it, which must be answered within 10
+``axi_clk`` edges of its handshake while the reads go on, and a write that
+waits with its turn across an ``axi_clk`` reset, after which every read
+must be answered.
 
-The sweep misses are a fault of the design, which a run without delays
-cannot show. Every one is a ``rst_n`` case whose outstanding access is never
-answered (R27, slow: writes with the reset at 12.0 to 12.5 ns, reads at
-11.7 to 12.5 ns). ``clk_ready_sync`` falls asynchronously with ``rst_n`` and feeds
-several ``axi_clk`` registers as data, over paths about 1 ns apart: in the
-traced read case ``u_axi.req`` sees the fall 0.80 ns before its clock edge
-and clears, while the D input of ``s_axi_rvalid`` changes 0.12 ns after the
-same edge, and the SLVERR answer is lost. The fix belongs in the AXI front
-end (a registered copy of the ready flag on ``axi_clk`` feeding both), and
-it is not made in this release, whose RTL is frozen.
+The bench sees the design at its ports alone. ``tb/stx_tb_probe.sv`` binds
+a probe into ``stx_top`` that gives the bench the register and datapath
+resets, ``core_run``, ``core_ready``, ``clk_ready`` and the front end's
+write turn. The project's runs (``make bench``, ``make bench-sim``, ``make
+mutants-resets``) compile it in, and then also check that no AXI transfer
+is accepted while ``stx_regs`` is in reset, that ``core_run`` rises at least
+two ``axi_clk`` edges after ``core_ready`` falls, and that every fall of
+``clk_ready`` is seen as ``core_ready`` low before ``clk_ready`` rises. The
+sign-off command's bench leaves the probe out and keeps the port checks.
 
-The other misses are checks of the testbench that take a reset to act at
-once: ``res_valid`` is checked 3.33 ns after ``rst_n`` falls, where the
-routed netlist takes 5.70 ns at the slow corner (2.30 ns fast), and the
-ready outputs of the AXI channels take up to 3.43 ns. The 28 setup checks
-of the reset test (R27) fall 5.4 to 6.1 ns after a ``clk`` reset is
-asserted, during the reset. These misses stay in the list of open items
-(``signoff/pending``, ``sdf_resets``).
+On the RTL of release 1.1 the reset test failed on the write beside the
+reads (answered 427 edges after its handshake) and on 16 of the 24 accesses
+of the sweep, accepted with the register reset asserted; on the RTL of
+release 1.2 it passes, in both simulators. The runs below were made on the
+RTL of release 1.2 and its synthesized netlist.
 
-5.4 Release 1.1 (ECO 1)
------------------------
-
-ECO 1 changes the reset behaviour of the AXI front end (specification,
-sections 5.2 and 5.4), and its testbench is the frozen one with
-``eco/eco1_tb.patch`` applied. The reset test of release 1.0 checked that
-``res_valid`` is low 3.33 ns after ``rst_n`` falls. That figure had no basis
-in the specification, and the routed netlist of R30 needs 5.70 ns, so it was
-dropped. The reset test now checks the specification's reset figures: every
-core output idle 8.0 ns after ``rst_n`` falls, every AXI output idle 2.5 ns
-after ``axi_rst_n`` falls, and the readies rising 5 and 4 ``axi_clk`` edges
-after each reset ends. It also counts, edge by edge, the answers of the
-table "Answers to a ``clk`` reset" for a read and a write cut at each phase,
-a lone AW and a lone W, ``rst_n`` pulses of under one ``clk`` period and of a
-few cycles around a write, back-to-back accesses across a reset,
-``axi_rst_n`` in each cycle of the answer wait, both resets together and a
-few ns apart in either order, and an access offered in the first cycle
-after each reset ends. The gate-level sweep gained ``+cases=FILE``, which
-runs listed cases, and ``+pulse_ps=N``, which makes the reset a pulse of N
-ps. After every write it checks ``CTRL`` against the answer: a write
-answered SLVERR must leave it unchanged, and one answered OKAY must have
-set it. The 21 cases that missed on R30 with its delays are kept in
-``tests/cases/reset_sweep/r30_misses.txt``.
-
-The runs below were made on the patched RTL and netlists. Those without
-delays were run in the simulator as the make targets run them.
-
-.. table:: Runs of release 1.1
+.. table:: Runs of release 1.2
 
    ========================================================  ============================================================
    Run                                                       Result
    ========================================================  ============================================================
-   sign-off bench, eight runs (``make eco1-function``)       pass, 12 of 12 items
-   unit bench of the front end (``make eco1-axi-sim``)       pass, seeds 1 to 3
+   bench, eight runs, with the probe (``make bench``)        pass, 8 of 8
+   same, four-state simulator (``make bench-sim``)           pass, 8 of 8
+   the same without the probe, as the sign-off bench         pass, 8 of 8
+   unit bench of the front end (``make axi-sim``)            pass, seeds 1 to 3
+   reset X check, synthesized netlist                        pass; only ``res_data`` unknown
    reset sweep, synthesized netlist, no delays               536 cases, 0 misses
-   reset sweep, ``+cases`` of the R30 misses                 21 cases, 0 misses
-   reset sweep, ``+pulse_ps=300`` and ``1000``               536 cases each, 0 misses
-   reset sweep, ``+cases`` of a missing file                 fails, as it must
-   frozen testbench on the patched RTL                       fails (12 errors): the readies now stay high up to A2
+   throughput, two and five lanes (``make throughput``)      47.87 and 19.19 cycles a strip hit, limits 48 and 19.2
    ========================================================  ============================================================
 
-``make eco1-mutants-resets`` builds four mutants of the new logic from
-``tests/mutants/eco1_resets.txt`` and runs the reset test on each. All four
-fail it: the second stage of ``u_axi.u_core_sync`` stuck at 1 (a ready is
-high during the core reset), the synchronizer one stage short (the readies
-rose 4 edges after release, 5 expected), the answer wait one cycle short
-(the first access answered 5 edges after it was taken, 6 expected), and
-``clk_ready`` set on ``req`` low alone (a write after a 1 ns ``rst_n`` pulse
-was answered SLVERR yet changed ``NOISE_THR``). The sign-off command's own
-draw on the patched RTL caught both of its mutants in the new logic (the
-second stage stuck at 1, and ``core_ready`` inverted in the cancel of a lone
-W), each first by ``test=framing``, and left the survivors listed below.
+``make mutants-resets`` builds the mutants of the reset logic in
+``tests/mutants/resets.txt`` and runs the reset test on each, with the probe
+compiled in. The reset test catches every mutant that finished: the
+second stage of ``u_axi.u_core_sync`` stuck at 1, that synchronizer one
+stage short, ``u_axi.u_run_sync`` one stage short, the register reset
+without waiting for the front end, ``write_turn`` stuck at 0, ``hold`` set
+only at a ``clk`` edge, ``clk_ready`` set on ``req`` low alone (caught by the
+probe's handshake check), the registers ignoring ``hold_s``, the stream
+ports left open, and ``hold`` cleared after one edge of the register reset.
+The mutant that keeps ``write_turn`` over an ``axi_clk`` reset is caught too
+(a read answered after the write that came after it): 11 of 11.
 
-The routed netlist of R32 was simulated with its own delays at the slow
-and the fast corner, as section 5.3 did for R30, with the reset test's
+The routed netlist of R35 was simulated with its own delays at the slow
+and the fast corner, as section 5.3 describes, with the reset test's
 ``+min_reset_pulse_ns`` set to one ``clk`` period (specification, section
-5.2), since the reset trees can take a shorter pin pulse under the flops'
-minimum width.
-
-.. table:: Timing-annotated runs of R32
-
-   ========================================  ==============================  ==============================
-   Run                                       Slow corner                     Fast corner
-   ========================================  ==============================  ==============================
-   workload (``make eco1-sdf-sim-*``)        pass, no timing check           pass, no timing check
-   reset test                                bench passes, 141 setup         bench passes, 3 setup checks
-                                             checks
-   reset sweep, 536 cases                    0 misses, 2,895 setup checks    0 misses, 759 setup checks
-   R30's 21 missed cases                     0 misses, 329 setup checks      0 misses, 132 setup checks
-   (``make eco1-cases-*``)
-   ========================================  ==============================  ==============================
-
-The make targets fail on any timing check, so the reset runs fail and are
-listed (``signoff/pending``, ``sdf_resets``). Every check is a ``$setup``
-on a scan flop. ``make eco1-tchk-slow`` and ``eco1-tchk-fast`` rerun the
-reset test and the sweep with a logger of the reset pins bound into the
-benches (``tests/diag``) and sort the checks by the pins' state
-(``scripts/tchk_by_reset.py``): every check came while a reset pin was low,
-at most 7.44 ns (slow) and 2.91 ns (fast) after it fell, and none with both
-pins high. Nearly all lie in the domain being reset, whose reset tree
-reaches its flops over several ns. Outside it, at the slow corner, lie the
-first stage of ``u_axi.u_core_sync`` (a synchronizer's first stage, which
-takes the asynchronous fall by design), the second stage of
-``u_ready_sync`` (cleared by ``clk_ready`` at the same time) and bit 13 of
-``u_axi.s_axi_rdata``, whose D changed 2.5 ns after ``rst_n`` fell in the
-write and the read case with the reset 13.2 ns after the request. The
-sweep's checks of both cases passed. That flop is not in reset. By the RTL
-a read's data taken in that window is replaced by 0 when ``core_ready``
-falls inside the three-cycle answer wait, before ``s_axi_rvalid`` shows it,
-and a write shows no read data; that margin rests on the difference of the
-reset trees, which no static measure gave, so it is listed as a weakness. ``make eco1-tchk-broken`` shows the sort
-failing on a report with one check moved to a time when both pins are high.
-The figures are in ``runs/evidence/r32_sdf_runs.txt``.
+5.2). At the slow corner the workload passed with no timing check
+(``make sdf-sim-slow``). The reset test failed there with 17 errors and 39
+setup timing checks, none on the reset sequencer's flops: after a ``rst_n``
+pulse of one ``clk`` period starting 1 ns after a ``clk`` edge, a write was
+taken at A15 in one phase, and in the other the readies stayed low for good,
+so the watchdog ended the run. The cause has not been found. The reset
+sweep at the slow corner and the runs at the fast corner had not finished;
+``signoff/pending`` keeps them open (``sdf_resets``).
 
 6 Mutants
 =========
 
 The sign-off command draws mutants of the RTL and runs every run on each.
-At the first landing it caught enough of both draws (26 of 30 and 14 of 20
-are needed). Seven mutants survived the first draw. Three of them led to
-better tests: the low bit of the slope register, which the test templates
-never set until their slopes were taken from the unrounded points, and the
-front end's cancel of a lone W or a lone AW at a ``clk`` reset, which now has
-its own cases in ``test=resets``. The draw after the reset synchronizer
-gained its test-mode clear added two survivors in the synchronizer that
-carries the ``axi_clk`` reset state into the ``clk`` domain. The survivors
-are listed below with the reason why no run reaches them.
+Its two draws need 26 of 30 and 14 of 20 mutants caught. The survivors are
+listed below with the reason why no run reaches them.
 
 .. table:: Survivors and why the runs do not reach them
 

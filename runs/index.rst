@@ -57,17 +57,21 @@ extracted layout (setup at the slow corner, hold at the fast one).
    R30    clock ECO by window middle   routed       +0.026    0           met       1,330     0      3,150,116       ``r27_outline_channels.rst``
    R31    ECO 1, sibling's clock leaf  ECO, routed  +0.026    0           met       -         0      -               ``r31_eco1_reset_crossing.rst``
    R32    ECO 1, leaves with room      ECO, routed  +0.026    0           met       -         0      3,150,354       ``r31_eco1_reset_crossing.rst``
+   R33    release 1.1 RTL, whole flow  routed       -0.008    -           met       977       0      -               ``r33_reset_sequence.rst``
+   R34    CFD pace, reset sequence     routed       -0.057    -0.129      met       1,448     0      -               ``r33_reset_sequence.rst``
+   R35    review's fixes, any-gain     routed       +0.095    0           met       882       0      3,216,507       ``r33_reset_sequence.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 From R27 on, overflow is counted against the cuts of 0.30, 0.10, 0.05 and
 0.05 on Metal2 to Metal5 (0.65, 0.45, 0.15 and 0.15 before). R30 is the
-layout of the closure pass.
+layout of the closure pass of release 1.0, and R35 that of release 1.2.
 
 ``signoff.csv`` holds the main figures of the sign-off command's whole runs
-on R30 (rows ``stx_top``) and on R32 (rows ``stx_top_eco1``); the command
-wrote them (``signoff run signoff/stx_top.toml --record`` and the same for
-``signoff/stx_top_eco1.toml``) for its record check, which holds later runs
-within 2% of them. R31 and R32 are ECOs on R30's routed database, and their
+on R35 (rows ``stx_top``) and on R32 (rows ``stx_top_eco1``); the command
+wrote them (``signoff run signoff/stx_top.toml --record``, through ``make
+signoff SIGNOFF_FLAGS=--record``, and the same for
+``signoff/stx_top_eco1.toml`` at release 1.1) for its record check, which
+holds later runs within 2% of them. R31 and R32 are ECOs on R30's routed database, and their
 global routes are incremental, so they have no overflow figure of their own.
 
 2 Checks seen failing
