@@ -1405,6 +1405,18 @@ module stx_tb;
   // drive point, so it is taken at A1, issued at A2 and refused at A4.
   int unsigned pulse_cycle = 0;
 
+  // An AXI input changes only inside the port's input window: the
+  // constraints count input delays from the clock's mean arrival inside the
+  // block, so in the routed netlist a change in the first part of an
+  // axi_clk period (before the clock reaches the block's registers) is
+  // taken at the edge before the one that the master counts. A task that
+  // starts a transfer at an arbitrary time waits for the clk fall after an
+  // axi_clk edge when it stands in that part; the drive points of the
+  // master are always inside the window.
+  task automatic axi_input_window();
+    if (axi_clk === 1'b1 && clk === 1'b1) @(negedge clk);
+  endtask
+
   task automatic pulse_write(real offset_ns, real width_ns, bit write_before, bit exact);
     logic [1:0]  resp;
     logic [1:0]  before_resp;
@@ -1447,6 +1459,7 @@ module stx_tb;
       if (!before_ok || (before_resp !== OKAY && before_resp !== SLVERR))
         fail($sformatf("%s: write in flight answered %b (ok %0d)", what, before_resp, before_ok));
     end
+    axi_input_window();
     axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
     axi_lock = 0;
     if (b_answers != answers + 1 + write_before)
@@ -1635,7 +1648,8 @@ module stx_tb;
 
   // rst_n low for one clk period, falling 1 ns after a clk edge that is
   // (`on_axi_edge`) or is not an axi_clk edge, with a write of NOISE_THR
-  // offered at the fall so that A1 takes it. The write reaches the
+  // offered at the fall, or at the start of the port's input window after
+  // it, so that A1 takes it. The write reaches the
   // registers after hold_s has risen and must be refused whole.
   task automatic pulse_one_period(bit on_axi_edge);
     logic [1:0]  resp;
@@ -1661,7 +1675,10 @@ module stx_tb;
         rst_n = 1;
         release_edge = axi.edges;
       end
-      axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+      begin
+        axi_input_window();
+        axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+      end
     join
     wait_readies(what);
     axi_lock = 0;
@@ -1773,7 +1790,10 @@ module stx_tb;
             #0.5;
             rst_n = 1;
           end
-          if (write) axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+          if (write) begin
+            axi_input_window();
+            axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+          end
         join
         wait_readies(what);
         repeat (2) axi.sync();
@@ -2134,6 +2154,23 @@ module stx_tb;
     test_mode_pulses();
   endtask
 
+  // The short rst_n pulses of the reset test alone, for a quick run of the
+  // routed netlist with its delays.
+  task automatic test_pulses();
+    read_case("resets");
+    axi.random_ready = 0;
+    sink_mode = SINK_RANDOM;
+    pulse_write(0.0, 1.0, 0, 1);
+    pulse_write(0.0, 0.3, 0, 1);
+    pulse_one_period(1);
+    pulse_one_period(0);
+    for (int cycles = 1; cycles < 6; cycles++) begin
+      pulse_write(0.0, cycles * period_ns, 0, 0);
+      pulse_write(0.0, cycles * period_ns, 1, 0);
+    end
+    axi.random_ready = 1;
+  endtask
+
   task automatic test_backpressure();
     logic [31:0] status;
     int unsigned start;
@@ -2477,6 +2514,7 @@ module stx_tb;
     case (test_name)
       "workload":     test_workload();
       "resets":       test_resets();
+      "pulses":       test_pulses();
       "backpressure": test_backpressure();
       "framing":      test_framing();
       "channels":     test_channels();
