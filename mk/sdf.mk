@@ -20,7 +20,8 @@ SDF_SPEF_fast ?= $(SDF_SPEF_DIR)/fast_1p32V_m40C.spef
 # ----------------------------------------------------------------------------
 
 # One timer session per corner. The netlist is written in the same session,
-# so that its names are those of the SDF.
+# so that its names are those of the SDF. A second session on that netlist
+# writes the earliest clock arrival beside the SDF, for the reset sweep.
 sdf-slow sdf-fast: sdf-%:
 	@mkdir -p $(SDF_DIR)/$*
 	@test -s $(SDF_DEF) || { echo "sdf-$*: no routed layout $(SDF_DEF)"; exit 1; }
@@ -31,6 +32,10 @@ sdf-slow sdf-fast: sdf-%:
 	  openroad -exit -no_init -no_splash -threads $(SDF_THREADS) scripts/sdf_write.tcl \
 	  > $(SDF_DIR)/$*/sdf.log 2>&1 || { grep -v '^\[INFO ODB' $(SDF_DIR)/$*/sdf.log | tail -20; exit 1; }; \
 	grep '^sdf_write:' $(SDF_DIR)/$*/sdf.log; \
+	SDF_CORNER=$* SDF_NETLIST=$(SDF_DIR)/$*/stx_top.v SDF_SPEF=$(SDF_SPEF_$*) SDF_SDC=$(FLOW_SDC) \
+	  SDF_OUT=$(SDF_DIR)/$*/stx_top.sdf sta -no_splash -exit scripts/clock_arrival.tcl \
+	  > $(SDF_DIR)/$*/arrival.log 2>&1 || { tail -5 $(SDF_DIR)/$*/arrival.log; exit 1; }; \
+	grep '^clock_arrival:' $(SDF_DIR)/$*/arrival.log; \
 	echo "sdf-$*: $$(( $$(date +%s) - start )) s"
 
 # ----------------------------------------------------------------------------
@@ -63,7 +68,8 @@ sdf_top_resets     = stx_tb
 sdf_args_resets    = +test=resets +period_ns=$(BENCH_PERIOD_NS) +min_reset_pulse_ns=$(BENCH_PERIOD_NS)
 sdf_pass_resets    = BENCH PASS
 sdf_top_sweep      = stx_gate_sweep_tb
-sdf_args_sweep     = $(GATE_SWEEP_PLUSARGS)
+# the sweep takes the earliest clock arrival that the SDF step wrote
+sdf_args_sweep     = $(GATE_SWEEP_PLUSARGS) +clock_arrival_ps=$$(awk '/^clock_arrival_ps /{print $$2}' $(SDF_DIR)/$*/stx_top.sdf.arrival)
 sdf_pass_sweep     = sweep: pass
 sdf_pass_registers = BENCH PASS
 

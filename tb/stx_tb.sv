@@ -1772,6 +1772,12 @@ module stx_tb;
     logic [31:0] value;
     bit          ok;
     string       what;
+    // In test mode the pin is the reset of the registers, through the reset
+    // tree. The pulses are 0.5 ns, or the shortest pulse that the run
+    // allows (+min_reset_pulse_ns) where that is longer: a shorter pulse
+    // is filtered by the tree's buffers in the routed netlist, below the
+    // cells' minimum reset width.
+    real         test_pulse_ns = min_pulse_ns > 0.5 ? min_pulse_ns : 0.5;
 
     claim_axi();
     axi.sync();
@@ -1787,7 +1793,7 @@ module stx_tb;
         core_fall();
         fork
           begin
-            #0.5;
+            #(test_pulse_ns);
             rst_n = 1;
           end
           if (write) begin
@@ -1974,10 +1980,13 @@ module stx_tb;
       fail($sformatf("%s: read %h with %b", what, data, resp));
     if ((write ? b_answers : r_answers) != answers + 1)
       fail($sformatf("%s: %0d answers", what, (write ? b_answers : r_answers) - answers));
-    $display("reset case: %s: taken at A%0d, answered %s at A%0d, readies low at A%0d, datapath reset %0d and register reset %0d clk edges after the fall, readies high %0d edges after release%s",
+    // the internal resets are seen only through the bound probe
+    $display("reset case: %s: taken at A%0d, answered %s at A%0d, readies low at A%0d, %s, readies high %0d edges after release%s",
              what, taken_at, resp === OKAY ? "OKAY" : resp === SLVERR ? "SLVERR" : "none",
              answered_at, after(readies_low_edge, fall_edge),
-             int'(dp_fell_cycle) - int'(core_fell_cycle), regs_reset_delay(),
+             probe_present ? $sformatf("datapath reset %0d and register reset %0d clk edges after the fall",
+                                       int'(dp_fell_cycle) - int'(core_fell_cycle), regs_reset_delay())
+                           : "internal resets not probed",
              after(readies_high_edge, release_edge),
              closed_takes != closed_before ? ", ACCEPTED IN RESET" : "");
     axi_lock = 0;

@@ -271,6 +271,17 @@ module stx_gate_sweep_tb;
   // write offered at the next drive point.
   int pulse_ps = 0;
 
+  // With the routed netlist's delays, the clock reaches the registers
+  // clock_arrival_ps after its edge at the ports (the earliest arrival, which
+  // the SDF step writes beside the SDF). rst_n falling less than that after
+  // the port edge that hands the request over is inside the block before
+  // that edge, so the reset sequence may close the registers to the request
+  // first, and they refuse it whole: SLVERR, with read data 0. Such answers
+  // are counted apart; without the figure (0) every cut access must be
+  // answered OKAY.
+  int          clock_arrival_ps = 0;
+  int unsigned refused_early    = 0;
+
   task automatic sweep_case(input bit core_reset, input bit is_read, input int offset_ps,
                             input logic [31:0] id_value);
     logic [31:0] data;
@@ -346,6 +357,8 @@ module stx_gate_sweep_tb;
     if (core_reset) begin
       if (!ok)
         miss("the cut access got no answer");
+      else if (resp === SLVERR && offset_ps < clock_arrival_ps && (!is_read || data === 32'h0))
+        refused_early++;
       else if (resp !== OKAY)
         miss($sformatf("the cut access answered %b, not OKAY", resp));
       else if (is_read && data !== programmed[REG_CHI_THR])
@@ -428,6 +441,7 @@ module stx_gate_sweep_tb;
       step_ps = 100;
     offsets = (AXI_PERIOD_PS + step_ps - 1) / step_ps;
     void'($value$plusargs("pulse_ps=%d", pulse_ps));
+    void'($value$plusargs("clock_arrival_ps=%d", clock_arrival_ps));
     if ($value$plusargs("cases=%s", cases_file))
       read_cases(cases_file);
     axi.random_ready = 0;
@@ -473,6 +487,9 @@ module stx_gate_sweep_tb;
                step_ps, id_value);
     if (pulse_ps > 0)
       $display("sweep: reset pulses of %0d ps", pulse_ps);
+    if (clock_arrival_ps > 0)
+      $display("sweep: %0d cut accesses refused SLVERR with rst_n inside the clock's arrival (%0d ps)",
+               refused_early, clock_arrival_ps);
     $display("sweep: reset      access  cases  misses");
     for (int reset = 0; reset < 2; reset++)
       for (int operation = 0; operation < 2; operation++)
