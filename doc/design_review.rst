@@ -315,3 +315,11 @@ RTL differs from the plan by the fixes listed.
                    reset left it set with no write held, so no read was   and counts only with a complete write held
                    issued
    ====  ========  =====================================================  ====================================================  ================================================
+
+The timing-annotated reset test of R35 failed in the short-pulse cases of
+S1, and the failure was traced on R36 to the testbench, not to the fix: the
+bench offered the write 1 ns after the port's ``axi_clk`` edge, before the
+clock had reached the front end, so the block and the bench counted the
+handshake at different edges. With transfers offered inside the port's
+input window the cases pass at the slow and the fast corner (verification
+plan, section 5.4).

@@ -511,10 +511,10 @@ section 3). The results that matter to the chip are listed below.
    Equivalence                               sign-off equiv (6 of 6) and rtl (7 of 7) pass
    Netlist runs without delays               reset X check, scan check, shift test and 536 reset
                                              sweep cases pass
-   Netlist runs with routed delays           workload passes at the slow corner with no timing check;
-                                             the reset test fails there: after a one-period ``rst_n``
-                                             pulse the AXI port did not reopen (open, cause not found);
-                                             the sweep and the fast corner did not finish
+   Netlist runs with routed delays           R36: reset test passes its checks and the sweep misses 0
+                                             of 536 cases at both corners; both report timing checks,
+                                             all while a reset pin is low or just after ``rst_n``
+                                             rose (open); the R35 reset test's hang was the bench's
    ========================================  ==========================================================
 
 10.2 Not run

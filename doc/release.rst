@@ -13,7 +13,9 @@ Release 1.2
 ---------
 
 Release 1.2 of ``stx_top`` is the routed layout R35, made by the whole flow
-from this release's RTL on the locked outline of release 1.0. Its RTL is
+from this release's RTL on the locked outline of release 1.0, and rebuilt
+from the committed files as R36 on a replacement machine with the same
+sign-off figures. Its RTL is
 that of release 1.1 with three faults mended. A write held beside a stream
 of reads goes after one read, where release 1.1 could hold it unanswered
 for ever. A ``clk`` reset is sequenced so that each port closes before the
@@ -44,8 +46,11 @@ target, passed with utilization and sinks per flop as listed misses. Two
 earlier whole runs of R35 failed: the first on the top-level bench, which
 reached inside the design for the reset test's internal checks, and on the
 crossing of ``rst_n`` into ``hold``, and the second, stopped by hand, on
-the reset scheme's entry that still named ``rst_n``. The figures of R35
-against R32 are listed below.
+the reset scheme's entry that still named ``rst_n``. The same whole run on
+R36, from the files of commit dd9aaba, ended with the same line and
+figures, its own checks passing with the same listed misses
+(``runs/evidence/r36_signoff_whole.txt``). The figures of R35 against R32
+are listed below.
 
 .. table:: Main figures of R35 against R32
 
@@ -73,15 +78,15 @@ its figures and cause.
   24 (requirement 11).
 - The lane regions of the placed layout reach 70.7% and 70.9% density
   against 70%.
-- The timing-annotated runs: the workload passes at the slow corner with no
-  timing check, but the reset test fails there with 17 errors. After a
-  ``rst_n`` pulse of one ``clk`` period starting 1 ns after a ``clk`` edge,
-  a write was taken only at A15 in one phase, and in the other the AXI
-  readies never rose again after the release, so the watchdog ended the
-  run. The RTL passes the same test in both simulators, and no timing check
-  fell on the reset sequencer's flops. The cause has not been found. The
-  sweep at the slow corner and the runs at the fast corner had not
-  finished.
+- The timing-annotated runs of R36 report timing checks during resets. The
+  reset test passes its checks and the reset sweep misses 0 of 536 cases at
+  both corners, but both runs report setup and recovery checks (515 and
+  1,690 at the slow corner, 116 and 25 at the fast one), every one while a
+  reset pin was low or within 13.1 ns after ``rst_n`` rose, none with both
+  pins high and settled. The hang of the timed reset test of R35 after a
+  one-period ``rst_n`` pulse was the bench's: it changed an AXI input 1 ns
+  after the port edge, before the clock had reached the front end
+  (verification plan, section 5.4).
 - The sign-off command's crossing check can't see the synchronizer of the
   core's ready state (``tool:`` row); ``make sync-check`` stands in. It takes
   the crossing of ``rst_n`` into ``u_core_reset.hold`` on its listed reason
@@ -94,11 +99,25 @@ its figures and cause.
 
 - The release bars (``signoff run --release``), which an open item fails.
 - The kit's extra DRC rule sets on R35's GDS.
-- The hand-off views of R35 (``make views``, ``make views-check``): not
-  rebuilt or read back in this release, so the integrator must build them
-  from the release commit.
+- The hand-off views of R35 itself; they were built from R36, its rebuild
+  with the same sign-off figures (below).
 
-5 Changes from release 1.1
+5 Views
+-------
+
+``make views`` built the hand-off views of release 1.2 from R36's routed
+database, and ``make views-check`` read them back and passed
+(``runs/evidence/r36_views_check.txt``): the LEF's size and 350 of 350 pins
+equal to the routed DEF's, TopMetal2 free; the SDC of both modes and the
+timing models of three corners, each model written in a session of its own,
+read back with no object unmatched; and every sampled port of the models
+within 20 ps of flat routed timing with the inputs undriven (largest 0.1 ps
+against the sign-off command's port figures). With a strong driver on the
+inputs, ``smp_first`` and ``smp_tag[15]`` differ by up to 127.8 ps at the
+slow corner (the models' setup larger and hold smaller than flat timing), as
+in release 1.0.
+
+6 Changes from release 1.1
 --------------------------
 
 For the integrator, release 1.2 keeps the outline, pins, pin order,

@@ -328,7 +328,24 @@ check of the cells reported. Each runs the workload test, the reset test
 and the reset sweep above, and fails on a bench error or a timing check
 after the first 45 ns, during which both resets are held and the reset
 sequence resets the registers from their unknown power-up state. Section
-5.4 gives the results on R35.
+5.4 gives the results on R35 and R36.
+
+In the routed netlist the clock reaches the registers about 2 ns after its
+edge at the ports (the constraints count the port budgets from the mean
+arrival), so two rules of the benches apply to these runs. The testbench
+changes an AXI input only inside the port's input window: a task that
+starts a transfer at an arbitrary time, such as the one-period ``rst_n``
+pulse with its write, waits for the ``clk`` fall after an ``axi_clk`` edge
+when it stands in the first part of the period. And a reset pin that falls
+less than the clock's arrival after the port edge that hands a request to
+``stx_regs`` is, inside the block, before that edge: the reset sequence may
+then close the registers to the request first, and they refuse it whole.
+The SDF step measures the earliest arrival of ``clk`` and ``axi_clk`` at
+the corner (``scripts/clock_arrival.tcl``; 2,123 ps at the slow corner and
+915 ps at the fast one on R36) and passes it to the sweep, which counts a
+cut access answered SLVERR (a read with data 0) with the fall inside that
+arrival apart, and misses it otherwise. Without the figure every cut
+access must be answered OKAY, as in the runs without delays.
 
 5.4 Reset test and runs of R35
 ------------------------------
@@ -398,15 +415,49 @@ The mutant that keeps ``write_turn`` over an ``axi_clk`` reset is caught too
 (a read answered after the write that came after it): 11 of 11.
 
 The routed netlist of R35 was simulated with its own delays at the slow
-and the fast corner, as section 5.3 describes, with the reset test's
+corner, as section 5.3 describes, with the reset test's
 ``+min_reset_pulse_ns`` set to one ``clk`` period (specification, section
-5.2). At the slow corner the workload passed with no timing check
-(``make sdf-sim-slow``). The reset test failed there with 17 errors and 39
-setup timing checks, none on the reset sequencer's flops: after a ``rst_n``
-pulse of one ``clk`` period starting 1 ns after a ``clk`` edge, a write was
-taken at A15 in one phase, and in the other the readies stayed low for good,
-so the watchdog ended the run. The cause has not been found. The reset
-sweep at the slow corner and the runs at the fast corner had not finished;
+5.2). The workload passed with no timing check. The reset test failed with
+17 errors: after a ``rst_n`` pulse of one ``clk`` period starting 1 ns after
+a ``clk`` edge, a write was taken at A15 in one phase, and in the other the
+readies stayed low for good, so the watchdog ended the run.
+
+The cause was the bench, found on R36 (the rebuild of R35) with a short
+run of those cases alone (``+test=pulses``) and a monitor of the reset
+sequence. The bench offered the write at the fall, 1 ns after the port
+edge A0, but the clock reaches the front end 2.65 ns after that edge at the
+slow corner, so the front end took the write at its own A0 while the bench,
+which counts handshakes at the port edges, saw none and held the write.
+After the port reopened the front end took the same write a second time,
+and from there bench and block disagreed on every transfer. The reset
+sequence itself ran as in the RTL: ``hold`` set at the fall, the readies
+down one edge later, the register reset once the front end was idle, the
+port open again 12 to 14 edges after the release. With the write offered
+inside the input window (section 5.3) the cases pass.
+
+On R36 (``make tchk-slow``, ``make tchk-fast``, which run the reset test and
+the sweep with a logger of the reset pins) the reset test passes its checks
+at both corners (``BENCH PASS``), and the sweep misses 0 of 536 cases at
+both, with 28 cut accesses at the slow corner and 14 at the fast one
+refused whole with ``rst_n`` inside the clock's arrival. Without that rule
+the same sweep, run the same day, missed as many cases (28 at the slow
+corner, all with ``rst_n`` 0 to 1.3 ns after the edge, and 14 at the fast
+one), each a cut access answered SLVERR; this is the run of the rule on a
+bad input. The test-mode pulses of the reset test are now as
+long as the run's shortest allowed pulse: at 0.5 ns the reset tree of the
+routed netlist filtered them at the slow corner, some register bits kept
+their value (4 errors), and the cells' minimum reset width was broken
+(2,016 width checks).
+
+Both runs still report timing checks, so their verdict stays a failure:
+515 (reset test) and 1,690 (sweep) at the slow corner, 116 and 25 at the
+fast corner. The sort puts every one while ``rst_n`` or ``axi_rst_n`` was
+low, or within 13.1 ns (slow) and 1.5 ns (fast) after ``rst_n`` rose, and
+none with both pins high and settled: setup checks on registers whose reset
+is asserting, and recovery checks where test-mode pulses release the
+registers' reset straight from the pin at arbitrary times. The kit's cell
+models check setup and recovery whatever the reset pin holds, and no model
+or report of the project tells these apart from a real miss yet;
 ``signoff/pending`` keeps them open (``sdf_resets``).
 
 6 Mutants

@@ -51,4 +51,10 @@ reject. The table gives the input and what the check printed.
                                      eco1-mutants-resets``)                                        (``evidence/r32_mutants_resets.txt``)
    ``scripts/tchk_by_reset.py``      R32's slow reset test report with one check moved to 1 us     1 check with both pins high, exit 1
                                      after the resets' release (``make eco1-tchk-broken``)
+   reset sweep's early-refusal rule  R36's timed sweep run without the clock-arrival figure, so    28 misses at the slow corner and 14 at the fast
+                                     that every cut access must be answered OKAY (``make           one, each a cut access answered SLVERR; the
+                                     tchk-slow``, ``tchk-fast`` before the rule)                   sweep fails
+   ``scripts/clock_arrival.tcl``     a first version that captured the timer's report in a         stopped with "no latency of clk in the timer's
+                                     scope without the clock's name, so the report came back       report", and the SDF step failed
+                                     empty
    ================================  ============================================================  =================================================

@@ -96,3 +96,34 @@ release 1.2 and in the README.
   reset test and the reset sweep.
 * The offset between the clocks and the reset figures are those of R35 and
   change with every layout.
+
+5 R36: the rebuild, and the timed reset runs
+============================================
+
+R36 is R35 rebuilt by ``make route`` from the committed files on a
+replacement machine (eight threads, 17 minutes from synthesis to the routed
+database). Its figures are those of R35: setup +0.0947 ns, hold +0.0933 ns,
+3,216,507 um2 of cells, 882 tracks of global-route overflow; the whole
+sign-off ended ``SIGNOFF PASS stx_top: 29 passed`` and left the recorded rows
+of ``signoff.csv`` unchanged (``runs/evidence/r36_signoff_whole.txt``).
+
+The timed reset test of R35 had hung after a one-period ``rst_n`` pulse. A
+short run of those cases alone (``+test=pulses``) on R36 with an SDF from
+the flow's own parasitics gave the same failure in 35 s, and a monitor of
+the sequencer's and the front end's registers showed the cause: the bench
+offered the write 1 ns after the ``axi_clk`` edge at the ports, the clock
+reached the front end 2.65 ns after that edge, so the front end took the
+write at that same edge while the bench, counting at the port edges, saw no
+handshake and kept offering it. The reset sequence ran as designed. The
+bench now waits for the port's input window in such tasks, and the
+sweep accepts a cut access refused whole when ``rst_n`` falls inside the
+clock's earliest arrival (2,123 ps slow, 915 ps fast, measured by the SDF
+step). With the sign-off parasitics the reset test passes its checks and
+the sweep misses none of 536 cases at both corners; the timing checks that
+both runs still report all fall while a reset pin is low or just after
+``rst_n`` rose (``runs/evidence/r36_timed_runs.txt``).
+
+The sign-off command's crossing check was tried again on R36 for the
+synchronizer of the core ready state, as its tool row asks; it still
+matches no crossing (``runs/evidence/r36_crossing_retry.txt``).
+

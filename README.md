@@ -23,7 +23,9 @@ results east, AXI, resets, test and clocks west.*
 ## Release
 
 Release 1.2 is the routed layout R35, made by the whole flow from this
-release's RTL. It mends three faults of release 1.1: a write held beside a
+release's RTL, and rebuilt from the committed files as R36 on a replacement
+machine with the same sign-off figures (setup, hold, cell area, overflow and
+the recorded rows of `runs/signoff.csv`). It mends three faults of release 1.1: a write held beside a
 stream of reads now goes after one read, a `clk` reset closes each port
 before the logic behind it is reset, so no port accepts a transfer while
 that logic is in reset, and five lanes now meet one strip hit every 96/5
@@ -63,7 +65,7 @@ derate and 0.2 ns setup and 50 ps hold uncertainty.
 | Global routing | no overflow before detailed routing | 882 tracks over the cut capacities | R35 | open |
 | Equivalence | netlists equal to the RTL | sign-off equiv 6 of 6 and rtl 7 of 7 (1,689 of 85,279 compare points rest on random cycles); synthesized and routed netlists proved by the equivalence checker in CI | R35 | closed |
 | Reset rule | no port accepts a transfer while the logic behind it is in reset | met: sample and result ports closed within 3.5 ns of `rst_n`, AXI readies low after A2 and `stx_regs` reset only once the port is closed and idle; 0 of 24 accesses of the reset test's sweep accepted in reset (16 on release 1.1) | R35, reset test | closed |
-| Reset | no control output unknown after reset; sweep; first access after reset | reset X check and 536 sweep cases pass on the routed netlist without delays; with its delays, the workload passes at the slow corner with no timing check, but the reset test fails there: after a one-period `rst_n` pulse the AXI port did not reopen (17 errors, then the watchdog); the sweep and the fast corner did not finish | R35 | open, a fault under investigation (`signoff/pending`) |
+| Reset | no control output unknown after reset; sweep; first access after reset | reset X check and 536 sweep cases pass on the routed netlist without delays; with its delays, at the slow and the fast corner, the reset test passes its checks and the sweep misses 0 of 536 cases, but both runs report timing checks, every one while a reset pin is low or just after `rst_n` rose | R36 | open: timing checks during resets (`signoff/pending`) |
 | Mutants | 26 of 30 and 14 of 20 caught | pass, both draws; the reset test catches every mutant of `tests/mutants/resets.txt` | R35 sign-off | closed |
 | Coverage | 90% of lines and branches | pass, 3 of 3 items | R35 sign-off | closed |
 | DRC, LVS, IR drop, power | sign-off | pass: DRC 3 of 3 on the kit's main deck, LVS 12 of 12, IR drop 1.32 mV (0.11%), 149.45 mW | R35 | closed |
@@ -76,7 +78,11 @@ Release 1.2 is judged by the sign-off command's whole run on R35, made by
 passed; not applicable: frozen, rebuilt, levels, faults, record`
 (`runs/evidence/r35_signoff_whole.txt`), and wrote the rows `stx_top` of
 `runs/signoff.csv`, against which later runs' record check holds their
-figures. The release bars (`signoff run --release`) were not run: the
+figures. The same run on R36, the rebuild on the replacement machine from
+the files of commit dd9aaba, ended with the same line and the same figures
+(setup +0.0947 ns, hold +0.0933 ns, 149.45 mW), its own checks passing with
+the same listed misses; its rows of `runs/signoff.csv` came out unchanged
+(`runs/evidence/r36_signoff_whole.txt`). The release bars (`signoff run --release`) were not run: the
 project's own open items below would not pass them.
 
 | Checks | Result (R35) |
@@ -101,39 +107,47 @@ gives the offset that the chip may leave between `clk` and `axi_clk`
 (integration notes, section 3): `axi_clk` at most 0.101 ns late and 0.178
 ns early over all corners.
 
-With the routed netlist's delays (`make sdf-sim-slow`), the workload
-passes at the slow corner with no timing check. The reset test fails at the
-slow corner with 17 errors and 39 setup timing checks: after a `rst_n`
-pulse of one `clk` period starting 1 ns after a `clk` edge, a write was
-taken only at A15 in one phase, and in the other the AXI readies stayed low
-200 edges after the release and never rose again, so later accesses got no
-answer and the watchdog ended the run. The RTL passes the same test in both
-simulators, and no timing check fell on the reset sequencer's flops. The
-cause has not been found; it is the first open item below. The reset sweep
-at the slow corner and the runs at the fast corner had not finished.
+With the routed netlist's delays (R36), the workload passes at both
+corners with no timing check (`make sdf-sim-slow`, `make sdf-sim-fast`).
+The reset test passes its checks and the reset sweep misses 0 of 536 cases
+at both corners (`make tchk-slow`, `make tchk-fast`), and the 21 sweep
+cases kept from release 1.0 miss none at either corner (`make cases-slow`,
+`-fast`). The reset test, the sweep and the slow run of the 21 cases still
+report timing checks, every one of the first two sorted while a reset pin
+is low or just after `rst_n` rose, so their verdict stays a failure (open
+item below).
+The timed reset test of R35 had hung after a one-period `rst_n` pulse: the
+bench offered a write 1 ns after the port's clock edge, before the clock
+reached the front end, and block and bench then counted that handshake at
+different edges. The bench now changes AXI inputs only inside the port's
+input window, and the sweep takes the clock's earliest arrival from the
+SDF step (verification plan, section 5.3; run record, section 5;
+`runs/evidence/r36_timed_runs.txt`).
 
 Open items, in `signoff/pending` and the release note (`doc/release.rst`):
 
-- The timed reset test of R35 at the slow corner hangs the AXI port after a
-  one-period `rst_n` pulse (above); until its cause is found, release 1.2
-  must not be taken as mending the reset rule on silicon timing.
 - Utilization is 67.2% without fill against 66%.
 - Three lane flops drive 25 and 26 sinks after the routed repair, against
   24; the cloning step runs at placement and the routed repair's rebuilt
   logic added the loads.
 - The lane regions reach 70.7% and 70.9% placed density against 70%.
-- The timed reset runs report setup timing checks while a reset pin is
-  low (`sdf_resets`).
+- The timed reset runs report setup and recovery timing checks, all while a
+  reset pin is low or within 13.1 ns after `rst_n` rose, none with both
+  pins high and settled; the kit's cell models don't condition them on the
+  reset pin, and the runs' verdict counts them (`sdf_resets`).
 - The sign-off command's crossing check cannot see the synchronizer of the
-  core's ready state (`tool:` row); `make sync-check` stands in.
+  core's ready state (`tool:` row, tried again on R36 with the same result);
+  `make sync-check` stands in.
 - The global route counts 882 tracks over the cut capacities, with 0
   router markers.
-- The hand-off views of R35 were not rebuilt or read back in this release
-  (release note, section 4).
+- The hand-off views were built from R36 (the rebuild of R35) and read back
+  by `make views-check`, which passes (`runs/evidence/r36_views_check.txt`);
+  with a strong driver, the models of `smp_first` and `smp_tag[15]` differ
+  from flat timing by up to 127.8 ps, as in release 1.0.
 
 Run records are in `runs/` (table in `runs/index.rst`): the closure runs
 R27 to R30 in `runs/r27_outline_channels.rst`, ECO 1 (R31, R32) in
-`runs/r31_eco1_reset_crossing.rst`, and R33 to R35 in
+`runs/r31_eco1_reset_crossing.rst`, and R33 to R36 in
 `runs/r33_reset_sequence.rst`.
 
 ## Using the repository
