@@ -33,7 +33,8 @@ cycles. The integration notes give the offset that the chip may leave
 between `clk` and `axi_clk`. The release notes are `doc/release.rst`, and
 the run record is `runs/r33_reset_sequence.rst`.
 
-Releases 1.0 and 1.1 build at their tags. The ECO of release 1.1, its make
+Release 1.1 builds at commit 37459eb (tag release-1.1), and release 1.0
+at the commits that its release note names. The ECO of release 1.1, its make
 include, scripts and patches (`eco/`, `flow/eco1.tcl`,
 `scripts/eco_cones.py`, `tools/eco1/`) are outside the build and CI, and
 run at the commit tagged release-1.1 (37459eb).
@@ -165,13 +166,14 @@ command's placement, macro, grid, routing, antenna, slack, limit and
 constraint checks, beside the `[[retimed]]` coverage check, the proof of
 the routed netlist, its sinks, scan and synchronizer checks. A failure
 passes only where `signoff/pending` lists it. A rehearsal on a clean clone
-of commit 381294d with an empty home folder took 4,402 s with other runs
-beside it and failed four stages, each changed since: the sign-off bench
-reached inside the design (now through a bound probe that only the
-project's runs compile in), the lane regions' density and the sinks per
-flop were not yet listed misses, and the routed checks were stopped by
-hand. The test command was not rehearsed again on a clean clone after
-these changes. The reset test on the mutants takes about an hour of it. CI
+of commit dd9aaba with an empty home folder, on the replacement machine,
+passed all 27 stages of the three phases in 5,789 s with other runs beside
+it (`.ci/run` exit 0). The commits after it change the testbench (the
+input window of the reset cases, test-mode pulse width, the sweep's
+clock-arrival rule), the make file of the timed runs, which CI does not
+run, and documents; `make signoff-function`, `make reset-sweep` and the
+eight bench runs pass on the final testbench. The reset test on the mutants
+takes about 67 minutes of it. CI
 needs about 15 GB
 of free disk for its build folder, and the machine's memory runs short when
 a whole sign-off runs beside it.
