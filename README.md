@@ -141,10 +141,11 @@ Open items, in `signoff/pending` and the release note (`doc/release.rst`):
   `make sync-check` stands in.
 - The global route counts 882 tracks over the cut capacities, with 0
   router markers.
-- The hand-off views were built from R36 (the rebuild of R35) and read back
-  by `make views-check`, which passes (`runs/evidence/r36_views_check.txt`);
-  with a strong driver, the models of `smp_first` and `smp_tag[15]` differ
-  from flat timing by up to 127.8 ps, as in release 1.0.
+- With a strong driver on the inputs, the hand-off views' timing models of
+  `smp_first` and `smp_tag[15]` differ from flat timing by up to 127.8 ps at
+  the slow corner, as in release 1.0. The views were built from R36 (the
+  rebuild of R35), and `make views-check` passes on them
+  (`runs/evidence/r36_views_check.txt`).
 
 Run records are in `runs/` (table in `runs/index.rst`): the closure runs
 R27 to R30 in `runs/r27_outline_channels.rst`, ECO 1 (R31, R32) in
