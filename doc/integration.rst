@@ -200,25 +200,29 @@ The port budgets of section 5 count from the mean clock arrival at the
 block's registers, which the constraints take through the register nearest
 that mean. The chip's tree should therefore reach the registers of the
 sampling array and of the result consumer later than the block's clock
-pins by this mean. The sign-off command computes it at every corner as the
-midpoint of early and late arrival. Its figures for R35 were not extracted
-for this release; those of R30, listed below, are within 0.06 ns of R35's
-slow-corner clock report and must be taken from the release run's timing
-reports for the chip's balancing.
+pins by this mean. ``make mean-arrival`` reads the constraints with the
+tree built, one timer session a corner on the routed netlist with the
+sign-off parasitics, and gives each clock's arrival at the register nearest
+its mean at that corner, midway between early and late (the derate's
+spread). Its figures for R36, the rebuild of release 1.2's layout R35 with
+the same sign-off figures, are below, beside those of R30 by the sign-off
+command. The sign-off command names its reference register from all
+corners at once, so it may pick another register than this target at a
+corner.
 
-.. table:: Mean clock arrival at the registers, by the sign-off command (R30)
+.. table:: Mean clock arrival at the registers (R36 by ``make mean-arrival``; R30 by the sign-off command)
 
-   ===========  ===================  ===================  ===================
-   Clock        Slow, 1.08 V, 125 C  Typical, 1.20 V,     Fast, 1.32 V, -40 C
-                                     25 C
-   ===========  ===================  ===================  ===================
-   ``clk``      2.742 ns             1.776 ns             1.225 ns
-   ``axi_clk``  2.699 ns             1.705 ns             1.168 ns
-   ===========  ===================  ===================  ===================
+   ===========  ======================  ======================  ======================
+   Clock        Slow, 1.08 V, 125 C     Typical, 1.20 V, 25 C   Fast, 1.32 V, -40 C
+   ===========  ======================  ======================  ======================
+   ``clk``      2.625 ns (R30 2.742)    1.680 ns (R30 1.776)    1.120 ns (R30 1.225)
+   ``axi_clk``  2.658 ns (R30 2.699)    1.675 ns (R30 1.705)    1.146 ns (R30 1.168)
+   ===========  ======================  ======================  ======================
 
-Every register on a port path lies within 0.126 ns of its clock's mean at
-every corner, so these means stand for the port registers too. The clock
-pin slew is at most 100.7 ps at the typical corner. The trees change with
+On R30 every register on a port path lay within 0.126 ns of its clock's
+mean at every corner, so the means stood for the port registers too; that
+spread was not measured on R36. The clock
+pin slew was at most 100.7 ps at the typical corner on R30. The trees change with
 every layout, so the balancing must use the figures of the release run.
 
 4 Resets

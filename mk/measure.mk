@@ -93,7 +93,7 @@ ROUTED_SPEF_slow    = $(ROUTED_SPEF_DIR)/slow_1p08V_125C.spef
 ROUTED_SPEF_typical = $(ROUTED_SPEF_DIR)/typ_1p20V_25C.spef
 ROUTED_SPEF_fast    = $(ROUTED_SPEF_DIR)/fast_1p32V_m40C.spef
 
-.PHONY: clock-offset reset-timing
+.PHONY: clock-offset reset-timing mean-arrival
 
 clock-offset:
 	@mkdir -p $(MEASURE_DIR)
@@ -116,3 +116,17 @@ reset-timing:
 	    || { tail -20 $(MEASURE_DIR)/reset_timing_$$corner.log; exit 1; }; \
 	  cat $(MEASURE_DIR)/reset_timing_$$corner.rpt; \
 	done
+
+# The mean clock arrival at the registers at each corner, from which the
+# port budgets count, in one timer session a corner on the routed netlist.
+mean-arrival: final-netlist
+	@mkdir -p $(MEASURE_DIR)
+	@for corner in slow typical fast; do \
+	  case $$corner in slow) spef=$(ROUTED_SPEF_slow);; typical) spef=$(ROUTED_SPEF_typical);; fast) spef=$(ROUTED_SPEF_fast);; esac; \
+	  MEAN_CORNER=$$corner MEAN_NETLIST=$(FINAL_NETLIST) MEAN_SPEF=$$spef MEAN_SDC=$(FLOW_SDC) \
+	    MEAN_REPORT=$(MEASURE_DIR)/mean_arrival_$$corner.rpt \
+	    sta -no_splash -exit scripts/mean_arrival.tcl > $(MEASURE_DIR)/mean_arrival_$$corner.log 2>&1 \
+	    || { tail -20 $(MEASURE_DIR)/mean_arrival_$$corner.log; exit 1; }; \
+	  cat $(MEASURE_DIR)/mean_arrival_$$corner.rpt; \
+	done
+

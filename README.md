@@ -186,7 +186,7 @@ a whole sign-off runs beside it.
 | `make cases-slow`, `-fast`, `make tchk-slow`, `-fast`, `make tchk-broken` | the 21 sweep cases that missed on release 1.0 with its delays; the timed reset runs with a logger of the reset pins, every timing check sorted by the pins' state (a check with both pins high fails, and the broken case must fail) |
 | `make throughput` | the throughput run of the testbench with two and five lanes, each failing over 96/LANES cycles a strip hit |
 | `make mutants-resets`, `make sync-check`, `make sync-check-broken` | the reset test on mutants of the reset logic, and the structure of the core ready synchronizer on the routed netlist (the broken case must fail) |
-| `make clock-offset`, `make reset-timing` | slack between `clk` and `axi_clk` and the offset it allows, at each corner; reset pins to idle outputs |
+| `make clock-offset`, `make reset-timing`, `make mean-arrival` | slack between `clk` and `axi_clk` and the offset it allows, at each corner; reset pins to idle outputs; each clock's mean arrival at the registers, from which the port budgets count |
 | `make signoff-drc-extra` | the kit's extra DRC rule sets alone |
 | `make views`, `make views-check` | the hand-off views of the routed layout (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode), and their read-back checks |
 | `make unit-picture`, `make congestion-map`, `make clock-report` | the layout picture by unit, the global route's overflow map, and the clock trees' report |
