@@ -169,12 +169,12 @@ the routed netlist, its sinks, scan and synchronizer checks. A failure
 passes only where `signoff/pending` lists it. A rehearsal on a clean clone
 of commit dd9aaba with an empty home folder, on the replacement machine,
 passed all 27 stages of the three phases in 5,789 s with other runs beside
-it (`.ci/run` exit 0). The commits after it change the testbench (the
-input window of the reset cases, test-mode pulse width, the sweep's
-clock-arrival rule), the make file of the timed runs, which CI does not
-run, and documents; `make signoff-function`, `make reset-sweep` and the
-eight bench runs pass on the final testbench. The reset test on the mutants
-takes about 67 minutes of it. CI
+it (`.ci/run` exit 0). A second rehearsal on a clean clone of commit
+2f9ff17, which holds the final testbench (the input window of the reset
+cases, test-mode pulse width, the sweep's clock-arrival rule), passed all
+27 stages in 5,846 s (`runs/evidence/r36_ci_rehearsal_2.txt`); the commits
+after it add the mean-arrival measure, which CI does not run, and
+documents. The reset test on the mutants takes about 67 minutes of it. CI
 needs about 15 GB
 of free disk for its build folder, and the machine's memory runs short when
 a whole sign-off runs beside it.
