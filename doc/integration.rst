@@ -476,9 +476,8 @@ check must include it.
 models at the slow, typical and fast corners, the routed netlist with and
 without the physical cells, SPEF at three RC corners and a standalone SDC of
 each mode. ``make views-check`` reads them back and compares the models
-with flat routed timing within 20 ps. The views of R35 were not built or
-read back for this release, so the integrator builds them from the release
-commit. The SPEF names the antenna cells and their nets, so it must be read
+with flat routed timing within 20 ps. The views of R36, the rebuild of
+R35, were built and read back, and ``make views-check`` passes. The SPEF names the antenna cells and their nets, so it must be read
 with the netlist that holds the physical cells. A model gives each input
 pin one lumped load, so it is pessimistic where a strong driver of the chip
 meets a large pin load, as on ``smp_first`` and ``smp_tag``. Paths into
@@ -518,7 +517,7 @@ section 3). The results that matter to the chip are listed below.
    Netlist runs with routed delays           R36: reset test passes its checks and the sweep misses 0
                                              of 536 cases at both corners; both report timing checks,
                                              all while a reset pin is low or just after ``rst_n``
-                                             rose (open); the R35 reset test's hang was the bench's
+                                             rose (open)
    ========================================  ==========================================================
 
 10.2 Not run
@@ -541,9 +540,6 @@ at all.
                                              stands in (``make sync-check``)
    Crossing of ``rst_n`` into the reset      taken by the sign-off command on its listed reason;
    sequencer's ``hold``                      the reset test and sweep cover it
-   Hand-off views and their read-back        not built for R35 (section 9)
-   Timing-annotated reset runs               the sweep at the slow corner and the runs at the fast
-                                             corner did not finish
    Density rules                             not checked by the sign-off DRC, and the block has no
                                              metal fill (section 8)
    DRC and LVS inside the SRAMs              the kit's macros are checked as black boxes

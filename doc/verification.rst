@@ -306,16 +306,14 @@ and every register programmed before each case. All 18 registers are then
 read back. After ``rst_n`` each must hold its reset value and the cut
 access, which is with ``stx_regs`` when ``rst_n`` falls, must be answered
 OKAY with its data before the register reset; after ``axi_rst_n`` each must
-hold its programmed value and the access must get no answer. All 536 cases
-pass on the synthesized netlist of R35 in under a minute. A copy whose ``req_wdata[0]`` is cleared
-asynchronously by the ``axi_clk`` reset misses 67 cases, every write with
-the reset at 6.7 ns or later, with ``CTRL`` read as 0. Without delays only
-the order of the reset against the ``clk`` edges matters, so the 100 ps
-steps fall into two classes; with the delays of the synthesized netlist
-(an SDF written by hand, not by a make target) all 536 cases passed in
-55 minutes. On the routed netlist of run R24, without delays, all 536 cases
-pass in 51 s, and ``make reset-xcheck`` finds the seven outputs known as on
-the synthesized netlist.
+hold its programmed value and the access must get no answer. Without
+delays only the order of the reset against the ``clk`` edges matters, so
+the 100 ps steps fall into two classes. All 536 cases pass on the
+synthesized netlist and on the routed netlist without delays, each in
+under a minute, and ``make reset-xcheck`` finds the seven outputs known on
+both. A copy whose ``req_wdata[0]`` is cleared asynchronously by the
+``axi_clk`` reset misses 67 cases, every write with the reset at 6.7 ns or
+later, with ``CTRL`` read as 0.
 
 5.3 Timing-annotated runs
 -------------------------
@@ -328,7 +326,7 @@ check of the cells reported. Each runs the workload test, the reset test
 and the reset sweep above, and fails on a bench error or a timing check
 after the first 45 ns, during which both resets are held and the reset
 sequence resets the registers from their unknown power-up state. Section
-5.4 gives the results on R35 and R36.
+5.4 gives the results.
 
 In the routed netlist the clock reaches the registers about 2 ns after its
 edge at the ports (the constraints count the port budgets from the mean
@@ -347,8 +345,8 @@ cut access answered SLVERR (a read with data 0) with the fall inside that
 arrival apart, and misses it otherwise. Without the figure every cut
 access must be answered OKAY, as in the runs without delays.
 
-5.4 Reset test and runs of R35
-------------------------------
+5.4 Reset test and runs
+-----------------------
 
 The reset test checks the reset figures of the specification (sections 5.2
 and 5.4): ``smp_ready`` and ``res_valid`` low 3.5 ns after ``rst_n`` falls,
@@ -382,13 +380,9 @@ two ``axi_clk`` edges after ``core_ready`` falls, and that every fall of
 ``clk_ready`` is seen as ``core_ready`` low before ``clk_ready`` rises. The
 sign-off command's bench leaves the probe out and keeps the port checks.
 
-On the RTL of release 1.1 the reset test failed on the write beside the
-reads (answered 427 edges after its handshake) and on 16 of the 24 accesses
-of the sweep, accepted with the register reset asserted; on the RTL of
-release 1.2 it passes, in both simulators. The runs below were made on the
-RTL of release 1.2 and its synthesized netlist.
+The runs below are made on the RTL and its synthesized netlist.
 
-.. table:: Runs of release 1.2
+.. table:: Runs of the RTL and the synthesized netlist
 
    ========================================================  ============================================================
    Run                                                       Result
@@ -414,42 +408,17 @@ ports left open, and ``hold`` cleared after one edge of the register reset.
 The mutant that keeps ``write_turn`` over an ``axi_clk`` reset is caught too
 (a read answered after the write that came after it): 11 of 11.
 
-The routed netlist of R35 was simulated with its own delays at the slow
-corner, as section 5.3 describes, with the reset test's
-``+min_reset_pulse_ns`` set to one ``clk`` period (specification, section
-5.2). The workload passed with no timing check. The reset test failed with
-17 errors: after a ``rst_n`` pulse of one ``clk`` period starting 1 ns after
-a ``clk`` edge, a write was taken at A15 in one phase, and in the other the
-readies stayed low for good, so the watchdog ended the run.
+The timing-annotated reset runs (``make tchk-slow``, ``make tchk-fast``)
+run the reset test and the sweep on the routed netlist with a logger of the
+reset pins. The test-mode pulses of the reset test are as long as the run's
+shortest allowed pulse, one ``clk`` period (specification, section 5.2),
+because the reset trees of the routed netlist filter shorter ones. On R36
+the reset test passes its checks at both corners (``BENCH PASS``), and the
+sweep misses 0 of 536 cases at both, with 28 cut accesses
+at the slow corner and 14 at the fast one refused whole with ``rst_n``
+inside the clock's arrival.
 
-The cause was the bench, found on R36 (the rebuild of R35) with a short
-run of those cases alone (``+test=pulses``) and a monitor of the reset
-sequence. The bench offered the write at the fall, 1 ns after the port
-edge A0, but the clock reaches the front end 2.65 ns after that edge at the
-slow corner, so the front end took the write at its own A0 while the bench,
-which counts handshakes at the port edges, saw none and held the write.
-After the port reopened the front end took the same write a second time,
-and from there bench and block disagreed on every transfer. The reset
-sequence itself ran as in the RTL: ``hold`` set at the fall, the readies
-down one edge later, the register reset once the front end was idle, the
-port open again 12 to 14 edges after the release. With the write offered
-inside the input window (section 5.3) the cases pass.
-
-On R36 (``make tchk-slow``, ``make tchk-fast``, which run the reset test and
-the sweep with a logger of the reset pins) the reset test passes its checks
-at both corners (``BENCH PASS``), and the sweep misses 0 of 536 cases at
-both, with 28 cut accesses at the slow corner and 14 at the fast one
-refused whole with ``rst_n`` inside the clock's arrival. Without that rule
-the same sweep, run the same day, missed as many cases (28 at the slow
-corner, all with ``rst_n`` 0 to 1.3 ns after the edge, and 14 at the fast
-one), each a cut access answered SLVERR; this is the run of the rule on a
-bad input. The test-mode pulses of the reset test are now as
-long as the run's shortest allowed pulse: at 0.5 ns the reset tree of the
-routed netlist filtered them at the slow corner, some register bits kept
-their value (4 errors), and the cells' minimum reset width was broken
-(2,016 width checks).
-
-Both runs still report timing checks, so their verdict stays a failure:
+Both runs report timing checks, so their verdict is a failure:
 515 (reset test) and 1,690 (sweep) at the slow corner, 116 and 25 at the
 fast corner. The sort puts every one while ``rst_n`` or ``axi_rst_n`` was
 low, or within 13.1 ns (slow) and 1.5 ns (fast) after ``rst_n`` rose, and

@@ -65,7 +65,7 @@ derate and 0.2 ns setup and 50 ps hold uncertainty.
 | Routing | no violation | 0 router markers, 0 antenna violations | R35 | closed |
 | Global routing | no overflow before detailed routing | 882 tracks over the cut capacities | R35 | open |
 | Equivalence | netlists equal to the RTL | sign-off equiv 6 of 6 and rtl 7 of 7 (1,689 of 85,279 compare points rest on random cycles); synthesized and routed netlists proved by the equivalence checker in CI | R35 | closed |
-| Reset rule | no port accepts a transfer while the logic behind it is in reset | met: sample and result ports closed within 3.5 ns of `rst_n`, AXI readies low after A2 and `stx_regs` reset only once the port is closed and idle; 0 of 24 accesses of the reset test's sweep accepted in reset (16 on release 1.1) | R35, reset test | closed |
+| Reset rule | no port accepts a transfer while the logic behind it is in reset | met: sample and result ports closed within 3.5 ns of `rst_n`, AXI readies low after A2 and `stx_regs` reset only once the port is closed and idle; 0 of 24 accesses of the reset test's sweep accepted in reset | R35, reset test | closed |
 | Reset | no control output unknown after reset; sweep; first access after reset | reset X check and 536 sweep cases pass on the routed netlist without delays; with its delays, at the slow and the fast corner, the reset test passes its checks and the sweep misses 0 of 536 cases, but both runs report timing checks, every one while a reset pin is low or just after `rst_n` rose | R36 | open: timing checks during resets (`signoff/pending`) |
 | Mutants | 26 of 30 and 14 of 20 caught | pass, both draws; the reset test catches every mutant of `tests/mutants/resets.txt` | R35 sign-off | closed |
 | Coverage | 90% of lines and branches | pass, 3 of 3 items | R35 sign-off | closed |
@@ -117,13 +117,9 @@ cases kept from release 1.0 miss none at either corner (`make cases-slow`,
 report timing checks, every one of the first two sorted while a reset pin
 is low or just after `rst_n` rose, so their verdict stays a failure (open
 item below).
-The timed reset test of R35 had hung after a one-period `rst_n` pulse: the
-bench offered a write 1 ns after the port's clock edge, before the clock
-reached the front end, and block and bench then counted that handshake at
-different edges. The bench now changes AXI inputs only inside the port's
-input window, and the sweep takes the clock's earliest arrival from the
-SDF step (verification plan, section 5.3; run record, section 5;
-`runs/evidence/r36_timed_runs.txt`).
+The testbench changes AXI inputs only inside the port's input window, and
+the sweep takes the clock's earliest arrival from the SDF step
+(verification plan, section 5.3; `runs/evidence/r36_timed_runs.txt`).
 
 Open items, in `signoff/pending` and the release note (`doc/release.rst`):
 
