@@ -34,6 +34,7 @@ LAYOUT_TOOL_INPUTS := tools/layout.tcl tools/write_def.tcl
 # Its do- targets run every step of a stage whatever the dates, since the
 # stamps of mk/flow.mk decide by content when a stage is due.
 LAYOUT_MAKE = LAYOUT_TOOL_TCL=$(ROOT)/tools/layout.tcl LAYOUT_ECO_TCL=$(ROOT)/tools/eco.tcl \
+  LAYOUT_EDITS_TCL=$(ROOT)/tools/route_edits.tcl \
   LAYOUT_CLOCK_ROUTES_TCL=$(ROOT)/tools/clock_routes.tcl \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
