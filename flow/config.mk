@@ -74,10 +74,12 @@ export STX_QUEUE_GAP = 20
 # Regions are sized for their cells at STX_REGION_FILL. The multiplier
 # bands take a partial blockage at STX_MULT_DENSITY percent, which the
 # multipliers fill to STX_MULT_FILL. At 0.80 the repairs took the bands
-# to 56% (R13), over the blockage's own density.
+# to 56% (R13), over the blockage's own density. At 0.75 the bands stood
+# at 49% and the lane regions around them at 70.7% (R35), so the bands
+# give the lanes some of their room.
 export STX_REGION_FILL  = 0.60
 export STX_MULT_DENSITY = 55
-export STX_MULT_FILL    = 0.75
+export STX_MULT_FILL    = 0.78
 
 export MAKE_TRACKS          = $(FLOW_SETTINGS)/tracks.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SETTINGS)/scan.tcl
@@ -145,8 +147,12 @@ export STX_TREE_MATCH = 0.05
 # brought to at most 24 (requirement 11).
 export SKIP_GATE_CLONING = 1
 
-# Hold is repaired to a margin, which hold into the SRAMs needs.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired to a margin on top of the constraints' 0.05 ns of hold
+# uncertainty. At 0.1 ns the tree stage and the routed repair put 8,151
+# hold cells (98,700 um2) into R36, whose sign-off hold was +0.093 ns,
+# worst at the SRAM inputs, so the repairs read hold within 7 ps of the
+# sign-off extraction and half the margin is kept.
+export HOLD_SLACK_MARGIN = 0.05
 
 # ----------------------------------------------------------------------------
 # Global routing

@@ -11,7 +11,7 @@ write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 # The route stage's environment carries no hold margin, so the tree stage's
 # HOLD_SLACK_MARGIN is given here again.
 set ::eco_rules $::env(RCX_RULES)
-set ::eco_hold_margin 0.1
+set ::eco_hold_margin 0.05
 
 # Setup is repaired to a margin over the sign-off extraction's difference
 # from the repair's own.
@@ -32,6 +32,9 @@ source [file join [file dirname [info script]] clock_eco.tcl]
 if {[catch {source $::env(LAYOUT_ECO_TCL)} message]} {
   puts "route_eco: the routed repair did not run: $message"
 }
+
+# flops that the repair took over the sink limit
+source [file join [file dirname [info script]] route_sinks.tcl]
 
 # A net that shares its name with an instance makes the written netlist
 # unreadable to the sign-off's synthesis ("Failed to detect width for

@@ -204,9 +204,14 @@ proc scan_tree_buffer {block master name x y} {
   list $buffer $net
 }
 
-# The leaves are buf_4: the buf_2 leaves in the calibration channels gave
-# SCE pins 2.59 ns of slew against the limit of 2.51 (R17).
+# A leaf is sized by its longest leg. The buf_2 leaves in the calibration
+# channels gave SCE pins 2.59 ns of slew against the limit of 2.51 (R17),
+# so long legs keep a buf_4, but most groups of eight flops lie within a
+# few tens of um, where a buf_1 serves and 3,239 buf_4 leaves took 47,000
+# um2 (R36).
 set tree_cells {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_cells {{50 sg13g2_buf_1} {150 sg13g2_buf_2}}
+set leaf_counts [dict create]
 set level 0
 set nodes [lmap iterm $loads {concat [scan_center [$iterm getInst]] [list $iterm]}]
 set tree_levels {}
@@ -221,7 +226,19 @@ while {[llength $nodes] > 1} {
   foreach group [scan_partition $nodes $tree_fanout] {
     set x [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 0}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / double([llength $group]))}]
-    lassign [scan_tree_buffer $block $master "scan_en_L${level}_$index" $x $y] buffer net
+    set group_master $master
+    if {$level == 1} {
+      set leg [tcl::mathfunc::max {*}[lmap node $group {scan_distance $node [list $x $y]}]]
+      foreach entry $leaf_cells {
+        lassign $entry reach cell
+        if {$leg <= $reach * $dbu} {
+          set group_master [$db findMaster $cell]
+          break
+        }
+      }
+      dict incr leaf_counts [$group_master getName]
+    }
+    lassign [scan_tree_buffer $block $group_master "scan_en_L${level}_$index" $x $y] buffer net
     if {$level <= 2} {
       lappend tree_parts $buffer $net
     } else {
@@ -263,6 +280,9 @@ puts [format "scan: %-6s %-14s %8s %16s" level cell buffers "longest_leg_um"]
 foreach entry $tree_levels {
   lassign $entry level master count longest
   puts [format "scan: %-6s %-14s %8d %16.1f" $level $master $count [expr {$longest / double($dbu)}]]
+}
+dict for {cell count} $leaf_counts {
+  puts "scan: level 1 leaves of $cell: $count"
 }
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,9 @@ reject. The table gives the input and what the check printed.
                                      to 0.45 ns                                                    (``evidence/clock_report_tight_limits.txt``)
    ``scripts/retimed_registers.py``  sign-off configuration with ``u_ingress.drain_bank``          1 cloned register not covered, exit 1
                                      taken out of the ``[[retimed]]`` entries (R27 placement)      (``evidence/retimed_check_missing.txt``)
+   ``scripts/retimed_registers.py``  R38's route log with an ECO clone of                          1 cloned register not covered, exit 1; a log
+   (``--eco-log``)                   ``gen_lane[0].u_lane.s05_sdd[17]`` added, which no            without the ECO's report stops, exit 1
+                                     ``[[retimed]]`` entry names                                   (``evidence/retimed_check_eco_log.txt``)
    ``scripts/sinks_per_flop.py``     netlist with one queue flop reaching 30 inputs through        1 miss, exit 1
                                      buffers (``tests/cases/sinks/fanout30.v``)                    (``evidence/sinks_check_fanout30.txt``)
    model tests                       copies of the model with the remainder term dropped, the      every copy fails at least one test

@@ -122,7 +122,7 @@ def read_chains(path):
     return successor
 
 
-def select(netlist, successor, limit, group, rounds):
+def select(netlist, successor, limit, group, rounds, broadcast=None, broadcast_group=None):
     """Flops cloned, as {flop: (sinks when first selected, clones, round)}.
 
     Each stitched flop drives the SCD pin of the next one. A clone takes the
@@ -154,7 +154,8 @@ def select(netlist, successor, limit, group, rounds):
         if not over:
             break
         for flop in over:
-            cloned[flop] = (counts[flop], math.ceil(counts[flop] / group) - 1, round_number)
+            size = broadcast_group if broadcast is not None and counts[flop] > broadcast else group
+            cloned[flop] = (counts[flop], math.ceil(counts[flop] / size) - 1, round_number)
         added = Counter()
         for flop, readers in feeds.items():
             added[flop] += sum(cloned[reader][1] for reader in readers if reader in cloned)
@@ -233,6 +234,21 @@ def toml_entry(patterns, reason):
 # Clone log of the layout
 # ----------------------------------------------------------------------------
 
+def read_eco_log(path):
+    """Flops that the routed database's sink ECO cloned, as RTL register bits."""
+    flops = set()
+    found = False
+    for line in open(path, errors="replace"):
+        match = re.match(r"route_sinks: (\S+), (\d+) sinks, (\d+) clone", line)
+        if match:
+            flops.add(register_of(match.group(1)))
+        if re.match(r"route_sinks: \d+ flops over \d+ sinks", line):
+            found = True
+    if not found:
+        raise SystemExit(f"FAIL: no report of the routed sink ECO in {path}")
+    return flops
+
+
 def read_clone_log(path):
     """Flops named in the cloning step's report lines, as RTL register bits."""
     flops = set()
@@ -262,6 +278,9 @@ def main():
     parser.add_argument("--limit", type=int, default=20, help="clone_limit of the cloning step")
     parser.add_argument("--group", type=int, default=16, help="group_size of the cloning step")
     parser.add_argument("--rounds", type=int, default=8, help="max_rounds of the cloning step")
+    parser.add_argument("--broadcast", type=int, help="broadcast of the cloning step: flops over it take broadcast_group")
+    parser.add_argument("--broadcast-group", type=int, default=16, help="broadcast_group of the cloning step")
+    parser.add_argument("--eco-log", help="log of the route stage, whose sink ECO clones must be covered too")
     parser.add_argument("--toml", help="write the [[retimed]] entries here")
     parser.add_argument("--config", help="sign-off configuration whose [[retimed]] entries must cover the clone log")
     options = parser.parse_args()
@@ -270,7 +289,8 @@ def main():
     every = {register_of(flop) for flop in netlist.flops}
 
     # selection without chain order: every flop drives one SCD pin
-    alone, base, _ = select(netlist, None, options.limit, options.group, options.rounds)
+    rule = (options.limit, options.group, options.rounds, options.broadcast, options.broadcast_group)
+    alone, base, _ = select(netlist, None, *rule)
     core = {register_of(flop) for flop in alone}
     at_limit = [flop for flop in netlist.flops if flop not in alone and base[flop] + 1 == options.limit]
     print(f"flops                   {len(netlist.flops)}")
@@ -278,13 +298,16 @@ def main():
           f"in {max(entry[2] for entry in alone.values()) if alone else 0} rounds")
     print(f"at the limit            {len(at_limit)} flops, over it with one more sink")
 
+    groups = f"in groups of {options.group}"
+    if options.broadcast is not None:
+        groups += f" ({options.broadcast_group} for a flop over {options.broadcast} sinks)"
     entries = [toml_entry(compress(core, every),
                           f"After scan stitching the layout clones each flop that drives over {options.limit} "
-                          f"sinks, counted through buffers and inverters, in groups of {options.group}. "
+                          f"sinks, counted through buffers and inverters, {groups}. "
                           f"These registers are over that limit in the synthesized netlist.")]
     selected = set(core)
     if options.chains:
-        chained, _, _ = select(netlist, read_chains(options.chains), options.limit, options.group, options.rounds)
+        chained, _, _ = select(netlist, read_chains(options.chains), *rule)
         extra = {register_of(flop) for flop in chained} - core
         lost = core - {register_of(flop) for flop in chained}
         print(f"cloned with the chains  {len(chained)} flops, {sum(entry[1] for entry in chained.values())} clones, "
@@ -299,6 +322,16 @@ def main():
     failed = False
     if options.clone_log:
         logged, (flop_count, clone_count) = read_clone_log(options.clone_log)
+        if options.eco_log:
+            eco = read_eco_log(options.eco_log)
+            print(f"routed sink ECO         {len(eco)} registers, {len(eco - selected)} not cloned at placement")
+            if eco - selected:
+                entries.append(toml_entry(compress(eco - selected, every),
+                                          "The routed repair rebuilds logic behind some flops, and the sink ECO "
+                                          "on the routed database clones each flop that it took over 24 sinks. "
+                                          "These registers follow the route log of this layout."))
+                selected |= eco
+            logged |= eco
         missed = sorted(logged - selected)
         unused = sorted(selected - logged)
         print(f"clone log               {flop_count} flops, {clone_count} clones, {len(logged)} registers")

@@ -54,11 +54,12 @@ reason = "the scan chains are stitched by the flow after the first global placem
 # ----------------------------------------------------------------------------
 
 # The flop cloning step of the placement copies every flop that drives over
-# 20 sinks after scan stitching. The first two entries are written by
-# scripts/retimed_registers.py by that rule, from the synthesized netlist
-# and the scan chain order of the placement. 'make retimed-check' fails
-# when a placement clones a register that they leave out. The equivalence
-# checker proves the clones (equiv-final).
+# 22 sinks after scan stitching, and the routed database's sink ECO any flop
+# that the routed repair took over 24. The entries before slot_busy's are
+# written by scripts/retimed_registers.py by that rule, from the
+# synthesized netlist, the scan chain order of the placement and the route
+# log. 'make retimed-check' fails when a layout clones a register that they
+# leave out. The equivalence checker proves the clones (equiv-final).
 
 [[retimed]]
 registers = [
@@ -74,7 +75,6 @@ registers = [
   "gen_lane[*].u_lane.s02_rest[0]",
   "gen_lane[*].u_lane.s03_di",
   "gen_lane[*].u_lane.s03_fi",
-  "gen_lane[*].u_lane.s03_first",
   "gen_lane[*].u_lane.s03_sample[13]",
   "gen_lane[*].u_lane.s04_first",
   "gen_lane[*].u_lane.s05_last",
@@ -89,10 +89,8 @@ registers = [
   "gen_lane[*].u_lane.s07_numa[42]",
   "gen_lane[*].u_lane.s07_numb[42]",
   "gen_lane[*].u_lane.s08_last",
-  "gen_lane[*].u_lane.s09_numb_negative",
   "gen_lane[*].u_lane.s09_only_zero",
   "gen_lane[*].u_lane.s19_last",
-  "gen_lane[*].u_lane.s20_b_negative",
   "gen_lane[*].u_lane.s20_keep",
   "gen_lane[*].u_lane.s20_slot[0]",
   "gen_lane[*].u_lane.square_first",
@@ -124,42 +122,39 @@ registers = [
   "u_cfd.threshold_q[11]",
   "u_cfd.threshold_q[12]",
   "u_cfd.threshold_q[13]",
-  "u_cfd.u_divider.busy",
   "u_ingress.cal_chan_q[0]",
-  "u_ingress.cal_en_q",
   "u_ingress.drain_bank",
   "u_ingress.s2_offset[3]",
   "u_ingress.s2_offset[5]",
-  "u_ingress.s2_offset[7]",
   "u_ingress.s2_offset[9]",
   "u_ingress.s2_offset[11]",
   "u_ingress.s2_offset[13]",
   "u_ingress.s3_sum_load",
   "u_pairing.report_data",
   "u_pairing.report_end",
-  "u_pairing.report_entry",
+  "u_pairing.report_entry[0]",
+  "u_pairing.report_entry[1]",
   "u_pairing.sum_diff",
   "u_queue.rsv_valid_q",
 ]
-reason = "After scan stitching the layout clones each flop that drives over 20 sinks, counted through buffers and inverters, in groups of 16. These registers are over that limit in the synthesized netlist."
+reason = "After scan stitching the layout clones each flop that drives over 22 sinks, counted through buffers and inverters, in groups of 18 (16 for a flop over 64 sinks). These registers are over that limit in the synthesized netlist."
 
 [[retimed]]
 registers = [
-  "gen_lane[0].u_lane.s05_sfd[20]",
-  "gen_lane[0].u_lane.s05_syd[0]",
-  "gen_lane[0].u_lane.s06_nfd[11]",
-  "gen_lane[0].u_lane.s06_nfd[12]",
-  "gen_lane[0].u_lane.s08_only_divisor[15]",
-  "gen_lane[0].u_lane.u_chi.two_x[1]",
-  "gen_lane[1].u_lane.s04_fd[24]",
-  "gen_lane[1].u_lane.s09_divide_a.remainder[0]",
-  "gen_lane[1].u_lane.u_chi.two_v[21]",
-  "ing_cfg_noise_thr[3]",
-  "u_cfd.pls_time[162]",
-  "u_cfd.pls_time[179]",
-  "u_ingress.cal_data_q[31]",
+  "gen_lane[0].u_lane.s05_sfd[18]",
+  "gen_lane[0].u_lane.s06_nff[13]",
+  "gen_lane[0].u_lane.s07_nyf[2]",
+  "gen_lane[0].u_lane.s08_only_remainder[2]",
+  "gen_lane[0].u_lane.u_chi.one_left[1]",
+  "gen_lane[1].u_lane.s05_sfd[15]",
+  "gen_lane[1].u_lane.s07_det[2]",
+  "gen_lane[1].u_lane.u_chi.one_yy[10]",
+  "u_cfd.pls_time[18]",
+  "u_ingress.g_chan[2].u_channel.word_bank0[3]",
+  "u_ingress.u_bank0.g_word[13].word_q[63]",
+  "u_queue.desc_amp_only[8]",
 ]
-reason = "The clones of a flop load the scan output of the flop before it in the chain, which takes that flop over 20 sinks in a later round. These registers follow the chain order of this layout."
+reason = "The clones of a flop load the scan output of the flop before it in the chain, which takes that flop over 22 sinks in a later round. These registers follow the chain order of this layout."
 
 [[retimed]]
 registers = ["gen_lane[*].u_lane.slot_busy"]
