@@ -148,10 +148,12 @@ export STX_TREE_MATCH = 0.05
 export SKIP_GATE_CLONING = 1
 
 # Hold is repaired to a margin on top of the constraints' 0.05 ns of hold
-# uncertainty. At 0.1 ns the tree stage and the routed repair put 8,151
-# hold cells (98,700 um2) into R36, whose sign-off hold was +0.093 ns,
-# worst at the SRAM inputs, so the repairs read hold within 7 ps of the
-# sign-off extraction and half the margin is kept.
+# uncertainty. At 0.1 ns the tree stage and the routed repair put 8,150
+# hold cells (98,700 um2) into R36, whose sign-off hold was +0.093 ns. At
+# 0.05 ns R38 took 4,675 (51,200 um2) and came to +0.017 ns at sign-off, on
+# the template SRAMs' data inputs, which the repairs read some 35 ps better
+# than the sign-off extraction. A larger margin at the SRAM clock pins alone
+# (R39) gave +0.068 ns but left setup at +0.015 ns.
 export HOLD_SLACK_MARGIN = 0.05
 
 # ----------------------------------------------------------------------------
