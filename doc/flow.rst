@@ -112,7 +112,8 @@ names are given below in the order they run.
                                                         made soft
    ``POST_GLOBAL_ROUTE``   ``flow/groute_post.tcl``     report on the global routes
    ``PRE_DETAIL_ROUTE``    ``flow/route_fill.tcl``      fill cells, router rounds
-   ``POST_DETAIL_ROUTE``   ``flow/route_eco.tcl``       routed timing repair (``tools/eco.tcl``), report
+   ``POST_DETAIL_ROUTE``   ``flow/route_eco.tcl``       routed timing repair (``tools/eco.tcl``), sink ECO
+                                                        (``flow/route_sinks.tcl``), report
    ======================  ===========================  ===============================================================
 
 The technology LEF is the ORFS platform's, as sign-off reads the layout
@@ -271,10 +272,12 @@ registers and tie cells firm, and covers the channel with a placement
 blockage, so that later repairs and the clock tree put their cells outside.
 
 Each multiplier band is covered by a partial blockage at 55%
-(``STX_MULT_DENSITY``, a whole percent), sized so that its cells fill 75% of
+(``STX_MULT_DENSITY``, a whole percent), sized so that its cells fill 78% of
 that (``STX_MULT_FILL``). At 90% the setup repair took the band to 55.0%,
 and at 80% the repairs and clones took it to 56% (run R13), past the
-blockage's own density. The blockage acts in global placement and
+blockage's own density. At 75% the bands stood at 49% and the lane regions
+around them at 70.7% (run R35); at 78% the bands reach 51.7% and the lane
+regions 68.8% and 68.4% (run R38). The blockage acts in global placement and
 is removed with the regions, as the legalizer would treat it as a full one.
 
 5.3 Pins
@@ -363,10 +366,14 @@ No flop may drive more than 24 sinks after repair (specification, section
 are stitched and before the repairs and legalization, and clones every flop
 over the limit by the placed positions of its sinks.
 
-Every flop over 20 sinks is cloned, and its sinks are cut into groups of at
-most 16 by halving along the longer side. The repairs after this step
-rebuild logic, and with groups of 20 and flops of up to 24 sinks left as
-they were, they took 20 flop outputs to 25 to 32 sinks (run R17). The original
+Every flop over 22 sinks is cloned, and its sinks are cut into groups of at
+most 18 by halving along the longer side, or 16 for a flop over 64 sinks.
+The repairs after this step rebuild logic, and with groups of 20 and flops
+of up to 24 sinks left as they were, they took 20 flop outputs to 25 to 32
+sinks (run R17). Groups of 16 for every flop made 1,976 clones in run R36,
+which took utilization over 66%. The broadcast selects keep groups of 16,
+because with fewer clones the drain select's paths into the
+constant-fraction unit bound setup (run R37). The original
 keeps the group nearest to it and the SCD pin of the next flop of its chain.
 Every other group gets a clone of the same cell, named ``<flop>_clone<k>``
 and driving a net of the same name, at the mean position of its sinks (at
@@ -387,17 +394,22 @@ chains only under a clone's name, and only when every input comes from the
 same source as its flop's. The repairs clone no gates
 (``SKIP_GATE_CLONING``), as a gate cloned behind a flop adds to its sinks.
 
-.. table:: Flop cloning (run R19)
+.. table:: Flop cloning (run R38)
 
    ==========================================  ===============
    Figure                                      Value
    ==========================================  ===============
-   Flops cloned                                462
-   Clones                                      2,037
-   Buffers and inverters copied                16,959
-   Buffers and inverters left idle, removed    1,157
-   Largest sink count before, after            7,763, 20
+   Flops cloned                                452
+   Clones                                      1,767
+   Buffers and inverters copied                23,786
+   Buffers and inverters left idle, removed    1,894
+   Largest sink count before, after            7,760, 22
    ==========================================  ===============
+
+The routed repair rebuilds cones of logic behind late flops after this step,
+which took three lane flops of run R35 to 25 and 26 sinks. A sink ECO on the
+routed database follows the repair (``flow/route_sinks.tcl``, section 10)
+and clones any flop still over 24.
 
 6.2 Reset tree
 --------------
@@ -526,8 +538,12 @@ Port budgets count from the mean clock arrival at the registers, so the SDC
 is read again once the trees stand, with ``clock_tree_built`` set. Setup
 and hold are then repaired at the slow and fast corners, with ``scan_en``
 free, so that the shift paths are repaired for hold too. Hold is repaired to
-a margin of 0.1 ns, which hold into the SRAMs needs. The repair of this
-stage includes the last gasp of setup repair, which the floorplan skips.
+a margin of 0.05 ns on top of the constraints' 0.05 ns of hold uncertainty.
+At 0.1 ns the repairs put 8,150 hold cells (98,700 um2) into run R36, and at
+0.05 ns 4,675 into run R38, whose worst hold end at sign-off is a template
+SRAM's data input at +0.017 ns: the repairs read hold at the SRAM inputs
+some 35 ps better than the sign-off extraction. The repair of this stage
+includes the last gasp of setup repair, which the floorplan skips.
 
 9.4 Clock report
 ----------------
@@ -615,7 +631,7 @@ Setup and hold are then repaired on the routed database with extracted
 wires (``flow/route_eco.tcl``): the layout
 tool's routed repair (``tools/eco.tcl``) resizes and buffers in rounds that
 it routes and extracts again, and undoes a round that makes timing worse,
-with a hold margin of 0.1 ns and a setup margin of 0.2 ns, in up to ten
+with a hold margin of 0.05 ns and a setup margin of 0.2 ns, in up to ten
 rounds. A round is kept for any gain, and a narrow miss at the end gets its
 late nets shortened, since in R34 the third round was undone for too little
 gain with 17 ends still missing setup. The sign-off extraction scales the rules' wire capacitance by 1.12
@@ -628,6 +644,18 @@ one name can't be read by the sign-off command's synthesis. The cloning step
 names each clone's and copy's net after its cell (6,464 nets in run R24),
 and the SRAM ties have had nets of their own name since run R19. The fill step, the
 final report and the GDS merged with the SRAMs' GDS follow.
+
+Between the repair and the renaming, ``flow/route_sinks.tcl`` counts every
+flop's sinks as the cloning step does and gives each flop over 24 one
+clone, beside the flop, which takes the half of its sinks farther from it,
+with copies of the buffers and inverters on the way. The clone's SCE,
+clock and reset take the nearest leaf of their trees with room under the
+fanout limit of 8, a tied input a tie cell of its own where the tie net is
+full. Every other cell and net is marked dont_touch, slew and fanout are
+repaired on the new nets, and the layout tool places and routes the edit
+and repairs the new cells' timing without rebuilding logic
+(``tools/route_edits.tcl``). On run R36's routed database it cloned the
+three flops over the limit in one pass; runs R38 and R39 had none.
 
 ``scripts/congestion_map.py`` draws the overflow of the global routes from
 the congestion report over the die and the SRAMs, from yellow at one track

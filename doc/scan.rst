@@ -157,31 +157,34 @@ every group but one is full. Each group gets a buffer at its centre, and the
 buffers are clustered in the same way until one root is left. The port
 drives the root through a buffer at the pin. Where the port drove the top
 buffers itself, its driver (``sg13g2_buf_4`` in the SDC) reached a slew of
-8 ns on 1.2 pF of wire. The levels are listed below.
+8 ns on 1.2 pF of wire. The levels of run R38 are listed below.
 
-.. table:: scan_en tree
+.. table:: scan_en tree (run R38)
 
-   =======  =================  =========  ===================
-   Level    Cell               Buffers    Longest leg (um)
-   =======  =================  =========  ===================
-   1        ``sg13g2_buf_4``   3233       239
-   2        ``sg13g2_buf_4``   405        319
-   3        ``sg13g2_buf_8``   51         500
-   4        ``sg13g2_buf_8``   7          745
-   5        ``sg13g2_buf_16``  1          1810
-   Port     ``sg13g2_buf_8``   1          2747
-   =======  =================  =========  ===================
+   =======  ============================  =========  ===================
+   Level    Cell                          Buffers    Longest leg (um)
+   =======  ============================  =========  ===================
+   1        ``sg13g2_buf_1``, ``_2``,     3239       410
+            ``_4`` by leg
+   2        ``sg13g2_buf_4``              405        333
+   3        ``sg13g2_buf_8``              51         407
+   4        ``sg13g2_buf_8``              7          860
+   5        ``sg13g2_buf_16``             1          1846
+   Port     ``sg13g2_buf_8``              1          2685
+   =======  ============================  =========  ===================
 
-The tree holds 3,698 buffers in six levels, and no net of it breaks a slew,
-capacitance or fanout limit at the slow corner with wires estimated from the
-placement. From the port to an SCE pin it takes up to 4.9 ns at the slow
-corner, most of it on the two longest legs. Before the step, the repair had left
+The tree holds 3,704 buffers in six levels, and no net of it breaks a slew,
+capacitance or fanout limit in the sign-off command's electrical check of
+run R38. Before the step, the repair had left
 3,360 buffers and 1,265 inverters on ``scan_en``, up to 38 deep and with up to
 23 pins on one net.
 
-The leaves are ``sg13g2_buf_4`` since run R19: with ``sg13g2_buf_2`` the
-leaves in the calibration channels gave SCE pins 2.59 ns of slew, over the
-limit of 2.51 ns (run R17). The buffers and nets of the two lower levels are
+A leaf is sized by its longest leg: ``sg13g2_buf_1`` up to 50 um,
+``sg13g2_buf_2`` up to 150 um and ``sg13g2_buf_4`` beyond (3,082, 136 and
+21 leaves in run R38). With ``sg13g2_buf_2`` the leaves in the calibration
+channels gave SCE pins 2.59 ns of slew, over the limit of 2.51 ns (run
+R17), and from run R19 to R36 every leaf was a ``buf_4``, 46,900 um2 in
+R36 against 23,900 um2 by leg. The buffers and nets of the two lower levels are
 marked dont_touch through placement and the tree stage. Without that, the
 repairs of placement rebuilt the tree into 4,524 buffers and inverters, up
 to 43 deep, as they treat it like any other net. The levels above are left

@@ -61,12 +61,16 @@ extracted layout (setup at the slow corner, hold at the fast one).
    R34    CFD pace, reset sequence     routed       -0.057    -0.129      met       1,448     0      -               ``r33_reset_sequence.rst``
    R35    review's fixes, any-gain     routed       +0.095    0           met       882       0      3,216,507       ``r33_reset_sequence.rst``
    R36    R35 rebuilt, new machine     routed       +0.095    0           met       882       0      3,216,507       ``r33_reset_sequence.rst``
+   R37    scan leaves, hold 0.05 ns    routed       +0.010    0           met       973       0      3,158,504       ``r37_area_and_sinks.rst``
+   R38    clones by 18, bands, sinks   routed       +0.200    0           met       626       0      3,110,936       ``r37_area_and_sinks.rst``
+   R39    R38, SRAM hold margin        routed       +0.015    0           met       682       0      3,116,624       ``r37_area_and_sinks.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 From R27 on, overflow is counted against the cuts of 0.30, 0.10, 0.05 and
 0.05 on Metal2 to Metal5 (0.65, 0.45, 0.15 and 0.15 before). R30 is the
-layout of the closure pass of release 1.0, and R35 that of release 1.2
-(R36 is its rebuild on a replacement machine, with the same figures).
+layout of the closure pass of release 1.0, R35 that of release 1.2 (R36
+is its rebuild on a replacement machine, with the same figures), and R38
+that of release 1.3.
 
 ``signoff.csv`` holds the main figures of the sign-off command's whole runs
 on R35 (rows ``stx_top``) and on R32 (rows ``stx_top_eco1``); the command
