@@ -126,11 +126,13 @@ figures in the pending list of sign-off.
                   450 um from their D logic (-0.15 ns)                  stands halfway between its flop and its sinks
                                                                         (R12)
    L13  R11, R17  The repairs cloned gates behind flops and rebuilt     No gate cloning in the repairs (R12); flops over    sinks-per-flop check of the routed netlist,
-                  logic, which took flop outputs back over 24 sinks     20 sinks cloned in groups of 16 (R19)               none over 24 with 2,032 clones (R30)
-                  (25 to 32 in R17)
-   L14  R13       The repairs and clones took the lane regions to       Multiplier bands sized for 75% of their blockage,   floorplan check, in CI (passes from R14)
-                  70.6% and the multiplier bands to 56.3%, over their   pairing column at its plain share
-                  limits
+        R35       logic, which took flop outputs back over 24 sinks     22 sinks cloned in groups of 18, 16 over 64 sinks   largest 24 with 1,767 clones (R38)
+                  (25 to 32 in R17; three lane flops at 25 and 26 in    (R38); a sink ECO on the routed database for any
+                  R35, by the routed repair)                            flop still over 24 (R38)
+   L14  R13, R35  The repairs and clones took the lane regions to       Multiplier bands sized for 75% of their blockage,   floorplan check, in CI; lane regions 68.8% and
+                  70.6% and the multiplier bands to 56.3%, over their   pairing column at its plain share (R14); bands for  68.4% (R38)
+                  limits (R13); the lane regions stood at 70.7% and     78% (R38)
+                  70.9% in R35
    L15  R14       Capture registers fixed under the channel blockages   The channel blockages turn soft ahead of global     sign-off placement check (R30)
                   failed the placement check at global route            routing
                   (DPL-0033)
@@ -146,8 +148,9 @@ figures in the pending list of sign-off.
                   -1.417 ns, and vias at a tenth of the LEF's           fill share of 0.012 (R21)
                   resistance hid a path with 111 Via4 cuts
    L19  R17, R21  Leaves of ``buf_2`` gave SCE pins 2.59 ns of slew,    Leaves of ``buf_4`` and the upper levels left to    sign-off electrical check, 19 of 19 items, and
-                  and a ``scan_en`` leaf grouped on the global          the slew repair (R19); the tree released at global  scan check of the routed netlist (R30)
-                  placement reached clock gates 1.6 mm away (3.958 ns)  route (R23)
+                  and a ``scan_en`` leaf grouped on the global          the slew repair (R19); the tree released at global  scan check of the routed netlist (R38)
+                  placement reached clock gates 1.6 mm away (3.958 ns)  route (R23); leaves sized by their longest leg
+                                                                        (R37)
    L20  R17       The fold of clones ahead of the equivalence checker   Copies folded by root and parity, rebuilt clones    ``equiv-final`` in CI; routed netlist proved
                   stopped at an inverter copy that the repairs had      proved through witness registers                    (R24)
                   rebuffered
@@ -172,10 +175,10 @@ figures in the pending list of sign-off.
                   ``g_cal[1]`` came to 0.194 and 0.187 ns on the        that trims the taps to the middle of the window     to 0.424 ns (R30)
                   routed layout (limit 0.3 to 0.5 ns), as the taps are  (R28 to R30)
                   trimmed on estimates
-   L27  R17, R24  Utilization without fill reached 66.6% (R24) against  Die of 3827.04 x 1530.90 um, which 66% asked for    open: utilization check of the routed layout,
-                  66%, after the clones, the reset and ``scan_en``      at 2.5:1 with the cells of R24 (R27)                66.02% (R30), in the pending list, because the
-                  trees and the repairs                                                                                     routed repair and the clock ECO added about
-                                                                                                                            6,000 um2
+   L27  R17, R24  Utilization without fill reached 66.6% (R24) against  Die of 3827.04 x 1530.90 um, which 66% asked for    utilization check of the routed layout, 65.3%
+        R35       66%, after the clones, the reset and ``scan_en``      at 2.5:1 with the cells of R24 (R27); hold margin   (R38)
+                  trees and the repairs, and 67.2% in R35               0.05 ns and ``scan_en`` leaves by leg (R37),
+                                                                        clones in groups of 18 (R38)
    L28  R25       The trunk's routes are not held between runs, so      Length bounds on the clock nets and the trunk on    clock report of the routed layout, gap
                   ``clk`` arrived 0.185 ns later at every register and  Metal4 and Metal5 (R27), a buffer at the root of    0.055 ns, ``clk`` trunk 151,089 um, longest
                   the trees were 0.294 ns apart                         an early tree in the clock ECO (R28)                trunk net 2,373 um (R30)

@@ -15,12 +15,11 @@ and one supply domain. The flow writes its final DEF, its GDS merged with
 the SRAMs' GDS and its routed netlist, and the hand-off views of section 9
 are written from them.
 
-This datasheet is that of release 1.2, the routed layout R35, made by the
-whole flow from the RTL of this release. Every figure names the run that
-made it. Tables marked R30 (pins, supply pins, scan chains) were read from
-R30's final DEF and chain file; R35 is built by the same pin, grid and scan
-scripts on the same outline, and those tables were not read again from it
-for this release.
+This datasheet is that of release 1.3, the routed layout R38, made by the
+whole flow from the RTL of release 1.2. Every figure names the run that
+made it. Tables marked R30 (pins, supply pins) were read from R30's final
+DEF; R38 is built by the same pin and grid scripts on the same outline, and
+those tables were not read again from it for this release.
 
 The block uses the layers below. The SRAMs block Metal1 to Metal4 over
 their whole area.
@@ -131,10 +130,10 @@ below.
 .. table:: Clocks
 
    ==============  ==================  ===========  ===============  ========================
-   Clock           Period              Constraints  Registers (R35)  Tree buffers (R35)
+   Clock           Period              Constraints  Registers (R38)  Tree buffers (R38)
    ==============  ==================  ===========  ===============  ========================
-   ``clk``         6.667 ns (150 MHz)  6.666 ns     27,591           5,784
-   ``axi_clk``     13.333 ns (75 MHz)  13.332 ns    173              39, with the delay chain
+   ``clk``         6.667 ns (150 MHz)  6.666 ns     27,382           5,298
+   ``axi_clk``     13.333 ns (75 MHz)  13.332 ns    173              40, with the delay chain
    both, in shift  40 ns (25 MHz)      40 ns
    ==============  ==================  ===========  ===============  ========================
 
@@ -153,27 +152,27 @@ pins is the worst slack of the paths between the domains, in the direction
 that the offset takes from. A late ``axi_clk`` edge takes from the hold
 slack of ``clk`` to ``axi_clk`` and from the setup slack of ``axi_clk`` to
 ``clk``, and an early one from the other two. The table below gives these
-slacks of R35, with the sign-off extraction at each corner, the 0.2 ns and
+slacks of R38, with the sign-off extraction at each corner, the 0.2 ns and
 0.05 ns of uncertainty already taken, and the offset that they allow. The
-worst hold path from ``clk`` is the removal check of ``u_ready_sync`` against
-``clk_ready``, and the worst setup path from ``axi_clk`` ends at the counters
-of ``stx_regs``.
+worst hold path from ``clk`` ends at the AXI read data registers
+(``ack_rdata`` into ``s_axi_rdata``), and the worst setup path from
+``axi_clk`` ends at the registers of ``stx_regs``.
 
-.. table:: Slack between the clocks and the allowed offset (R35, make clock-offset)
+.. table:: Slack between the clocks and the allowed offset (R38, make clock-offset)
 
    ===================  ==============  =============  ==============  =============  =============  ==============
    Corner               ``clk`` to      ``clk`` to     ``axi_clk`` to  ``axi_clk``    ``axi_clk``    ``axi_clk``
                         ``axi_clk``,    ``axi_clk``,   ``clk``,        to ``clk``,    may lag        may lead
                         setup           hold           setup           hold           ``clk`` by     ``clk`` by
    ===================  ==============  =============  ==============  =============  =============  ==============
-   Slow, 1.08 V, 125 C  3.711 ns        0.333 ns       0.695 ns        0.612 ns       0.333 ns       0.612 ns
-   Typical, 1.20 V,     4.736 ns        0.199 ns       2.999 ns        0.322 ns       0.199 ns       0.322 ns
+   Slow, 1.08 V, 125 C  3.631 ns        0.299 ns       0.684 ns        0.566 ns       0.299 ns       0.566 ns
+   Typical, 1.20 V,     4.679 ns        0.177 ns       2.995 ns        0.295 ns       0.177 ns       0.295 ns
    25 C
-   Fast, 1.32 V, -40 C  5.331 ns        0.101 ns       4.259 ns        0.178 ns       0.101 ns       0.178 ns
+   Fast, 1.32 V, -40 C  5.282 ns        0.088 ns       4.247 ns        0.159 ns       0.088 ns       0.159 ns
    ===================  ==============  =============  ==============  =============  =============  ==============
 
 Across all corners the chip may therefore let ``axi_clk`` arrive at most
-0.101 ns after ``clk`` and at most 0.178 ns before it, at the block's pins.
+0.088 ns after ``clk`` and at most 0.159 ns before it, at the block's pins.
 The figures change with every layout.
 
 Both trees are built to the same mean insertion delay, within 150 ps at
@@ -181,19 +180,19 @@ the slow corner, and a chain of buffers at the root of ``axi_clk`` brings
 that tree to the depth of ``clk``. After detailed routing the flow trims
 the SRAM clock taps and the root of an early tree on the extracted wires.
 The insertion delays at the registers' clock pins on the routed, extracted
-layout of R35, from the project's clock report at the slow corner, are
+layout of R38, from the project's clock report at the slow corner, are
 given below.
 
-.. table:: Insertion delay at the registers' clock pins, slow corner (R35)
+.. table:: Insertion delay at the registers' clock pins, slow corner (R38)
 
    ===========  ========  =========  ========  ===========
    Clock        Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
    ===========  ========  =========  ========  ===========
-   ``clk``      2.702     2.794      3.210     0.508
-   ``axi_clk``  2.798     2.803      2.807     0.009
+   ``clk``      2.336     2.556      3.083     0.747
+   ``axi_clk``  2.520     2.525      2.529     0.010
    ===========  ========  =========  ========  ===========
 
-The means are 0.009 ns apart (limit 0.150 ns). The clock report takes the
+The means are 0.031 ns apart (limit 0.150 ns). The clock report takes the
 late arrival, derate included, and so reads higher than the figures below.
 
 The port budgets of section 5 count from the mean clock arrival at the
@@ -204,26 +203,27 @@ pins by this mean. ``make mean-arrival`` reads the constraints with the
 tree built, one timer session a corner on the routed netlist with the
 sign-off parasitics, and gives each clock's arrival at the register nearest
 its mean at that corner, midway between early and late (the derate's
-spread). Its figures for R36, the rebuild of release 1.2's layout R35 with
-the same sign-off figures, are below, beside those of R30 by the sign-off
+spread). Its figures for R38 are below, beside those of R30 by the sign-off
 command. The sign-off command names its reference register from all
 corners at once, so it may pick another register than this target at a
 corner.
 
-.. table:: Mean clock arrival at the registers (R36 by ``make mean-arrival``; R30 by the sign-off command)
+.. table:: Mean clock arrival at the registers (R38 by ``make mean-arrival``; R30 by the sign-off command)
 
    ===========  ======================  ======================  ======================
    Clock        Slow, 1.08 V, 125 C     Typical, 1.20 V, 25 C   Fast, 1.32 V, -40 C
    ===========  ======================  ======================  ======================
-   ``clk``      2.625 ns (R30 2.742)    1.680 ns (R30 1.776)    1.120 ns (R30 1.225)
-   ``axi_clk``  2.658 ns (R30 2.699)    1.675 ns (R30 1.705)    1.146 ns (R30 1.168)
+   ``clk``      2.384 ns (R30 2.742)    1.582 ns (R30 1.776)    1.092 ns (R30 1.225)
+   ``axi_clk``  2.385 ns (R30 2.699)    1.500 ns (R30 1.705)    1.021 ns (R30 1.168)
    ===========  ======================  ======================  ======================
 
-On R30 every register on a port path lay within 0.126 ns of its clock's
-mean at every corner, so the means stood for the port registers too; that
-spread was not measured on R36. The clock
-pin slew was at most 100.7 ps at the typical corner on R30. The trees change with
-every layout, so the balancing must use the figures of the release run.
+On R38 every register on a port path lies within 0.187 ns of its clock's
+mean at every corner (``clk``: 0.187, 0.155 and 0.136 ns at the slow,
+typical and fast corners; ``axi_clk``: 0.005 ns), by the sign-off command's
+port skew check (limit 0.5 ns), so the means stand for the port registers
+too. The clock pin slew is at most 101.6 ps at the typical corner. The
+trees change with every layout, so the balancing must use the figures of
+the release run.
 
 4 Resets
 ========
@@ -254,7 +254,7 @@ act on the registers straight from the pins (section 7).
 ports and starts the sequence of section 4.2. The sample and result ports
 are closed at most 3.5 ns after ``rst_n`` falls, and every AXI output is
 idle at most 3.0 ns after ``axi_rst_n`` falls (Omegna-STX specification,
-section 5.2). R35 measures 2.553 ns and 2.399 ns at the slow corner.
+section 5.2). R38 measures 2.549 ns and 2.564 ns at the slow corner.
 
 4.2 Reset of one domain
 -----------------------
@@ -300,7 +300,7 @@ The rules below apply once a reset is released.
   ``CTRL.enable`` and ``STATUS.busy`` are both 0. Any other write answers
   SLVERR and changes nothing.
 - ``res_data`` has no reset and is meaningful only with ``res_valid``. The
-  reset check of the synthesized netlist of R35 found all 64 bits of
+  reset check of the synthesized netlist (R35's, which R38 shares) found all 64 bits of
   ``res_data`` unknown after reset and every control output known.
 - The result consumer must drop a first beat that is followed by another
   first beat, as only a ``clk`` reset cuts a result.
@@ -378,7 +378,7 @@ tied to ``VDD``.
 ------------------
 
 The power and the static drop of the block are given below, from the
-sign-off of R35. The power was taken on the routed netlist with its
+sign-off of R38. The power was taken on the routed netlist with its
 parasitics, on the workload run at 6.666 ns, with activity from a run
 without cell delays, so glitch power is left out.
 
@@ -387,14 +387,14 @@ without cell delays, so glitch power is left out.
    =============================  ========================  ==============
    Figure                         Value                     Source
    =============================  ========================  ==============
-   Power on the workload          149.45 mW                 R35
-   Static drop in the block       1.32 mV (0.11%)           R35
+   Power on the workload          145.35 mW                 R38
+   Static drop in the block       1.56 mV (0.13%)           R38
    Limit on each supply rail      3.0%                      specification
-   Left to the chip's grid above  2.89%, 34.7 mV at 1.20 V  limit less R35
+   Left to the chip's grid above  2.87%, 34.4 mV at 1.20 V  limit less R38
    =============================  ========================  ==============
 
 The drop was computed with ideal supplies at every TopMetal1 pin shape, 50
-of ``VDD`` and 51 of ``VSS`` in the check of R35.
+of ``VDD`` and 51 of ``VSS`` in the check of R38.
 It therefore holds only where the chip's grid reaches every strap. The
 block has no decap cells, because the kit's decap cells break rule M1.b
 next to some cells.
@@ -430,22 +430,21 @@ shifts on the rising edge, so no lockup latch is needed. ``scan_out[k]``
 repeats ``scan_in[k]`` after exactly the length of chain k. The chains are
 listed below.
 
-.. table:: Scan chains (R30)
+.. table:: Scan chains (R38)
 
    =========  ===========  ==============  ======================================
    Chain      Clock        Flops           Ports
    =========  ===========  ==============  ======================================
-   0 to 11    ``clk``      1,707 each      ``scan_in[k]``, ``scan_out[k]``
-   12 to 14   ``clk``      1,706 each      ``scan_in[k]``, ``scan_out[k]``
-   15         ``axi_clk``  167             ``scan_in[15]``, ``scan_out[15]``
+   0 to 9     ``clk``      1,708 each      ``scan_in[k]``, ``scan_out[k]``
+   10 to 14   ``clk``      1,707 each      ``scan_in[k]``, ``scan_out[k]``
+   15         ``axi_clk``  173             ``scan_in[15]``, ``scan_out[15]``
    =========  ===========  ==============  ======================================
 
 The lengths and the order of the flops follow each placement, and the flow
 writes them to its chain file. The test program must take both from the
-chain file of the release. In R35 chains 0 to 9 hold 1,708 flops, chains 10
-to 14 hold 1,707 and chain 15 (``axi_clk``) 173, and its 1,976 flop clones
-stay outside the chains. The scan check and the shift test pass on the routed netlist of R30,
-the shift test without delays.
+chain file of the release. The 1,767 flop clones of R38 stay outside the
+chains. The scan check and the shift test pass on the routed netlist of
+R38, the shift test without delays.
 
 7.3 SRAMs
 ---------
@@ -461,7 +460,7 @@ a scan test.
 ==================
 
 The block's GDS holds standard-cell fill (``sg13g2_fill_1`` and
-``sg13g2_fill_2``) in the free sites of its rows, 505,237 cells in R30,
+``sg13g2_fill_2``) in the free sites of its rows, 515,739 cells in R38,
 which bring cells and macros to 96.5% of the core. It holds no decap cells,
 the flow draws no metal, poly or active fill, and the kit's density rules
 were not checked on the block. It is a block, not a filled chip. The chip's
@@ -476,8 +475,11 @@ check must include it.
 models at the slow, typical and fast corners, the routed netlist with and
 without the physical cells, SPEF at three RC corners and a standalone SDC of
 each mode. ``make views-check`` reads them back and compares the models
-with flat routed timing within 20 ps. The views of R36, the rebuild of
-R35, were built and read back, and ``make views-check`` passes. The SPEF names the antenna cells and their nets, so it must be read
+with flat routed timing within 20 ps. The views of R38 were built and read
+back, and ``make views-check`` fails on one port: the models give
+``s_axi_awvalid`` a hold requirement 13.4 to 28.4 ps smaller than flat
+timing (slow corner the largest), so hold into that pin must be timed on
+the netlist with its SPEF. Every other sampled port is within 6.2 ps. The SPEF names the antenna cells and their nets, so it must be read
 with the netlist that holds the physical cells. A model gives each input
 pin one lumped load, so it is pessimistic where a strong driver of the chip
 meets a large pin load, as on ``smp_first`` and ``smp_tag``. Paths into
@@ -490,32 +492,33 @@ matters.
 10.1 Sign-off
 -------------
 
-Release 1.2 is R35. Its whole sign-off run, with the lock beside the
+Release 1.3 is R38. Its whole sign-off run, with the lock beside the
 checkout, ended ``SIGNOFF PASS stx_top: 29 passed``, and the project's own
-checks of the same routed database pass with utilization, sinks per flop
-and the lane regions' placed density as listed open items (release note,
-section 3). The results that matter to the chip are listed below.
+checks of the same routed database pass with no listed miss. The results
+that matter to the chip are listed below.
 
-.. table:: Sign-off results (R35)
+.. table:: Sign-off results (R38)
 
    ========================================  ==========================================================
    Check                                     Result
    ========================================  ==========================================================
-   Setup and hold, both modes, slow,         met, setup +0.095 ns, hold +0.093 ns
-   typical and fast corners
+   Setup and hold, both modes, slow,         met, setup +0.200 ns, hold +0.017 ns (template SRAM
+   typical and fast corners                  data inputs at the fast corner)
    Slew, load and fanout                     met, 19 of 19 items
-   Clocks                                    met, 16 of 16 items; SRAM clock leads 0.383 to 0.491 ns,
-                                             trees 0.009 ns apart
-   Utilization, at most 66%                  open, 67.2% without fill
-   Power and static drop                     pass, 149.45 mW and 1.32 mV (0.11%)
+   Clocks                                    met, 16 of 16 items; SRAM clock leads 0.334 to 0.472 ns,
+                                             trees 0.031 ns apart
+   Utilization, at most 66%                  met, 65.3% without fill
+   Sinks per flop, at most 24                met, largest 24
+   Power and static drop                     pass, 145.35 mW and 1.56 mV (0.13%)
    Antennas, routing                         pass, 0 router markers
    DRC, the kit's main deck                  pass, 3 of 3, no marker
    LVS                                       pass, 12 of 12 items, the SRAMs as black boxes
    Equivalence                               sign-off equiv (6 of 6) and rtl (7 of 7) pass
    Netlist runs without delays               reset X check, scan check, shift test and 536 reset
                                              sweep cases pass
-   Netlist runs with routed delays           R36: reset test passes its checks and the sweep misses 0
-                                             of 536 cases at both corners; both report timing checks,
+   Netlist runs with routed delays           workload passes at both corners with no timing check;
+                                             reset test passes its checks and the sweep misses 0 of
+                                             536 cases at both corners; both report timing checks,
                                              all while a reset pin is low or just after ``rst_n``
                                              rose (open)
    ========================================  ==========================================================
@@ -523,7 +526,7 @@ section 3). The results that matter to the chip are listed below.
 10.2 Not run
 ------------
 
-The items below were left out of the sign-off, not run on R35 or not run
+The items below were left out of the sign-off, not run on R38 or not run
 at all.
 
 .. table:: Not run
@@ -532,7 +535,7 @@ at all.
    Item                                      Reason
    ========================================  ==========================================================
    The kit's extra DRC rule sets             left out of the whole run, as a release of over 10,000
-                                             cells leaves them out, and not run alone on R35's GDS
+                                             cells leaves them out, and not run alone on R38's GDS
    The release bars                          not run: the open items would not pass them
    Crossing check of the reset-state         the sign-off command's crossing check leaves
    synchronizer                              reset-domain crossings out and matches no entry for it;

@@ -1,10 +1,124 @@
 .. ============================================================================
-.. release.rst  Omegna-STX releases 1.2, 1.1 and 1.0
+.. release.rst  Omegna-STX releases 1.3, 1.2, 1.1 and 1.0
 .. ============================================================================
 
 ==========================
 Omegna-STX releases
 ==========================
+
+Release 1.3
+===========
+
+1 Release
+---------
+
+Release 1.3 of ``stx_top`` is the routed layout R38, made by the whole flow
+from the RTL of release 1.2, which it leaves unchanged, on the same locked
+outline, pins, supplies and scan ports. It meets the three layout targets
+that release 1.2 left open: utilization is 65.3% without fill (67.2% in
+R35), no flop drives more than 24 sinks after repair (26 in R35), and no
+placement region is over 70% (the lane regions at 68.8% and 68.4%, 70.9% in
+R35). The flow sizes the ``scan_en`` tree's leaves by their legs, repairs
+hold to 0.05 ns over the constraints' uncertainty in place of 0.1 ns,
+clones flops over 22 sinks in groups of 18 (16 for the broadcast selects),
+sizes the multiplier bands for a fill of 0.78, and clones on the routed
+database any flop that the routed repair takes over 24 sinks. R38 was
+rebuilt from the committed files with the same DEF, byte for byte. The run
+record is ``runs/r37_area_and_sinks.rst``.
+
+2 Sign-off
+----------
+
+The sign-off command's whole run (version 1.6d) on R38, made by ``make
+signoff SIGNOFF_FLAGS=--record`` in the working checkout at commit 384a3d8
+with the lock beside it, ended ``SIGNOFF PASS stx_top: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record``
+(``runs/evidence/r38_signoff_whole.txt``), and wrote the rows ``stx_top``
+of ``runs/signoff.csv``. The project's own checks of R38, run by the same
+target, pass with no listed miss. The figures of R38 against R35 are listed
+below.
+
+.. table:: Main figures of R38 against R35
+
+   ==============================  ==========================  ==========================
+   Figure                          R35 (release 1.2)           R38 (release 1.3)
+   ==============================  ==========================  ==========================
+   Setup slack, func, slow         +0.095 ns                   +0.200 ns
+   Hold slack, fast                +0.093 ns                   +0.017 ns
+   Placed cells without fill       174,406 (3,216,507 um2)     167,893 (3,110,936 um2)
+   Utilization without fill        67.2%                       65.3%
+   Largest sink count              26                          24
+   Densest placement region        70.9%                       68.8%
+   Flop clones                     1,976                       1,767
+   Global route overflow           882 tracks                  626 tracks
+   Power on the workload           149.45 mW                   145.35 mW
+   Static drop                     1.32 mV (0.11%)             1.56 mV (0.13%)
+   Gap between the clock trees     0.009 ns                    0.031 ns
+   ``axi_clk`` late, early         0.101, 0.178 ns             0.088, 0.159 ns
+   ==============================  ==========================  ==========================
+
+The hold slack is smaller because the hold repair keeps a smaller margin.
+Its worst ends are the template SRAMs' data inputs at the fast corner, which
+the repairs read some 35 ps better than the sign-off extraction. A run with
+more margin at the SRAM clock pins alone (R39) gave hold +0.068 ns but setup
++0.015 ns, and was not taken.
+
+3 Open items
+------------
+
+The items below are open in release 1.3, each in ``signoff/pending`` or
+the README with its figures and cause.
+
+- The timing-annotated runs of R38 report timing checks during resets. The
+  workload passes at both corners with none, and the reset test passes its
+  checks and the reset sweep misses 0 of 536 cases at both corners, but the
+  reset test and the sweep report setup and recovery checks (409 and 678 at
+  the slow corner, 106 and 21 at the fast one), every one while a reset pin
+  was low or within 12.5 ns after ``rst_n`` rose, none with both pins high
+  and settled (``sdf_resets``).
+- The sign-off command's crossing check can't see the synchronizer of the
+  core's ready state (``tool:`` row, tried again with version 1.6d); ``make
+  sync-check`` stands in.
+- The global route counts 626 tracks over the cut capacities, with 0 router
+  markers.
+- The routed sink ECO made no edit in R38, as no flop was over the limit.
+  It was tried on R36's routed database, not in a sign-off run.
+- ``make views-check`` fails on ``s_axi_awvalid``, whose hold in the timing
+  models is 13.4 to 28.4 ps smaller than in flat routed timing (limit 20
+  ps); the cause was not found. Paths from the chip into that pin should be
+  timed for hold on the netlist with its SPEF (integration notes, section 9).
+
+4 Not run
+---------
+
+- The release bars (``signoff run --release``), which an open item fails.
+- The kit's extra DRC rule sets on R38's GDS.
+
+5 Views
+-------
+
+``make views`` built the hand-off views of release 1.3 from R38's routed
+database, and ``make views-check`` read them back
+(``runs/evidence/r38_views_check.txt``). The LEF's size and 350 of 350 pins
+equal the routed DEF's with TopMetal2 free, the GDS holds the SRAMs' layers
+as the kit's, the SDC of both modes reads back with every port delay within
+0.1 ps of the committed constraints, and each timing model was written in a
+session of its own. The check fails on one port: with the inputs undriven,
+the models give ``s_axi_awvalid`` a hold requirement 28.4 ps (slow), 17.8
+ps (typical) and 13.4 ps (fast) smaller than flat routed timing, against a
+limit of 20 ps, so they are optimistic there. Every other sampled port is
+within 6.2 ps. With a strong driver on the inputs, ``smp_first`` and
+``smp_tag[15]`` differ by up to 134.6 ps at the slow corner, as in
+releases 1.0 and 1.2.
+
+6 Changes from release 1.2
+--------------------------
+
+For the integrator, release 1.3 keeps the RTL, outline, pins, pin order,
+supplies, scan ports and behaviour of release 1.2. The layout, its timing
+figures, its scan chain file and the allowed offset between the clocks
+(integration notes, section 3) are new, and the integrator must take the
+views and chain file of this release.
 
 Release 1.2
 ===========

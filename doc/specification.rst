@@ -438,11 +438,12 @@ edge counts are those of the top-level testbench with its inputs changed
    Shortest low pulse on ``rst_n`` or ``axi_rst_n``             one ``clk`` period, 6.667 ns
    ==========================================================  ===========================================
 
-Both times to idle are derived from the routed layout R35 at the slow
-corner (``make reset-timing``), where ``rst_n`` reaches ``smp_ready`` and
-``res_valid`` after 2.553 ns and ``axi_rst_n`` reaches the AXI
-outputs after 2.399 ns, with the pins driven and loaded as the
-port budgets give. The figures add 20% and round up to the next 0.5 ns. A
+Both times to idle were derived from the routed layout R35 at the slow
+corner (``make reset-timing``), where ``rst_n`` reached ``smp_ready`` and
+``res_valid`` after 2.553 ns and ``axi_rst_n`` reached the AXI outputs
+after 2.399 ns, with the pins driven and loaded as the port budgets give,
+by adding 20% and rounding up to the next 0.5 ns. The layout of release 1.3
+(R38) takes 2.549 ns and 2.564 ns, within both figures. A
 shorter reset pulse can reach some flops of the reset trees under their
 minimum pulse width (0.15 ns at the slow corner) or not at all, which leaves
 the state undefined.

@@ -339,8 +339,8 @@ less than the clock's arrival after the port edge that hands a request to
 ``stx_regs`` is, inside the block, before that edge: the reset sequence may
 then close the registers to the request first, and they refuse it whole.
 The SDF step measures the earliest arrival of ``clk`` and ``axi_clk`` at
-the corner (``scripts/clock_arrival.tcl``; 2,123 ps at the slow corner and
-915 ps at the fast one on R36) and passes it to the sweep, which counts a
+the corner (``scripts/clock_arrival.tcl``; 1,798 ps at the slow corner and
+789 ps at the fast one on R38) and passes it to the sweep, which counts a
 cut access answered SLVERR (a read with data 0) with the fall inside that
 arrival apart, and misses it otherwise. Without the figure every cut
 access must be answered OKAY, as in the runs without delays.
@@ -412,16 +412,16 @@ The timing-annotated reset runs (``make tchk-slow``, ``make tchk-fast``)
 run the reset test and the sweep on the routed netlist with a logger of the
 reset pins. The test-mode pulses of the reset test are as long as the run's
 shortest allowed pulse, one ``clk`` period (specification, section 5.2),
-because the reset trees of the routed netlist filter shorter ones. On R36
+because the reset trees of the routed netlist filter shorter ones. On R38
 the reset test passes its checks at both corners (``BENCH PASS``), and the
-sweep misses 0 of 536 cases at both, with 28 cut accesses
-at the slow corner and 14 at the fast one refused whole with ``rst_n``
-inside the clock's arrival.
+sweep misses 0 of 536 cases at both, with 20 cut accesses at the slow
+corner and 12 at the fast one refused whole with ``rst_n`` inside the
+clock's arrival.
 
 Both runs report timing checks, so their verdict is a failure:
-515 (reset test) and 1,690 (sweep) at the slow corner, 116 and 25 at the
+409 (reset test) and 678 (sweep) at the slow corner, 106 and 21 at the
 fast corner. The sort puts every one while ``rst_n`` or ``axi_rst_n`` was
-low, or within 13.1 ns (slow) and 1.5 ns (fast) after ``rst_n`` rose, and
+low, or within 12.5 ns (slow) and 1.5 ns (fast) after ``rst_n`` rose, and
 none with both pins high and settled: setup checks on registers whose reset
 is asserting, and recovery checks where test-mode pulses release the
 registers' reset straight from the pin at arbitrary times. The kit's cell

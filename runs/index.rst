@@ -73,7 +73,7 @@ is its rebuild on a replacement machine, with the same figures), and R38
 that of release 1.3.
 
 ``signoff.csv`` holds the main figures of the sign-off command's whole runs
-on R35 (rows ``stx_top``) and on R32 (rows ``stx_top_eco1``); the command
+on R38 (rows ``stx_top``) and on R32 (rows ``stx_top_eco1``); the command
 wrote them (``signoff run signoff/stx_top.toml --record``, through ``make
 signoff SIGNOFF_FLAGS=--record``, and the same for
 ``signoff/stx_top_eco1.toml`` at release 1.1) for its record check, which

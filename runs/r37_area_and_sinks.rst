@@ -84,8 +84,27 @@ the hook was not kept.
    R38  flop outputs over 24  0
    R38  floorplan_check: 0 misses
 
-3 Not met or not checked
+3 Release run
+=============
+
+R38 was rebuilt by ``make route`` from the committed flow, from the
+floorplan on, and its final DEF came out byte for byte the same. Its whole
+sign-off (``make signoff SIGNOFF_FLAGS=--record``) ended ``SIGNOFF PASS
+stx_top: 29 passed`` with the project's own checks passing and no listed
+miss (``evidence/r38_signoff_whole.txt``). With its routed delays the
+workload passes at both corners with no timing check, the reset test passes
+its checks and the sweep misses 0 of 536 cases at both corners, and their
+timing checks all fall while a reset pin is low or within 12.5 ns after
+``rst_n`` rose (``evidence/r38_timed_runs.txt``). The clock offset, reset
+and mean-arrival measures are in ``evidence/r38_measures.txt``.
+
+4 Not met or not checked
 ========================
+
+* ``make views-check`` fails on R38's views at one port: the timing models
+  give ``s_axi_awvalid`` a hold requirement 28.4 ps (slow), 17.8 ps
+  (typical) and 13.4 ps (fast) smaller than flat routed timing, against 20
+  ps (``evidence/r38_views_check.txt``). The cause was not found.
 
 * R37's sink counts were not checked; it was judged on utilization and
   timing alone.

@@ -12,141 +12,138 @@ on a clock of half the rate loads them and reads the counters.
 
 ![Layout of stx_top by unit](doc/images/stx_top_units.png)
 
-*Routed layout of run R35 (release 1.2, layout of commit 7de40bb), drawn by
-`make unit-picture`: cells coloured by unit, the eight SRAMs in dark blue
-(calibration stacks in the north corners, the queue pair at the centre of
-the north band, the templates on the south edge), clock tree buffers dark
-grey, the other buffers, ties and repair cells light grey, and the
-TopMetal1 supply straps as thin vertical lines. Pins: samples north,
-results east, AXI, resets, test and clocks west.*
+*Routed layout of run R38 (release 1.3), drawn by `make unit-picture`:
+cells coloured by unit, the eight SRAMs in dark blue (calibration stacks in
+the north corners, the queue pair at the centre of the north band, the
+templates on the south edge), clock tree buffers dark grey, the other
+buffers, ties and repair cells light grey, and the TopMetal1 supply straps
+as thin vertical lines. Pins: samples north, results east, AXI, resets,
+test and clocks west.*
 
 ## Release
 
-Release 1.2 is the routed layout R35, made by the whole flow from this
-release's RTL, and rebuilt from the committed files as R36 on a replacement
-machine with the same sign-off figures (setup, hold, cell area, overflow and
-the recorded rows of `runs/signoff.csv`). It mends three faults of release 1.1: a write held beside a
-stream of reads now goes after one read, a `clk` reset closes each port
-before the logic behind it is reset, so no port accepts a transfer while
-that logic is in reset, and five lanes now meet one strip hit every 96/5
-cycles. The integration notes give the offset that the chip may leave
-between `clk` and `axi_clk`. The release notes are `doc/release.rst`, and
-the run record is `runs/r33_reset_sequence.rst`.
+Release 1.3 is the routed layout R38, made by the whole flow from the RTL
+of release 1.2, which it leaves unchanged. It meets the three layout
+targets that release 1.2 left open: utilization is 65.3% against 66%, no
+flop drives more than 24 sinks, and every placement region is under 70%.
+The flow sizes the `scan_en` tree's leaves by their legs, repairs hold to a
+smaller margin, clones flops in larger groups, gives the lane regions room
+from the multiplier bands, and clones on the routed database any flop that
+the routed repair takes over 24 sinks. R38 was rebuilt from the committed
+files bit for bit. The release notes are `doc/release.rst`, and the run
+record is `runs/r37_area_and_sinks.rst`.
 
-Release 1.1 builds at commit 37459eb (tag release-1.1), and release 1.0
-at the commits that its release note names. The ECO of release 1.1, its make
+Release 1.2 (R35, its RTL and reset sequence) is described in the same
+release notes, with its run record `runs/r33_reset_sequence.rst`. Release
+1.1 builds at commit 37459eb (tag release-1.1), and release 1.0 at the
+commits that its release note names. The ECO of release 1.1, its make
 include, scripts and patches (`eco/`, `flow/eco1.tcl`,
 `scripts/eco_cones.py`, `tools/eco1/`) are outside the build and CI, and
 run at the commit tagged release-1.1 (37459eb).
 
 ## Targets and measured results
 
-Figures are those of run R35, unless the run column says otherwise. Timing
+Figures are those of run R38, unless the run column says otherwise. Timing
 is the sign-off command's on the routed, extracted layout, in both modes at
 the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners, with 5%
 derate and 0.2 ns setup and 50 ps hold uncertainty.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 6.667 ns at the slow corner, setup met in every mode and corner | met, +0.095 ns; slack check 39 of 39 items | R35 | closed |
-| Hold | met at every corner | met, +0.093 ns at the fast corner | R35 | closed |
-| Slew, load, fanout | Liberty's and the SDC's limits, 8 loads | met, 19 of 19 items | R35 | closed |
-| Clock trees | within 150 ps of each other; SRAM clock 0.3 to 0.5 ns ahead | 0.009 ns apart; SRAM leads 0.383 to 0.491 ns; sign-off clocks check 16 of 16 | R35 | closed |
+| Core clock | 6.667 ns at the slow corner, setup met in every mode and corner | met, +0.200 ns; slack check 39 of 39 items | R38 | closed |
+| Hold | met at every corner | met, +0.017 ns at the fast corner (template SRAM data inputs) | R38 | closed |
+| Slew, load, fanout | Liberty's and the SDC's limits, 8 loads | met, 19 of 19 items | R38 | closed |
+| Clock trees | within 150 ps of each other; SRAM clock 0.3 to 0.5 ns ahead | 0.031 ns apart; SRAM leads 0.334 to 0.472 ns; sign-off clocks check 16 of 16 | R38 | closed |
 | Throughput | hit interval x lanes at most 96 | 48.00 x 2 = 96.0; throughput run 47.87 cycles with two lanes and 19.19 with five (limit 19.2) | sign-off bench, `make throughput` | closed |
 | Lanes | 2 to 5, placed count nearest 105,000 | 2 | R01, R04 | closed |
-| Placed cells | about 105,000 (ceiling 210,000) | 174,406 without fill, 3,216,507 um2 | R35 | closed |
-| Outline | 2.5:1, long side north, die at most 5,858,900 um2 | 3827.04 x 1530.90 um, 5,858,816 um2 | R35 | closed |
-| Utilization | 66% after tree and repair | 67.2% without fill | R35 | open (`signoff/pending`) |
-| Region density | at most 70% per floorplan region after placement | 70.7% and 70.9% in the two lane regions | R35 | open (`signoff/pending`) |
-| Loop latency | at most 32 cycles | 28 cycles in both lanes of the routed netlist | R35 | closed |
-| Stage balance | every loop stage within 1.5 ns of the worst | 0 misses, routed and extracted; worst stage 6.050 ns | R35 | closed |
-| Sinks per flop | at most 24 after repair | 25 and 26 on three lane flops of the routed netlist (1,976 clones) | R35 | open (`signoff/pending`) |
-| Scan | 16 chains, each in one clock domain | chain check and shift test of all 16 chains pass on the routed netlist | R35 | closed |
-| Routing | no violation | 0 router markers, 0 antenna violations | R35 | closed |
-| Global routing | no overflow before detailed routing | 882 tracks over the cut capacities | R35 | open |
-| Equivalence | netlists equal to the RTL | sign-off equiv 6 of 6 and rtl 7 of 7 (1,689 of 85,279 compare points rest on random cycles); synthesized and routed netlists proved by the equivalence checker in CI | R35 | closed |
-| Reset rule | no port accepts a transfer while the logic behind it is in reset | met: sample and result ports closed within 3.5 ns of `rst_n`, AXI readies low after A2 and `stx_regs` reset only once the port is closed and idle; 0 of 24 accesses of the reset test's sweep accepted in reset | R35, reset test | closed |
-| Reset | no control output unknown after reset; sweep; first access after reset | reset X check and 536 sweep cases pass on the routed netlist without delays; with its delays, at the slow and the fast corner, the reset test passes its checks and the sweep misses 0 of 536 cases, but both runs report timing checks, every one while a reset pin is low or just after `rst_n` rose | R36 | open: timing checks during resets (`signoff/pending`) |
-| Mutants | 26 of 30 and 14 of 20 caught | pass, both draws; the reset test catches every mutant of `tests/mutants/resets.txt` | R35 sign-off | closed |
-| Coverage | 90% of lines and branches | pass, 3 of 3 items | R35 sign-off | closed |
-| DRC, LVS, IR drop, power | sign-off | pass: DRC 3 of 3 on the kit's main deck, LVS 12 of 12, IR drop 1.32 mV (0.11%), 149.45 mW | R35 | closed |
+| Placed cells | about 105,000 (ceiling 210,000) | 167,893 without fill, 3,110,936 um2 | R38 | closed |
+| Outline | 2.5:1, long side north, die at most 5,858,900 um2 | 3827.04 x 1530.90 um, 5,858,816 um2 | R38 | closed |
+| Utilization | 66% after tree and repair | 65.3% without fill | R38 | closed |
+| Region density | at most 70% per floorplan region after placement | at most 68.8% (lane 0), floorplan check 0 misses | R38 | closed |
+| Loop latency | at most 32 cycles | 28 cycles in both lanes of the routed netlist | R38 | closed |
+| Stage balance | every loop stage within 1.5 ns of the worst | 0 misses, routed and extracted; worst stage 5.986 ns | R38 | closed |
+| Sinks per flop | at most 24 after repair | largest 24 on the routed netlist (1,767 clones; the routed sink ECO found no flop over) | R38 | closed |
+| Scan | 16 chains, each in one clock domain | chain check and shift test of all 16 chains pass on the routed netlist | R38 | closed |
+| Routing | no violation | 0 router markers, 0 antenna violations | R38 | closed |
+| Global routing | no overflow before detailed routing | 626 tracks over the cut capacities | R38 | open |
+| Equivalence | netlists equal to the RTL | sign-off equiv 6 of 6 and rtl 7 of 7 (1,675 of 27,571 registers and 16 of 2,052 macro inputs rest on 64 random runs of 20,000 cycles); synthesized and routed netlists proved by the equivalence checker in CI | R38 | closed |
+| Reset rule | no port accepts a transfer while the logic behind it is in reset | met: sample and result ports closed within 3.5 ns of `rst_n`, AXI readies low after A2 and `stx_regs` reset only once the port is closed and idle; 0 of 24 accesses of the reset test's sweep accepted in reset | reset test; R38 for the 3.5 ns | closed |
+| Reset | no control output unknown after reset; sweep; first access after reset | reset X check and 536 sweep cases pass on the routed netlist without delays; with its delays, at the slow and the fast corner, the reset test passes its checks and the sweep misses 0 of 536 cases, but both runs report timing checks, every one while a reset pin is low or just after `rst_n` rose | R38 | open: timing checks during resets (`signoff/pending`) |
+| Mutants | 85% of 30 and 70% of 20 caught | pass: 27 of 30 and 17 of 20; the reset test catches every mutant of `tests/mutants/resets.txt` | R38 sign-off | closed |
+| Coverage | 90% of lines and branches | pass: 99.79% of lines, 98.78% of branches | R38 sign-off | closed |
+| DRC, LVS, IR drop, power | sign-off | pass: DRC 3 of 3 on the kit's main deck, LVS 12 of 12, IR drop 1.56 mV (0.13%), 145.35 mW | R38 | closed |
 
 ## Sign-off
 
-Release 1.2 is judged by the sign-off command's whole run on R35, made by
-`make signoff SIGNOFF_FLAGS=--record` in the working checkout at commit
-2ca5f85 with the lock beside it. It ended `SIGNOFF PASS stx_top: 29
-passed; not applicable: frozen, rebuilt, levels, faults, record`
-(`runs/evidence/r35_signoff_whole.txt`), and wrote the rows `stx_top` of
-`runs/signoff.csv`, against which later runs' record check holds their
-figures. The same run on R36, the rebuild on the replacement machine from
-the files of commit dd9aaba, ended with the same line and the same figures
-(setup +0.0947 ns, hold +0.0933 ns, 149.45 mW), its own checks passing with
-the same listed misses; its rows of `runs/signoff.csv` came out unchanged
-(`runs/evidence/r36_signoff_whole.txt`). The release bars (`signoff run --release`) were not run: the
-project's own open items below would not pass them.
+Release 1.3 is judged by the sign-off command's whole run (version 1.6d)
+on R38, made by `make signoff SIGNOFF_FLAGS=--record` in the working
+checkout at commit 384a3d8 with the lock beside it. It ended `SIGNOFF PASS
+stx_top: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record` (`runs/evidence/r38_signoff_whole.txt`), and wrote the rows
+`stx_top` of `runs/signoff.csv`, against which later runs' record check
+holds their figures. The release bars (`signoff run --release`) were not
+run: the open items below would not pass them.
 
-| Checks | Result (R35) |
+| Checks | Result (R38) |
 |---|---|
-| lock, design, size, bench, structure, mutants, coverage, gatesim | pass; lock 2 of 2, bench 12 of 12 |
+| lock, design, size, bench, structure, mutants, coverage, gatesim | pass; lock 2 of 2, bench 12 of 12, mutants 27 of 30 and 17 of 20 |
 | placement, grid, macros, routing, antenna, parasitics, corners | pass |
-| slack, electrical, constrained, exceptions, sdc, crossings, clocks | pass; setup +0.095 ns, hold +0.093 ns; crossings 5 of 5, the crossing of `rst_n` into the reset sequencer's `hold` taken on its listed reason |
-| equiv, rtl | pass; equiv 6 of 6, rtl 7 of 7, 1,689 of its 85,279 compare points (SRAM pins of the lanes) resting on 20,000 random cycles |
-| power, IR drop, LVS, DRC | pass; 149.45 mW, IR drop 1.32 mV (0.11%), LVS 12 of 12, DRC 3 of 3 on the kit's main deck |
+| slack, electrical, constrained, exceptions, sdc, crossings, clocks | pass; setup +0.200 ns, hold +0.017 ns; crossings 5 of 5, the crossing of `rst_n` into the reset sequencer's `hold` taken on its listed reason |
+| equiv, rtl | pass; equiv 6 of 6, rtl 7 of 7, 1,675 of 27,571 registers' next states and 16 of 2,052 macro inputs resting on 64 random runs of 20,000 cycles |
+| power, IR drop, LVS, DRC | pass; 145.35 mW, IR drop 1.56 mV (0.13%), LVS 12 of 12, DRC 3 of 3 on the kit's main deck |
 | goals | pass; hit interval x lanes 96, die 5,858,816 um2 |
 
-The project's own checks of R35, run by the same `make signoff`, pass:
-the `[[retimed]]` coverage (449 of 449 cloned registers), the scan chains
-and the shift test through all 16 chains, loop latency (28 cycles), stage
-balance (0 misses, worst stage 6.050 ns), the clock trees (0.009 ns apart,
-SRAM leads 0.383 to 0.491 ns), the reset X check and 536 reset sweep cases
-of the routed netlist without delays, and the structure of the core ready
-synchronizer, with utilization (67.2%) and sinks per flop (three lane flops
-at 25 and 26) as listed misses. `make flow` passes with the lane regions'
-placed density (70.7% and 70.9%) as a listed miss. `make clock-offset`
-gives the offset that the chip may leave between `clk` and `axi_clk`
-(integration notes, section 3): `axi_clk` at most 0.101 ns late and 0.178
+The project's own checks of R38, run by the same `make signoff`, pass with
+no listed miss: the `[[retimed]]` coverage (437 of 437 cloned registers),
+the scan chains and the shift test through all 16 chains, sinks per flop
+(largest 24), loop latency (28 cycles), stage balance (0 misses, worst
+stage 5.986 ns), utilization (65.3%), the clock trees (0.031 ns apart, SRAM
+leads 0.334 to 0.472 ns), the reset X check and 536 reset sweep cases of
+the routed netlist without delays, and the structure of the core ready
+synchronizer. `make flow` passes the floorplan check with no miss.
+`make clock-offset` gives the offset that the chip may leave between `clk`
+and `axi_clk` (integration notes, section 3): `axi_clk` at most 0.088 ns late and 0.159
 ns early over all corners.
 
-With the routed netlist's delays (R36), the workload passes at both
+With the routed netlist's delays (R38), the workload passes at both
 corners with no timing check (`make sdf-sim-slow`, `make sdf-sim-fast`).
 The reset test passes its checks and the reset sweep misses 0 of 536 cases
 at both corners (`make tchk-slow`, `make tchk-fast`), and the 21 sweep
 cases kept from release 1.0 miss none at either corner (`make cases-slow`,
-`-fast`). The reset test, the sweep and the slow run of the 21 cases still
-report timing checks, every one of the first two sorted while a reset pin
-is low or just after `rst_n` rose, so their verdict stays a failure (open
-item below).
+`-fast`). The reset test, the sweep and the slow run of the 21 cases (40
+setup checks) still report timing checks, every one of the first two
+sorted while a reset pin is low or just after `rst_n` rose, so their
+verdict stays a failure (open item below).
 The testbench changes AXI inputs only inside the port's input window, and
 the sweep takes the clock's earliest arrival from the SDF step
-(verification plan, section 5.3; `runs/evidence/r36_timed_runs.txt`).
+(verification plan, section 5.3; `runs/evidence/r38_timed_runs.txt`).
 
 Open items, in `signoff/pending` and the release note (`doc/release.rst`):
 
-- Utilization is 67.2% without fill against 66%.
-- Three lane flops drive 25 and 26 sinks after the routed repair, against
-  24; the cloning step runs at placement and the routed repair's rebuilt
-  logic added the loads.
-- The lane regions reach 70.7% and 70.9% placed density against 70%.
 - The timed reset runs report setup and recovery timing checks, all while a
-  reset pin is low or within 13.1 ns after `rst_n` rose, none with both
+  reset pin is low or within 12.5 ns after `rst_n` rose, none with both
   pins high and settled; the kit's cell models don't condition them on the
   reset pin, and the runs' verdict counts them (`sdf_resets`).
 - The sign-off command's crossing check cannot see the synchronizer of the
-  core's ready state (`tool:` row, tried again on R36 with the same result);
-  `make sync-check` stands in.
-- The global route counts 882 tracks over the cut capacities, with 0
+  core's ready state (`tool:` row, tried again with version 1.6d on
+  2026-12-23 and 2026-12-24 with the same result); `make sync-check` stands
+  in.
+- The global route counts 626 tracks over the cut capacities, with 0
   router markers.
-- With a strong driver on the inputs, the hand-off views' timing models of
-  `smp_first` and `smp_tag[15]` differ from flat timing by up to 127.8 ps at
-  the slow corner, as in release 1.0. The views were built from R36 (the
-  rebuild of R35), and `make views-check` passes on them
-  (`runs/evidence/r36_views_check.txt`).
+- The routed sink ECO made no edit on R38; it was tried by hand on R36's
+  routed database, not in a sign-off run.
+- `make views-check` fails on R38's views at one port: the timing models
+  give `s_axi_awvalid` a hold requirement 13.4 to 28.4 ps smaller than flat
+  routed timing (limit 20 ps), so they are optimistic there; the cause was
+  not found. With a strong driver on the inputs, the models of `smp_first`
+  and `smp_tag[15]` differ from flat timing by up to 134.6 ps at the slow
+  corner, as in release 1.0 (`runs/evidence/r38_views_check.txt`).
 
 Run records are in `runs/` (table in `runs/index.rst`): the closure runs
 R27 to R30 in `runs/r27_outline_channels.rst`, ECO 1 (R31, R32) in
-`runs/r31_eco1_reset_crossing.rst`, and R33 to R36 in
-`runs/r33_reset_sequence.rst`.
+`runs/r31_eco1_reset_crossing.rst`, R33 to R36 in
+`runs/r33_reset_sequence.rst`, and R37 to R39 in
+`runs/r37_area_and_sinks.rst`.
 
 ## Using the repository
 
