@@ -155,19 +155,16 @@ design, bench, mutant and coverage checks, beside the equivalence proof of
 the synthesized netlist and the gate-level reset checks, beside the reset
 test on the mutants of the reset logic, beside the flow through placement
 (floorplan, scan chain and shift checks, early sign-off), the clock tree,
-routing, the routed clock ECO and the routed repair; then the sign-off
+routing, the routed clock ECO, the routed repair and the sink ECO; then the sign-off
 command's placement, macro, grid, routing, antenna, slack, limit and
 constraint checks, beside the `[[retimed]]` coverage check, the proof of
 the routed netlist, its sinks, scan and synchronizer checks. A failure
 passes only where `signoff/pending` lists it. A rehearsal on a clean clone
-of commit dd9aaba with an empty home folder, on the replacement machine,
-passed all 27 stages of the three phases in 5,789 s with other runs beside
-it (`.ci/run` exit 0). A second rehearsal on a clean clone of commit
-2f9ff17, which holds the final testbench (the input window of the reset
-cases, test-mode pulse width, the sweep's clock-arrival rule), passed all
-27 stages in 5,846 s (`runs/evidence/r36_ci_rehearsal_2.txt`); the commits
-after it add the mean-arrival measure, which CI does not run, and
-documents. The reset test on the mutants takes about 67 minutes of it. CI
+of commit 384a3d8, which holds release 1.3's flow, with an empty home
+folder passed all 27 stages of the three phases in 4,804 s (`.ci/run` exit
+0, no listed miss), and its route stage rebuilt R38's DEF byte for byte
+(`runs/evidence/r38_ci_rehearsal.txt`); the commits after it add records,
+the sign-off record and documents. The reset test on the mutants takes about 58 minutes of it. CI
 needs about 15 GB
 of free disk for its build folder, and the machine's memory runs short when
 a whole sign-off runs beside it.
