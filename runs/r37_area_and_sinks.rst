@@ -109,7 +109,7 @@ and mean-arrival measures are in ``evidence/r38_measures.txt``.
 * R37's sink counts were not checked; it was judged on utilization and
   timing alone.
 * The sink ECO has run on R36's routed database only, by hand in a copy of
-  the route stage's environment, where laypnr's own setup figure went from
+  the route stage's environment, where the layout tool's own setup figure went from
   -0.11 to -0.14 ns. Its effect on a sign-off run has not been seen.
 * Global routing still overflows (626 tracks on R38), with no router marker
   after detailed routing.
