@@ -248,6 +248,7 @@ are listed below.
                                              reset only once the port is closed and idle
    Sample and result ports at a ``rst_n``    ``smp_ready`` and ``res_valid`` low within 3.5 ns of the
    reset                                     fall (release 1.1: 8.0 ns), and no transfer after that
+   AXI outputs at an ``axi_rst_n`` reset     idle within 3.0 ns of the fall (release 1.1: 2.5 ns)
    AXI latency                               three ``axi_clk`` cycles on an idle front end; the answer
                                              wait of release 1.1, three cycles longer, is gone
    Readies after release                     seventh or eighth ``axi_clk`` edge after ``rst_n``, by its
