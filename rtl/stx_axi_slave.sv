@@ -69,11 +69,6 @@ module stx_axi_slave (
   logic        aw_full_next;
   logic        w_full_next;
   logic        ar_full_next;
-  logic        aw_cancel;
-  logic        w_cancel;
-  logic        ar_cancel;
-  logic        read_cancel;
-  logic        write_cancel;
   logic        write_waiting;
   logic        write_turn;
   logic        write_first;
@@ -129,9 +124,12 @@ module stx_axi_slave (
   assign w_take  = s_axi_wvalid & s_axi_wready;
   assign ar_take = s_axi_arvalid & s_axi_arready;
 
-  assign aw_full_next = aw_take | (aw_full & !write_issue & !write_cancel);
-  assign w_full_next  = w_take | (w_full & !write_issue & !write_cancel);
-  assign ar_full_next = ar_take | (ar_full & !read_issue & !read_cancel);
+  // A transfer taken while the readies are still open after rst_n falls (at
+  // A1 or A2) stays held here through the reset and is issued once the link
+  // is back, like one taken after the reset.
+  assign aw_full_next = aw_take | (aw_full & !write_issue);
+  assign w_full_next  = w_take | (w_full & !write_issue);
+  assign ar_full_next = ar_take | (ar_full & !read_issue);
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -172,55 +170,22 @@ module stx_axi_slave (
   // After an axi_clk reset ack can still be high from a request that the
   // registers are finishing, and this keeps that answer from being taken.
   assign can_issue     = !req & !ack & !s_axi_bvalid & !s_axi_rvalid & link;
-  assign write_waiting = aw_full & w_full & !aw_cancel & !w_cancel;
+  assign write_waiting = aw_full & w_full;
 
   // Read first, but a write that has waited through one read goes next.
   // write_turn counts only with both halves held, so that a stale turn can
   // never hold reads back.
   assign write_first = write_turn & aw_full & w_full;
-  assign read_issue  = can_issue & ar_full & !ar_cancel & !write_first;
+  assign read_issue  = can_issue & ar_full & !write_first;
   assign write_issue = can_issue & (!ar_full | write_first) & write_waiting;
-
-  // Cancelled requests
-  // A request held here when the port closes for a core reset is
-  // outstanding too, so it is answered SLVERR and never passed on, even
-  // after release.
-  assign read_cancel  = ar_full & (ar_cancel | !link) & !req & !s_axi_rvalid;
-  assign write_cancel = aw_full & w_full & (aw_cancel | w_cancel | !link) & !req & !s_axi_bvalid &
-                        !read_cancel;
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       write_turn <= 1'b0;
-    end else if (write_issue | write_cancel) begin
+    end else if (write_issue) begin
       write_turn <= 1'b0;
     end else if (read_issue & write_waiting) begin
       write_turn <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      aw_cancel <= 1'b0;
-      w_cancel  <= 1'b0;
-      ar_cancel <= 1'b0;
-    end else begin
-      if (write_cancel) begin
-        aw_cancel <= 1'b0;
-        w_cancel  <= 1'b0;
-      end else begin
-        if (aw_full & !link) begin
-          aw_cancel <= 1'b1;
-        end
-        if (w_full & !link) begin
-          w_cancel <= 1'b1;
-        end
-      end
-      if (read_cancel) begin
-        ar_cancel <= 1'b0;
-      end else if (ar_full & !link) begin
-        ar_cancel <= 1'b1;
-      end
     end
   end
 
@@ -274,16 +239,11 @@ module stx_axi_slave (
     end else begin
       if (answer & !req_write) begin
         s_axi_rdata <= core_ready ? ack_rdata : '0;
-      end else if (read_cancel) begin
-        s_axi_rdata <= '0;
       end
 
       if (answer & req_write) begin
         s_axi_bvalid <= 1'b1;
         s_axi_bresp  <= answer_resp;
-      end else if (write_cancel) begin
-        s_axi_bvalid <= 1'b1;
-        s_axi_bresp  <= RESP_SLVERR;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
@@ -291,9 +251,6 @@ module stx_axi_slave (
       if (answer & !req_write) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp  <= answer_resp;
-      end else if (read_cancel) begin
-        s_axi_rvalid <= 1'b1;
-        s_axi_rresp  <= RESP_SLVERR;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end

@@ -1087,7 +1087,8 @@ module stx_tb;
     axi_lock = 0;
     expect_read(NOISE_THR, 32'h0789);
 
-    // W taken before the reset and AW after it: the write was outstanding
+    // W taken before the reset and AW after it: W is held through the reset
+    // and the write is run once the link is back
     claim_axi();
     axi.sync();
     axi.data_write(32'h0345, 4'hF, data_ok);
@@ -1101,10 +1102,10 @@ module stx_tb;
     if (!ok) fail("AW after the reset was not taken");
     axi.sync();
     axi.write_response(resp, ok);
-    if (!ok || resp !== SLVERR)
-      fail($sformatf("write whose W was taken before the reset answered %b, not SLVERR", resp));
+    if (!ok || resp !== OKAY)
+      fail($sformatf("write whose W was taken before the reset answered %b, not OKAY", resp));
     axi_lock = 0;
-    expect_read(NOISE_THR, 32'h0);
+    expect_read(NOISE_THR, 32'h0345);
 
     // AW taken before the reset and W after it
     claim_axi();
@@ -1120,10 +1121,10 @@ module stx_tb;
     if (!data_ok) fail("W after the reset was not taken");
     axi.sync();
     axi.write_response(resp, ok);
-    if (!ok || resp !== SLVERR)
-      fail($sformatf("write whose AW was taken before the reset answered %b, not SLVERR", resp));
+    if (!ok || resp !== OKAY)
+      fail($sformatf("write whose AW was taken before the reset answered %b, not OKAY", resp));
     axi_lock = 0;
-    expect_read(NOISE_THR, 32'h0);
+    expect_read(NOISE_THR, 32'h0567);
     expect_read(CTRL, 32'h0);
     for (int i = 0; i < 8; i++) expect_read(COUNTERS + 16'(4 * i), 32'h0);
 
@@ -1309,10 +1310,12 @@ module stx_tb;
   endtask
 
   // Offered at drive point `offset` of the reset: taken at A1 (issued at A2,
-  // refused and answered SLVERR at A4), at A2 (held, answered SLVERR at A3),
-  // or after release.
+  // refused and answered SLVERR at A4), at A2 (held through the reset,
+  // issued at the edge after the link is back and answered OKAY two edges
+  // later), or after release.
+  localparam int HELD_ANSWER_EDGES = 2;
+
   task automatic offered_in_reset(bit write, int offset);
-    int          answer_edge [2] = '{4, 3};
     logic [31:0] data;
     logic [1:0]  resp;
     bit          ok;
@@ -1331,7 +1334,7 @@ module stx_tb;
         done = 1;
       end
     join_none
-    if (offset < 2) begin
+    if (offset == 0) begin
       while (!done) @(negedge clk);
       core_release(2);
     end else begin
@@ -1343,16 +1346,29 @@ module stx_tb;
     taken = write ? aw_edge : ar_edge;
     if (write && w_edge != aw_edge) fail($sformatf("%s: AW and W split", what));
 
-    if (offset < 2) begin
-      if (after(taken, fall_edge) != offset + 1)
+    if (offset == 0) begin
+      if (after(taken, fall_edge) != 1)
         fail($sformatf("%s: taken at A%0d", what, after(taken, fall_edge)));
       if (!ok || resp !== SLVERR || (!write && data !== 32'h0))
         fail($sformatf("%s: answered %b %h (ok %0d)", what, resp, data, ok));
-      else if (after(write ? b_edge : r_edge, fall_edge) != answer_edge[offset])
-        fail($sformatf("%s: answered at A%0d, expected A%0d", what,
-                       after(write ? b_edge : r_edge, fall_edge), answer_edge[offset]));
+      else if (after(write ? b_edge : r_edge, fall_edge) != 4)
+        fail($sformatf("%s: answered at A%0d, expected A4", what,
+                       after(write ? b_edge : r_edge, fall_edge)));
       axi_lock = 0;
       expect_read(NOISE_THR, 32'h0);
+    end else if (offset == 1) begin
+      if (after(taken, fall_edge) != 2)
+        fail($sformatf("%s: taken at A%0d", what, after(taken, fall_edge)));
+      if (after(readies_high_edge, release_edge) != CORE_READY_EDGES + 1)
+        fail($sformatf("%s: readies all high %0d edges after release, expected %0d", what,
+                       after(readies_high_edge, release_edge), CORE_READY_EDGES + 1));
+      if (!ok || resp !== OKAY || (!write && data !== id_value))
+        fail($sformatf("%s: held over the reset, answered %b %h (ok %0d)", what, resp, data, ok));
+      else if (after(write ? b_edge : r_edge, readies_high_edge) != HELD_ANSWER_EDGES)
+        fail($sformatf("%s: held over the reset, answered %0d edges after the readies rose", what,
+                       after(write ? b_edge : r_edge, readies_high_edge)));
+      axi_lock = 0;
+      expect_read(NOISE_THR, write ? 32'h0ABC : 32'h0);
     end else begin
       if (after(taken, release_edge) != CORE_READY_EDGES + 1)
         fail($sformatf("%s: taken %0d edges after release", what, after(taken, release_edge)));
@@ -1367,7 +1383,8 @@ module stx_tb;
     write_ok(NOISE_THR, 32'h0);
   endtask
 
-  // One half of a write held over the reset, the other offered at release
+  // One half of a write held over the reset, the other offered at release:
+  // the write is run once both halves are held and the link is back
   task automatic half_held(bit address_first);
     logic [1:0]  resp;
     bit          ok;
@@ -1389,13 +1406,14 @@ module stx_tb;
     if (after(address_first ? w_edge : aw_edge, release_edge) != CORE_READY_EDGES + 1)
       fail($sformatf("%s: other half taken %0d edges after release", what,
                      after(address_first ? w_edge : aw_edge, release_edge)));
-    if (!ok || resp !== SLVERR)
-      fail($sformatf("%s: answered %b (ok %0d), not SLVERR", what, resp, ok));
-    else if (after(b_edge, address_first ? w_edge : aw_edge) != 1)
-      fail($sformatf("%s: answered %0d edges after the other half", what,
-                     after(b_edge, address_first ? w_edge : aw_edge)));
+    if (!ok || resp !== OKAY)
+      fail($sformatf("%s: answered %b (ok %0d), not OKAY", what, resp, ok));
+    else if (after(b_edge, address_first ? w_edge : aw_edge) != ANSWER_EDGES)
+      fail($sformatf("%s: answered %0d edges after the other half, expected %0d", what,
+                     after(b_edge, address_first ? w_edge : aw_edge), ANSWER_EDGES));
     axi_lock = 0;
-    expect_read(NOISE_THR, 32'h0);
+    expect_read(NOISE_THR, 32'h0ABC);
+    write_ok(NOISE_THR, 32'h0);
   endtask
 
   // A short rst_n pulse, then a write. SLVERR must leave NOISE_THR at its
@@ -1481,8 +1499,8 @@ module stx_tb;
   endtask
 
   // Reads and writes back to back on both channels, rst_n across them.
-  // Answers come in order: OKAY, then SLVERR with data 0 for a request held
-  // when the port closed, if there was one, then OKAY.
+  // Answers come in order: OKAY, then SLVERR with data 0 for a request that
+  // reached the registers after hold_s rose, if there was one, then OKAY.
   task automatic back_to_back(int delay);
     localparam int COUNT = 12;
     logic [15:0] read_addresses [4] = '{ID, CFD_FRAC, VELOCITY, CHI_THR};
@@ -1695,6 +1713,62 @@ module stx_tb;
              after(b_edge, fall_edge), after(readies_high_edge, release_edge));
   endtask
 
+  // rst_n low for one clk period, falling `fall_ns` after the axi_clk edge
+  // A0 and rising before A1, then a read of ID or a write of NOISE_THR
+  // offered at the master's drive point after A1: the first axi_clk cycle
+  // after the reset. The readies are still open at A2, so the access is
+  // taken there, held through the register reset, issued at the edge after
+  // the link is back and answered OKAY two edges after the readies rise.
+  task automatic first_cycle_after_pulse(bit write, real fall_ns);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          ok;
+    int unsigned answer_edge;
+    int unsigned taken;
+    string       what = $sformatf("%s offered in the first axi_clk cycle after rst_n low one clk period from %0.1f ns after A0",
+                                  write ? "write" : "read", fall_ns);
+
+    if (period_ns < min_pulse_ns) begin
+      pulses_left_out++;
+      return;
+    end
+    write_ok(NOISE_THR, 32'h0111);
+    claim_axi();
+    @(posedge axi_clk);
+    #(fall_ns);
+    core_fall();
+    #(period_ns);
+    readies_high_edge = 0;
+    rst_n = 1;
+    release_edge = axi.edges;
+    if (release_edge != fall_edge)
+      fail($sformatf("%s: rst_n rose after A1", what));
+    axi.sync();
+    if (write) axi.write(NOISE_THR, 32'h0ABC, 4'hF, resp, ok);
+    else       axi.read(ID, data, resp, ok);
+    answer_edge = write ? b_edge : r_edge;
+    taken       = write ? aw_edge : ar_edge;
+    wait_readies(what);
+    axi_lock = 0;
+    read_value(NOISE_THR, value);
+    if (after(taken, fall_edge) != 2 || (write && w_edge != aw_edge))
+      fail($sformatf("%s: taken at A%0d", what, after(taken, fall_edge)));
+    if (!ok || resp !== OKAY || (!write && data !== id_value))
+      fail($sformatf("%s: answered %b %h (ok %0d), expected OKAY%s", what, resp, data, ok,
+                     write ? "" : $sformatf(" with %h", id_value)));
+    else if (after(answer_edge, readies_high_edge) != HELD_ANSWER_EDGES)
+      fail($sformatf("%s: answered %0d edges after the readies rose, expected %0d", what,
+                     after(answer_edge, readies_high_edge), HELD_ANSWER_EDGES));
+    if (value !== (write ? 32'h0ABC : 32'h0))
+      fail($sformatf("%s: NOISE_THR %h after it", what, value));
+    $display("reset case: %s: taken at A%0d, answered %s at A%0d, readies high %0d edges after release",
+             what, after(taken, fall_edge),
+             resp === OKAY ? "OKAY" : resp === SLVERR ? "SLVERR" : "none",
+             after(answer_edge, fall_edge), after(readies_high_edge, release_edge));
+    write_ok(NOISE_THR, 32'h0);
+  endtask
+
   // A complete write waits with its turn when axi_rst_n comes. After
   // release, reads alone must all be answered, and a read offered with a
   // complete write must still go first.
@@ -1856,6 +1930,10 @@ module stx_tb;
     pulse_write(0.0, 0.3, 0, 1);
     pulse_one_period(1);
     pulse_one_period(0);
+    for (int fall = 0; fall < 4; fall++) begin
+      first_cycle_after_pulse(0, 0.7 + 1.8 * fall);
+      first_cycle_after_pulse(1, 0.7 + 1.8 * fall);
+    end
     for (int offset = 0; offset < 14; offset++) begin
       pulse_write(real'(offset), 0.5, 0, 0);
       pulse_write(real'(offset), 2.5, 0, 0);
@@ -2173,6 +2251,10 @@ module stx_tb;
     pulse_write(0.0, 0.3, 0, 1);
     pulse_one_period(1);
     pulse_one_period(0);
+    for (int fall = 0; fall < 4; fall++) begin
+      first_cycle_after_pulse(0, 0.7 + 1.8 * fall);
+      first_cycle_after_pulse(1, 0.7 + 1.8 * fall);
+    end
     for (int cycles = 1; cycles < 6; cycles++) begin
       pulse_write(0.0, cycles * period_ns, 0, 0);
       pulse_write(0.0, cycles * period_ns, 1, 0);
