@@ -226,20 +226,20 @@ the specification (sections 5.2, 5.4 and 10.7).
                    the front end saw ``core_ready`` fall. A ``CTRL``
                    write issued after the pulse was executed and
                    answered SLVERR
-   E2    serious   Back-to-back reads or writes with ``rst_n`` falling    Cancels wait for a waiting answer                     ``test=resets`` (release 1.1 testbench)
-                   just before the edge that takes ``ack``. The cancel    (``!answer_waiting`` in ``read_cancel`` and
-                   of the second held transfer fired at the edge that     ``write_cancel``)
+   E2    serious   Back-to-back reads or writes with ``rst_n`` falling    A held transfer is issued only once the waiting       ``test=resets`` (release 1.1 testbench)
+                   just before the edge that takes ``ack``. The cancel    answer is taken, and is no longer cancelled by a
+                   of the second held transfer fired at the edge that     reset (specification, section 5.4)
                    presented the waiting answer, so one response was
                    lost and the master hung
    E3    serious   An ``ack`` caught with half-cleared ``ack_rdata``      Answer wait of three cycles, checked at every edge    ``test=resets`` (release 1.1 testbench);
                    could be presented OKAY. The plan's timing condition   of the wait and at the presenting edge, which gives   timing-annotated reset sweep at both corners
                    left no margin and was not checked, and the            about 20 ns of margin. The reset trees' difference    (``make eco1-sdf-sim-slow``,
                    presenting edge was not named in the check             itself was not measured                               ``eco1-sdf-sim-fast``)
-   E4    serious   For up to two ``axi_clk`` edges after ``rst_n`` falls  Readies fall synchronously with ``core_ready``, and   ``test=resets`` (release 1.1 testbench)
-                   the readies stay high, and transfers are accepted      a transfer taken in the window is never executed and
-                   while ``stx_regs`` is in reset, against the            answers SLVERR. The reading of the requirement is
-                   requirement as written and the release 1.0             listed as open for the customer
-                   specification
+   E4    serious   For up to two ``axi_clk`` edges after ``rst_n`` falls  Readies fall synchronously with ``core_ready``. A      ``test=resets`` (release 1.1 testbench)
+                   the readies stay high, and transfers are accepted      request issued in the window is refused, and a
+                   while ``stx_regs`` is in reset, against the            transfer still held is served after the reset
+                   requirement as written and the release 1.0             (specification, section 5.4). The reading of the
+                   specification                                          requirement is listed as open for the customer
    E5    minor     The specification and the interface conflicts table    Specification sections 5.2, 5.4 and 10.7 and          ``test=resets`` (release 1.1 testbench)
                    still described readies that fall at once, and gave    interface sections 2, 3 and 5 updated
                    neither the longer answer latency nor the ready times
@@ -326,3 +326,36 @@ clock had reached the front end, so the block and the bench counted the
 handshake at different edges. With transfers offered inside the port's
 input window the cases pass at the slow and the fast corner (verification
 plan, section 5.4).
+
+5 Findings of the held transfers
+================================
+
+The front end keeps a transfer that it holds when the readies fall for a
+``clk`` reset and issues it after the reset, where it was answered SLVERR
+before. The change was reviewed before its layout by a reviewer who had no
+part in it, with the requirements, the specification's reset sections, the
+interface conflicts table and the RTL change. The reviewer worked the
+short-pulse phases, random reset soaks of both domains and ``test_mode``
+through simulation, and found the faults below.
+
+.. table:: Findings of the held transfers
+
+   ====  ========  =====================================================  ====================================================  ================================================
+   No.   Severity  Failing case                                           Fix                                                   Test or run
+   ====  ========  =====================================================  ====================================================  ================================================
+   H1    serious   After an ``axi_rst_n`` reset the readies reopen one    None in this release: the fault is older than the     Open (README, open items); seen in the
+                   edge before ``axi_busy`` rises, and ``busy_s`` needs   change and out of its scope. A fix that keeps the     reviewer's random soak, 1 to 4 times in 6 of
+                   two ``clk`` edges more, so a ``rst_n`` fall in that    readies closed until ``core_run`` has been high for   12 seeds of 400 resets
+                   gap can reset ``stx_regs`` while the port is open.     four edges closed both cases in a copy of the RTL,
+                   An AR was accepted with ``stx_regs`` in reset, and     and moves the readies after ``axi_rst_n`` from 4 to
+                   ``stx_regs`` was reset 3 ``clk`` edges after the fall  8 edges
+                   instead of 9
+   H2    minor     The answers table said that an AR or a write held in   Section 5.4 sorts transfers by the state after A2:    ``test=resets``, cut-by-phase cases
+                   the front end when ``rst_n`` falls is issued after     a request issued at A1 or A2 is refused, one still
+                   the reset, but one whose way clears by A2 is issued    held is served after the reset
+                   then and refused
+   H3    minor     The new edge counts held only for a single held        Section 5.4 counts from L, the edge after which the   ``test=resets``, offered-in-reset and
+                   transfer with no answer waiting                        link is back: a single held transfer is answered at   first-cycle-after-pulse cases
+                                                                          L+3; otherwise transfers are served in the normal
+                                                                          order
+   ====  ========  =====================================================  ====================================================  ================================================

@@ -211,12 +211,17 @@ The cases below are where two requests can meet on one address or resource.
    ``smp_valid`` low for a long time           a complete window is processed at once; nothing waits for the
                                                next window
    ``clk`` reset during an AXI request         the readies fall after the second ``axi_clk`` edge after
-                                               ``rst_n`` falls; a transfer taken before that and not yet
-                                               executed answers SLVERR, and ``stx_regs`` is reset only once the
-                                               front end is closed and idle; a pending answer is unchanged
-   held transfer cancelled by a ``clk`` reset  the cancel waits until the answer is presented, so answers leave
-   while an answer waits                       in order, one per accepted transfer
+                                               ``rst_n`` falls; a request issued to ``stx_regs`` at A1 or A2,
+                                               after the reset has closed it, answers SLVERR, a transfer still
+                                               held in the front end after A2 is kept and served after the
+                                               reset, and ``stx_regs`` is reset
+                                               only once the front end is closed and idle; a pending answer is
+                                               unchanged
+   transfer held over a ``clk`` reset while    issued after the reset once the answer is taken, so answers
+   an answer waits                             leave in order, one per accepted transfer
    ``axi_clk`` reset during a request          the front end clears at once; a request already passed completes
                                                in ``stx_regs``, and its answer is discarded
-   access in the first cycle after a reset     waits until the readies rise, then is served normally
+   access in the first cycle after a reset     served normally: it waits until the readies rise, or after a
+                                               ``rst_n`` pulse that ends before A1 it is taken at A2 and held
+                                               in the front end over the register reset
    ==========================================  ===================================================================

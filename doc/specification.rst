@@ -386,7 +386,8 @@ pulse width. It closes the sample and result ports at once, as ``smp_ready``
 and ``res_valid`` are gated by it. Two ``clk`` edges later its synchronized
 copy ``hold_s`` resets the datapath, and from then on ``stx_regs`` refuses
 every request. The AXI front end closes its readies after the second
-``axi_clk`` edge and cancels the transfers that it holds. Once the front end
+``axi_clk`` edge and keeps the transfers that it holds, which it issues once
+the readies could reopen (section 5.4). Once the front end
 is closed and no request is with ``stx_regs``, or the front end is itself in
 reset, ``stx_regs`` and the memory write path are reset. ``hold`` clears only
 after that reset has been asserted for three ``clk`` edges and ``rst_n`` is
@@ -411,6 +412,8 @@ configuration are not disturbed.
 After ``rst_n`` rises, the AXI readies rise once ``core_run`` (``hold``
 cleared, two ``axi_clk`` stages) and ``core_ready`` (``clk_ready`` set by
 ``stx_regs`` out of reset, two plus two ``axi_clk`` stages) are both high.
+The ready of a channel that holds a transfer over the reset rises only at
+the edge that issues the transfer (section 5.4).
 After ``axi_rst_n`` rises, the release passes the front end's reset
 synchronizer and ``u_axi.u_core_sync``. An access offered in the first cycle
 after either reset ends waits for the readies and is then served normally.
@@ -433,7 +436,8 @@ edge counts are those of the top-level testbench with its inputs changed
    ``rst_n`` rises to the AXI readies high                     7 or 8 ``axi_clk`` edges, by the phase of the
                                                                release, once ``stx_regs`` has been in reset
                                                                for three ``clk`` edges; up to 15 after a
-                                                               pulse shorter than the sequence
+                                                               pulse shorter than the sequence; later on a
+                                                               channel that holds a transfer (section 5.4)
    ``axi_rst_n`` rises to the AXI readies high                 4 ``axi_clk`` edges
    Shortest low pulse on ``rst_n`` or ``axi_rst_n``             one ``clk`` period, 6.667 ns
    ==========================================================  ===========================================
@@ -484,8 +488,16 @@ with ``axi_clk``, so the master and the front end always agree on a
 transfer. A transfer offered at A1 or A2 can still be accepted, while
 ``stx_regs`` is out of reset, and from A3 no transfer is accepted until the
 reset has ended and the readies rise again. ``stx_regs`` refuses every
-request that reaches it after ``hold_s`` has risen, so no transfer accepted
-after ``rst_n`` falls is executed. Note that a fall of ``rst_n`` that reaches
+request that reaches it after ``hold_s`` has risen, so a request issued at
+A1 or A2 is refused, whether it was accepted at A1 by an idle front end or
+waited there until its way cleared. A transfer that the front end still
+holds after A2, accepted at A2 or waiting behind another request, is kept
+through the reset and served after it in the normal order. Let L be the
+edge after which ``core_run`` and ``core_ready`` are both high again. A
+single held transfer with no answer waiting is issued at L+1, the ready of
+its channel rises then instead of after L, and it is answered at L+3. This
+serves an access offered in the first ``axi_clk`` cycle after a ``rst_n``
+pulse that ends before A1, which the readies, still open at A2, take. Note that a fall of ``rst_n`` that reaches
 the first stage of ``u_axi.u_run_sync`` less than a setup time before an edge
 is first seen at the following edge, which then counts as A1.
 
@@ -498,12 +510,14 @@ below.
    Phase when ``rst_n`` falls              Answer                                     ``axi_clk`` edge
    ======================================  =========================================  ==========================================
    not offered by A2                       accepted only after the reset ends         none accepted from A3
-   accepted at A1 by an idle front end     issued at A2, refused by ``stx_regs``,     A4
-                                           SLVERR with read data 0
-   AR held in the front end                R with SLVERR                              A3
-   AW and W both held                      B with SLVERR                              A3
-   AW alone or W alone held                the held half is marked cancelled, and     one edge after the other half is
-                                           the write is answered B with SLVERR        accepted, after the reset ends
+   issued at A1 or A2 (accepted at A1 by   refused by ``stx_regs``, SLVERR with read  two edges after the issue (A4 after an
+   an idle front end, or held until its    data 0                                     issue at A2)
+   way cleared)
+   held after A2 (accepted at A2, or AR,   issued after the reset and answered by     L+3 for a single held transfer with no
+   or AW and W, waiting)                   ``stx_regs``                               answer waiting; else in the normal order
+   AW alone or W alone held                the held half waits; the write is issued   three edges after the other half is
+                                           once the other half is accepted after the  accepted, with no read held
+                                           reset and answered by ``stx_regs``
    request with the core (``req`` high)    the core's own answer if ``stx_regs``      three edges after it was taken
                                            took it before ``hold_s`` rose, else
                                            SLVERR with read data 0
@@ -512,7 +526,7 @@ below.
 
 An OKAY answer to a write means that the write was executed. A write executed
 before ``stx_regs`` is reset is then undone by that reset, as every register
-is.
+is; a write held over the reset is executed after it and stays.
 
 After its reset, ``stx_regs`` sets ``clk_ready`` again only when ``req`` is low
 and the front end's ``core_ready`` is low, so the front end has always seen

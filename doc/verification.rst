@@ -154,8 +154,9 @@ and the design-review findings it answers.
                                         in the first cycle after; with W offered during the reset
                                         and AW after it; and with W alone, then AW alone, taken
                                         before the reset and the other half after it, which must
-                                        answer SLVERR. The memories are reloaded and the
-                                        traffic after the reset is compared bit for bit
+                                        be held over the reset and answer OKAY. The memories are
+                                        reloaded and the traffic after the reset is compared bit
+                                        for bit
    ``test=backpressure``                ``res_ready`` held low for thousands of cycles until         R1
                                         entries, queue and banks are full and ``smp_ready`` stalls,
                                         gaps of 2,500 to 4,000 cycles in ``smp_valid`` (one inside
@@ -359,7 +360,11 @@ for a read and a write cut at each phase, a lone AW and a lone W, reads and
 writes offered after A0 and after A1 with ``rst_n`` low for one to ten
 ``clk`` periods and a sweep of the fall over six ``clk`` intervals before the
 acceptance, a one-period ``rst_n`` pulse with a write of ``NOISE_THR`` taken
-at A1 (answered SLVERR, the register keeping its reset value), the rule
+at A1 (answered SLVERR, the register keeping its reset value), a read of
+``ID`` and a write of ``NOISE_THR`` offered in the first ``axi_clk`` cycle
+after one-period pulses that fall 0.7, 2.5, 4.3 and 6.1 ns after A0 and end
+before A1 (taken at A2, held over the register reset, answered OKAY two
+edges after the readies rise, the write kept), the rule
 that no write answered OKAY after the fall is undone, ``rst_n`` pulses
 around a write, back-to-back accesses across a reset, ``axi_rst_n`` at each
 step of a request, both resets together and a few ns apart in either order,
