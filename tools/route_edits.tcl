@@ -27,3 +27,17 @@ proc sinks_edits_end {} {
   extract_parasitics -for_timing -ext_model_file $::eco_rules
   puts "route_sinks: wiring faults [check_wiring]"
 }
+
+# The named edits of flow/route_last.tcl are placed and routed alone, with
+# no repair after them.
+proc last_edits_begin {} {
+  follow_edits
+}
+
+proc last_edits_end {} {
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $::eco_rules]]
+  puts "route_last: after placement and routing: $result"
+  global_route -end_incremental
+  extract_parasitics -for_timing -ext_model_file $::eco_rules
+  puts "route_last: wiring faults [check_wiring]"
+}
