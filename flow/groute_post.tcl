@@ -48,6 +48,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_setup.rpt
 
+# flops that the repairs took over the clone limit
+source [file join $flow_dir groute_sinks.tcl]
+
 unset_case_analysis [get_ports scan_en]
 check_placement -verbose
 

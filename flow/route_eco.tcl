@@ -36,6 +36,9 @@ if {[catch {source $::env(LAYOUT_ECO_TCL)} message]} {
 # flops that the repair took over the sink limit
 source [file join [file dirname [info script]] route_sinks.tcl]
 
+# last setup misses of the sign-off extraction, by name
+source [file join [file dirname [info script]] route_last.tcl]
+
 # A net that shares its name with an instance makes the written netlist
 # unreadable to the sign-off's synthesis ("Failed to detect width for
 # identifier"): the cloning step names each clone and its copies' nets after

@@ -8,6 +8,7 @@
 # which takes the half of its leaves farther from it, and the layout tool
 # places and routes the edit (LAYOUT_EDITS_TCL).
 source [file join [file dirname [info script]] clone_procs.tcl]
+source [file join [file dirname [info script]] sinks_procs.tcl]
 if {![info exists ::env(LAYOUT_EDITS_TCL)]} {
   error "route_sinks: no placement and routing of edits for this layout tool (LAYOUT_EDITS_TCL)"
 }
@@ -26,52 +27,6 @@ foreach entry [clone_sink_counts $block] {
   lappend over $entry
 }
 puts "route_sinks: [llength $over] flops over $sink_limit sinks"
-
-# Input loads of a net
-proc sinks_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# Nearest net matching pattern with room for one more load, or ""
-proc sinks_nearest_net {block pattern x y limit} {
-  set best ""
-  set best_distance 0
-  foreach net [$block getNets] {
-    if {![string match $pattern [$net getName]] || [sinks_loads $net] >= $limit} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [clone_center [$driver getInst]] driver_x driver_y
-    set distance [clone_distance $driver_x $driver_y $x $y]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-# Moves a pin to another net, past a dont_touch mark on either
-proc sinks_move {iterm net} {
-  set old [$iterm getNet]
-  set old_kept [expr {$old ne "NULL" && [$old isDoNotTouch]}]
-  set new_kept [$net isDoNotTouch]
-  if {$old_kept} { $old setDoNotTouch 0 }
-  $net setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  if {$old_kept} { $old setDoNotTouch 1 }
-  $net setDoNotTouch $new_kept
-}
 
 if {[llength $over]} {
   set start_insts [dict create]
@@ -131,58 +86,7 @@ if {[llength $over]} {
     }
   }
 
-  # Each new flop's SCE, clock and reset take the nearest leaf of their
-  # trees with room under the kit's fanout limit, and a tied input a tie
-  # cell of its own where the tie net is full.
-  foreach pin $enables {
-    lassign [clone_center [$pin getInst]] x y
-    set net [sinks_nearest_net $block scan_en_*L1_* $x $y $fanout_limit]
-    if {$net eq ""} {
-      error "route_sinks: no scan_en leaf with room for [[$pin getInst] getName]"
-    }
-    sinks_move $pin $net
-  }
-  set ties 0
-  foreach inst $new_insts {
-    if {![clone_is_flop $inst]} {
-      continue
-    }
-    lassign [clone_center $inst] x y
-    set clock_pin [$inst findITerm CLK]
-    set root [lindex [split [[$clock_pin getNet] getName] _] end]
-    if {[sinks_loads [$clock_pin getNet]] > $fanout_limit} {
-      set net [sinks_nearest_net $block "clknet_leaf_*_$root" $x $y $fanout_limit]
-      if {$net eq ""} {
-        error "route_sinks: no leaf of $root with room for [$inst getName]"
-      }
-      sinks_move $clock_pin $net
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [sinks_loads $net] <= $fanout_limit} {
-        continue
-      }
-      if {[regexp {^(.*_L1)_[0-9]+$} [$net getName] -> tree]} {
-        set leaf [sinks_nearest_net $block "${tree}_*" $x $y $fanout_limit]
-        if {$leaf eq ""} {
-          error "route_sinks: no leaf of $tree with room for [$inst getName]"
-        }
-        sinks_move $iterm $leaf
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      set tie [odb::dbInst_create $block [[$driver getInst] getMaster] "[$inst getName]_tie"]
-      set tie_net [odb::dbNet_create $block "[$inst getName]_tie_net"]
-      clone_place $tie $x $y
-      [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
-      sinks_move $iterm $tie_net
-      lappend new_insts $tie
-      incr ties
-    }
-  }
+  set ties [sinks_attach $block $enables new_insts $fanout_limit]
   global_connect
   puts "route_sinks: [llength $new_insts] new cells, $::clone_copies buffers and inverters copied,\
 $::clone_dropped left idle and removed, $ties tie cells"

@@ -34,9 +34,10 @@ FLOORPLAN_INPUTS := $(LAYOUT_TOOL_INPUTS) $(FLOW_SDC) flow/config.mk \
 PLACE_INPUTS     := $(FLOORPLAN_INPUTS) flow/pins.tcl flow/scan_hold.tcl flow/release.tcl flow/clone.tcl flow/clone_procs.tcl \
                     flow/scan_stitch.tcl flow/reset_tree.tcl flow/place_repair.tcl flow/channels.tcl flow/timing.tcl
 CTS_INPUTS       := tools/flow.mk flow/cts_post.tcl flow/channel_clock.tcl flow/clock_taps.tcl flow/clock_lib.tcl
-GROUTE_INPUTS    := flow/route_layers.tcl flow/clock_routes.tcl tools/clock_routes.tcl flow/groute_post.tcl
+GROUTE_INPUTS    := flow/route_layers.tcl flow/clock_routes.tcl tools/clock_routes.tcl flow/groute_post.tcl \
+                    flow/groute_sinks.tcl flow/sinks_procs.tcl flow/clone_procs.tcl
 ROUTE_INPUTS     := flow/route_fill.tcl flow/route_eco.tcl flow/clock_eco.tcl flow/clock_lib.tcl tools/eco.tcl \
-                    flow/route_sinks.tcl flow/clone_procs.tcl tools/route_edits.tcl
+                    flow/route_sinks.tcl flow/sinks_procs.tcl flow/clone_procs.tcl flow/route_last.tcl tools/route_edits.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
