@@ -77,7 +77,8 @@ clock-report-final: route
 retimed-check: route
 	cd scripts && python3 retimed_registers.py $(FLOW_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt \
 	  --limit 22 --group 18 --broadcast 64 --broadcast-group 16 \
-	  --clone-log $(FLOW_LOGS)/3_3_place_gp.log --eco-log $(FLOW_LOGS)/5_2_route.log \
+	  --clone-log $(FLOW_LOGS)/3_3_place_gp.log --groute-log $(FLOW_LOGS)/5_1_grt.log \
+	  --eco-log $(FLOW_LOGS)/5_2_route.log \
 	  --config $(ROOT)/$(SIGNOFF_CONFIG) --toml $(FLOW_DIR)/retimed.toml
 
 # the proof of the routed netlist, or its listed miss

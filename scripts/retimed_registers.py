@@ -249,6 +249,21 @@ def read_eco_log(path):
     return flops
 
 
+def read_groute_log(path):
+    """Flops that the global route stage's sink step cloned, as RTL register bits."""
+    flops = set()
+    found = False
+    for line in open(path, errors="replace"):
+        match = re.match(r"groute_sinks: (\S+), (\d+) sinks, (\d+) clone", line)
+        if match:
+            flops.add(register_of(match.group(1)))
+        if re.match(r"groute_sinks: largest sink count \d+ before, \d+ after", line):
+            found = True
+    if not found:
+        raise SystemExit(f"FAIL: no report of the sink step on the global routes in {path}")
+    return flops
+
+
 def read_clone_log(path):
     """Flops named in the cloning step's report lines, as RTL register bits."""
     flops = set()
@@ -280,6 +295,7 @@ def main():
     parser.add_argument("--rounds", type=int, default=8, help="max_rounds of the cloning step")
     parser.add_argument("--broadcast", type=int, help="broadcast of the cloning step: flops over it take broadcast_group")
     parser.add_argument("--broadcast-group", type=int, default=16, help="broadcast_group of the cloning step")
+    parser.add_argument("--groute-log", help="log of the global route stage, whose clones must be covered too")
     parser.add_argument("--eco-log", help="log of the route stage, whose sink ECO clones must be covered too")
     parser.add_argument("--toml", help="write the [[retimed]] entries here")
     parser.add_argument("--config", help="sign-off configuration whose [[retimed]] entries must cover the clone log")
@@ -322,6 +338,17 @@ def main():
     failed = False
     if options.clone_log:
         logged, (flop_count, clone_count) = read_clone_log(options.clone_log)
+        if options.groute_log:
+            late = read_groute_log(options.groute_log)
+            print(f"global route clones     {len(late)} registers, {len(late - selected)} not cloned at placement")
+            if late - selected:
+                entries.append(toml_entry(compress(late - selected, every),
+                                          "The repairs of placement, clock tree and global routes rebuild logic "
+                                          f"behind some flops, and the step on the global routes clones each flop "
+                                          f"that they took over {options.limit} sinks. These registers follow the "
+                                          "global route log of this layout."))
+                selected |= late
+            logged |= late
         if options.eco_log:
             eco = read_eco_log(options.eco_log)
             print(f"routed sink ECO         {len(eco)} registers, {len(eco - selected)} not cloned at placement")

@@ -54,21 +54,23 @@ reason = "the scan chains are stitched by the flow after the first global placem
 # ----------------------------------------------------------------------------
 
 # The flop cloning step of the placement copies every flop that drives over
-# 22 sinks after scan stitching, and the routed database's sink ECO any flop
+# 22 sinks after scan stitching, the step on the global routes any flop that
+# the repairs took over 22 since, and the routed database's sink ECO any flop
 # that the routed repair took over 24. The entries before slot_busy's are
 # written by scripts/retimed_registers.py by that rule, from the
-# synthesized netlist, the scan chain order of the placement and the route
-# log. 'make retimed-check' fails when a layout clones a register that they
+# synthesized netlist, the scan chain order of the placement and the global
+# route and route logs. 'make retimed-check' fails when a layout clones a register that they
 # leave out. The equivalence checker proves the clones (equiv-final).
 
 [[retimed]]
 registers = [
-  "gen_lane[0].u_lane.s05_sfd[21]",
-  "gen_lane[1].u_lane.s05_sfd[17]",
+  "gen_lane[0].u_lane.issue_slot[0]",
+  "gen_lane[0].u_lane.s05_sfd[17]",
+  "gen_lane[0].u_lane.s20_keep",
+  "gen_lane[1].u_lane.s09_numb_negative",
   "gen_lane[*].u_lane.bus_even",
   "gen_lane[*].u_lane.bus_odd",
   "gen_lane[*].u_lane.done_valid",
-  "gen_lane[*].u_lane.issue_slot[0]",
   "gen_lane[*].u_lane.issue_store_select",
   "gen_lane[*].u_lane.issue_word_select",
   "gen_lane[*].u_lane.s02_in_range",
@@ -78,7 +80,6 @@ registers = [
   "gen_lane[*].u_lane.s03_sample[13]",
   "gen_lane[*].u_lane.s04_first",
   "gen_lane[*].u_lane.s05_last",
-  "gen_lane[*].u_lane.s05_sfd[19]",
   "gen_lane[*].u_lane.s06_det_low[34]",
   "gen_lane[*].u_lane.s06_det_upper",
   "gen_lane[*].u_lane.s06_numa_low[34]",
@@ -91,22 +92,19 @@ registers = [
   "gen_lane[*].u_lane.s08_last",
   "gen_lane[*].u_lane.s09_only_zero",
   "gen_lane[*].u_lane.s19_last",
-  "gen_lane[*].u_lane.s20_keep",
   "gen_lane[*].u_lane.s20_slot[0]",
   "gen_lane[*].u_lane.square_first",
   "gen_lane[*].u_lane.square_valid",
   "gen_lane[*].u_lane.u_chi.one_done",
-  "u_cfd.div_negative",
-  "u_cfd.found_q",
   "u_cfd.mux_chan[0]",
   "u_cfd.peak_q",
   "u_cfd.pls_amp_only",
   "u_cfd.pls_chan",
   "u_cfd.pls_first_cell",
   "u_cfd.pls_no_cross",
+  "u_cfd.pls_paired",
   "u_cfd.pls_start",
   "u_cfd.pls_tag",
-  "u_cfd.rise_q[1]",
   "u_cfd.short_q",
   "u_cfd.step_q[0]",
   "u_cfd.threshold_q[1]",
@@ -122,18 +120,18 @@ registers = [
   "u_cfd.threshold_q[11]",
   "u_cfd.threshold_q[12]",
   "u_cfd.threshold_q[13]",
+  "u_cfd.u_divider.busy",
   "u_ingress.cal_chan_q[0]",
   "u_ingress.drain_bank",
-  "u_ingress.s2_offset[3]",
   "u_ingress.s2_offset[5]",
+  "u_ingress.s2_offset[7]",
   "u_ingress.s2_offset[9]",
   "u_ingress.s2_offset[11]",
   "u_ingress.s2_offset[13]",
   "u_ingress.s3_sum_load",
   "u_pairing.report_data",
   "u_pairing.report_end",
-  "u_pairing.report_entry[0]",
-  "u_pairing.report_entry[1]",
+  "u_pairing.report_entry",
   "u_pairing.sum_diff",
   "u_queue.rsv_valid_q",
 ]
@@ -141,20 +139,37 @@ reason = "After scan stitching the layout clones each flop that drives over 22 s
 
 [[retimed]]
 registers = [
-  "gen_lane[0].u_lane.s05_sfd[18]",
-  "gen_lane[0].u_lane.s06_nff[13]",
-  "gen_lane[0].u_lane.s07_nyf[2]",
-  "gen_lane[0].u_lane.s08_only_remainder[2]",
-  "gen_lane[0].u_lane.u_chi.one_left[1]",
-  "gen_lane[1].u_lane.s05_sfd[15]",
-  "gen_lane[1].u_lane.s07_det[2]",
-  "gen_lane[1].u_lane.u_chi.one_yy[10]",
-  "u_cfd.pls_time[18]",
-  "u_ingress.g_chan[2].u_channel.word_bank0[3]",
-  "u_ingress.u_bank0.g_word[13].word_q[63]",
-  "u_queue.desc_amp_only[8]",
+  "gen_lane[0].lane_chi_thr[0]",
+  "gen_lane[0].u_lane.s05_sdd[21]",
+  "gen_lane[0].u_lane.s05_sfd[26]",
+  "gen_lane[0].u_lane.s09_divide_b.divisor3[2]",
+  "gen_lane[1].u_lane.s05_sff[21]",
+  "gen_lane[1].u_lane.s05_syd[12]",
+  "gen_lane[1].u_lane.s06_ndd[12]",
+  "gen_lane[1].u_lane.s08_numa_remainder[26]",
+  "gen_lane[1].u_lane.s28_t0[0][11]",
+  "u_cfd.pls_time[162]",
+  "u_ingress.cal_data_q[8]",
+  "u_queue.write_even[0]",
+  "u_queue.write_even[1]",
 ]
 reason = "The clones of a flop load the scan output of the flop before it in the chain, which takes that flop over 22 sinks in a later round. These registers follow the chain order of this layout."
+
+[[retimed]]
+registers = [
+  "gen_lane[0].u_lane.s05_sfd[18]",
+  "gen_lane[0].u_lane.s05_sfd[20]",
+  "gen_lane[0].u_lane.s06_nfd[12]",
+  "gen_lane[0].u_lane.s06_nfd[13]",
+  "gen_lane[0].u_lane.s20_b_negative",
+  "gen_lane[1].u_lane.s05_sdd[17]",
+  "gen_lane[1].u_lane.s05_sfd[16]",
+  "gen_lane[1].u_lane.s05_sfd[17]",
+  "gen_lane[1].u_lane.s20_keep",
+  "gen_lane[*].u_lane.s05_sfd[19]",
+  "gen_lane[*].u_lane.s05_sfd[21]",
+]
+reason = "The repairs of placement, clock tree and global routes rebuild logic behind some flops, and the step on the global routes clones each flop that they took over 22 sinks. These registers follow the global route log of this layout."
 
 [[retimed]]
 registers = ["gen_lane[*].u_lane.slot_busy"]
