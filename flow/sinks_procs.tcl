@@ -48,15 +48,28 @@ proc sinks_move {iterm net} {
   $net setDoNotTouch $new_kept
 }
 
-# A leaf of a buffer tree whose driver stands more than this far away (um)
-# is not taken: in run R43 clones that had taken far clock leaves saw clock
-# slews of 245 ps at the typical corner, against 150.
+# A reset leaf whose driver stands more than this far away (um) is not
+# taken, and a clock leaf that far gets a stronger driver: in run R43 clones
+# that had taken far clock leaves saw clock slews of 245 ps at the typical
+# corner, against 150.
 set ::sinks_reach 100.0
 
 proc sinks_far {net x y} {
   lassign [clone_center [[$net getFirstOutput] getInst]] net_x net_y
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   expr {[clone_distance $net_x $net_y $x $y] > $::sinks_reach * $units}
+}
+
+# The driver of a clock leaf that takes a far clone becomes a buf_16, so
+# that the longer wire keeps the clock's slew under its limit. New branches
+# would load the levels above and move the other leaves' clocks.
+proc sinks_strengthen {net} {
+  set cell [[$net getFirstOutput] getInst]
+  set master [[$cell getMaster] getName]
+  if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master]} {
+    $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    puts "sinks: [$cell getName] from $master to sg13g2_buf_16 for a far clone on [$net getName]"
+  }
 }
 
 # A new branch of the tree above net, down to a leaf at x, y: from the first
@@ -133,11 +146,11 @@ proc sinks_attach {block enables new_name fanout_limit} {
     set root [lindex [split [[$clock_pin getNet] getName] _] end]
     if {[sinks_loads [$clock_pin getNet]] > $fanout_limit} {
       set net [sinks_nearest_net $block "clknet_leaf_*_$root" $x $y $fanout_limit]
-      if {$net ne "" && [sinks_far $net $x $y]} {
-        set net ""
-      }
       if {$net eq ""} {
-        set net [sinks_branch $block [$clock_pin getNet] $x $y $fanout_limit new_list]
+        error "sinks: no leaf of $root with room for [$inst getName]"
+      }
+      if {[sinks_far $net $x $y]} {
+        sinks_strengthen $net
       }
       sinks_move $clock_pin $net
     }
