@@ -126,9 +126,11 @@ figures in the pending list of sign-off.
                   450 um from their D logic (-0.15 ns)                  stands halfway between its flop and its sinks
                                                                         (R12)
    L13  R11, R17  The repairs cloned gates behind flops and rebuilt     No gate cloning in the repairs (R12); flops over    sinks-per-flop check of the routed netlist,
-        R35       logic, which took flop outputs back over 24 sinks     22 sinks cloned in groups of 18, 16 over 64 sinks   largest 24 with 1,767 clones (R38)
-                  (25 to 32 in R17; three lane flops at 25 and 26 in    (R38); a sink ECO on the routed database for any
-                  R35, by the routed repair)                            flop still over 24 (R38)
+        R35, R40  logic, which took flop outputs back over 24 sinks     22 sinks cloned in groups of 18, 16 over 64 sinks   largest 22 with 1,765 clones at placement
+                  (25 to 32 in R17; three lane flops at 25 and 26 in    (R38), and again on the global routes (R42); a      and 22 flops cloned on the global routes
+                  R35, by the routed repair; eleven lane flops at 25    sink ECO on the routed database for any flop still  (R43)
+                  to 33 in R40, by the repairs up to the global         over 24 (R38)
+                  routes)
    L14  R13, R35  The repairs and clones took the lane regions to       Multiplier bands sized for 75% of their blockage,   floorplan check, in CI; lane regions 68.8% and
                   70.6% and the multiplier bands to 56.3%, over their   pairing column at its plain share (R14); bands for  68.4% (R38)
                   limits (R13); the lane regions stood at 70.7% and     78% (R38)

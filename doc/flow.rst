@@ -110,10 +110,12 @@ names are given below in the order they run.
                                                         SDC read again, setup and hold repair, report
    ``PRE_GLOBAL_ROUTE``    ``flow/route_layers.tcl``    signal layers and their capacity, calibration channels' blockages
                                                         made soft
-   ``POST_GLOBAL_ROUTE``   ``flow/groute_post.tcl``     report on the global routes
+   ``POST_GLOBAL_ROUTE``   ``flow/groute_post.tcl``     repairs, flops over 22 sinks cloned
+                                                        (``flow/groute_sinks.tcl``), report on the global routes
    ``PRE_DETAIL_ROUTE``    ``flow/route_fill.tcl``      fill cells, router rounds
    ``POST_DETAIL_ROUTE``   ``flow/route_eco.tcl``       routed timing repair (``tools/eco.tcl``), sink ECO
-                                                        (``flow/route_sinks.tcl``), report
+                                                        (``flow/route_sinks.tcl``), named edits
+                                                        (``flow/route_last.tcl``), report
    ======================  ===========================  ===============================================================
 
 The technology LEF is the ORFS platform's, as sign-off reads the layout
@@ -394,22 +396,24 @@ chains only under a clone's name, and only when every input comes from the
 same source as its flop's. The repairs clone no gates
 (``SKIP_GATE_CLONING``), as a gate cloned behind a flop adds to its sinks.
 
-.. table:: Flop cloning (run R38)
+.. table:: Flop cloning (run R43)
 
    ==========================================  ===============
    Figure                                      Value
    ==========================================  ===============
-   Flops cloned                                452
-   Clones                                      1,767
-   Buffers and inverters copied                23,786
-   Buffers and inverters left idle, removed    1,894
-   Largest sink count before, after            7,760, 22
+   Flops cloned                                449
+   Clones                                      1,765
+   Buffers and inverters copied                20,731
+   Buffers and inverters left idle, removed    1,674
+   Largest sink count before, after            7,761, 22
    ==========================================  ===============
 
-The routed repair rebuilds cones of logic behind late flops after this step,
-which took three lane flops of run R35 to 25 and 26 sinks. A sink ECO on the
-routed database follows the repair (``flow/route_sinks.tcl``, section 10)
-and clones any flop still over 24.
+The repairs of placement, clock tree and global routes rebuild cones of
+logic behind late flops after this step, which took eleven lane flops of
+run R40 to 25 to 33 sinks at the global routes. A second pass on the global
+routes clones any flop over 22 again (``flow/groute_sinks.tcl``, section
+10), and a sink ECO on the routed database follows the routed repair
+(``flow/route_sinks.tcl``) and clones any flop still over 24.
 
 6.2 Reset tree
 --------------
@@ -608,6 +612,22 @@ trees, and this repair took the worst end of run R19 from -2.44 to
 placement, is released to the slew repair here, since one leaf of run R21
 reached clock gates 1.6 mm away.
 
+After that repair, ``flow/groute_sinks.tcl`` counts every flop's sinks as
+the cloning step does and clones each flop over 22 into halves, in rounds
+until none is over, with the procedures of the cloning step. A clone's SCE
+takes the nearest ``scan_en`` leaf with room under the fanout limit of 8,
+and its reset the nearest leaf of its tree with room within 100 um. Every
+leaf of the reset trees holds 8 loads, so a clone's reset mostly takes a new
+branch of the tree from the first level above with room, one copy of the
+tree's buffer a level (``flow/sinks_procs.tcl``): in run R41 the only leaves
+with room stood up to 650 um away and the clones missed recovery by 0.79
+ns. A clone's clock takes the nearest clock leaf with room, and where that
+leaf's driver stands over 100 um away the driver becomes a ``buf_16``: in
+run R43 clones on far clock leaves had clock slews of 245 ps against 150,
+and in run R44 new clock branches loaded the levels above and cost 0.2 ns
+of setup. The clones' paths are then repaired for setup without rebuilding
+logic, which would add sinks again, and routed.
+
 Fill cells are placed ahead of detailed routing (``flow/route_fill.tcl``),
 as they then come out clean. They are fill cells alone, because decap cells
 break rule M1.b next to some cells. The detailed router's rounds end at 24:
@@ -655,7 +675,17 @@ full. Every other cell and net is marked dont_touch, slew and fanout are
 repaired on the new nets, and the layout tool places and routes the edit
 and repairs the new cells' timing without rebuilding logic
 (``tools/route_edits.tcl``). On run R36's routed database it cloned the
-three flops over the limit in one pass; runs R38 and R39 had none.
+three flops over the limit in one pass; run R40 had eleven, and setup fell
+by 0.28 ns with its edits, which the step on the global routes now spares.
+Runs R38, R39, R42 and R43 had none.
+
+Last, ``flow/route_last.tcl`` applies edits by name that the sign-off
+extraction asked for on the layout of the release, each given with the
+master that the layout has and the new one, and the layout tool places and
+routes them alone. In run R43 it upsizes the buffer before
+``u_ingress.s1_offset[12]`` to ``buf_8``: that buffer drove 276 fF at a slew
+of 0.45 ns, and the end missed setup by 1.7 ps at sign-off in run R42. A
+cell that is missing or has another master is reported and left.
 
 ``scripts/congestion_map.py`` draws the overflow of the global routes from
 the congestion report over the die and the SRAMs, from yellow at one track

@@ -269,10 +269,11 @@ A reset of one domain alone has the effects listed below.
    ``rst_n``      datapath reset two ``clk`` edges      ``smp_ready`` and ``res_valid`` low within
                   after the fall; configuration and     3.5 ns, no sample or result transfer after
                   counters reset once the AXI port is   that, the AXI readies low after the second
-                  closed and idle (9 ``clk`` edges      ``axi_clk`` edge, an access taken before that
-                  after the fall with an idle front     and not yet executed answered SLVERR, a
-                  end); calibration and template        result can be cut after its first beat
-                  memories no longer valid
+                  closed and idle (9 ``clk`` edges      ``axi_clk`` edge, a request issued to the
+                  after the fall with an idle front     registers at the first or second edge answered
+                  end); calibration and template        SLVERR, a transfer still held after that served
+                  memories no longer valid              once the reset has ended, a result can be cut
+                                                        after its first beat
    ``axi_rst_n``  AXI front end cleared                 no AXI response while it is low, a request
                                                         already passed completes and its answer is
                                                         discarded, datapath and configuration kept
@@ -292,6 +293,18 @@ The rules below apply once a reset is released.
   edge after ``rst_n`` is released, by the phase of the release (up to the
   fifteenth after a pulse shorter than the reset sequence), and on the
   fourth after ``axi_rst_n``. A master needs only to wait for the readies.
+  A transfer that the readies took before they fell is held over the
+  reset and answered once it has ended; the ready of its channel rises
+  when it is issued.
+- Known fault, open: after an ``axi_rst_n`` reset the readies reopen one
+  ``axi_clk`` edge before the front end reports itself busy to the ``clk``
+  domain, which sees that two ``clk`` edges later. A ``rst_n`` fall in that
+  gap, or up to two ``axi_clk`` edges before the readies reopen, can reset
+  the registers while the port is open, so that a transfer is accepted
+  with the registers in reset or a request is refused SLVERR (design
+  review, finding H1). The chip should not assert ``rst_n`` from the
+  release of ``axi_rst_n`` until three ``axi_clk`` periods after the AXI
+  readies have risen.
 - After ``rst_n``, ``CTRL.enable`` is 0 and ``smp_ready`` stays low until
   software sets it.
 - After ``rst_n``, software must write all 2,048 calibration words and all

@@ -32,6 +32,8 @@ reject. The table gives the input and what the check printed.
    ``scripts/retimed_registers.py``  R38's route log with an ECO clone of                          1 cloned register not covered, exit 1; a log
    (``--eco-log``)                   ``gen_lane[0].u_lane.s05_sdd[17]`` added, which no            without the ECO's report stops, exit 1
                                      ``[[retimed]]`` entry names                                   (``evidence/retimed_check_eco_log.txt``)
+   ``scripts/retimed_registers.py``  R42's route log given as the global route log, which lacks    the step's report is missing, exit 1
+   (``--groute-log``)                the report of the clone step on the global routes             (``evidence/retimed_check_groute_log.txt``)
    ``scripts/sinks_per_flop.py``     netlist with one queue flop reaching 30 inputs through        1 miss, exit 1
                                      buffers (``tests/cases/sinks/fanout30.v``)                    (``evidence/sinks_check_fanout30.txt``)
    model tests                       copies of the model with the remainder term dropped, the      every copy fails at least one test
