@@ -107,8 +107,13 @@ module stx_tb;
   // reach some of its flops under their minimum pulse width.
   real         min_pulse_ns = 0.0;
   int unsigned pulses_left_out = 0;
+  bit          delayed = 0;
 
-  initial void'($value$plusargs("min_reset_pulse_ns=%f", min_pulse_ns));
+  // A shortest pulse is given for the routed netlist with its delays.
+  initial begin
+    void'($value$plusargs("min_reset_pulse_ns=%f", min_pulse_ns));
+    delayed = min_pulse_ns > 0.0;
+  end
 
   // axi_clk toggles in the same step as every clk rise, so both rising edges
   // fall in one time step and neither domain sees the other's edge first.
@@ -1701,13 +1706,17 @@ module stx_tb;
     wait_readies(what);
     axi_lock = 0;
     read_value(NOISE_THR, value);
+    // With the routed netlist's delays the fall can reach the front end
+    // before the clock's first edge after it, which then counts as A1 there:
+    // the write is then still held after A2 and is run after the reset.
     if (after(aw_edge, fall_edge) != 1 || w_edge != aw_edge)
       fail($sformatf("%s: write taken at A%0d", what, after(aw_edge, fall_edge)));
-    if (!ok || resp !== SLVERR)
+    if (!ok || (resp !== SLVERR && !(delayed && resp === OKAY)))
       fail($sformatf("%s: write taken at A1 answered %b (ok %0d), expected SLVERR", what, resp,
                      ok));
-    if (value !== 32'h0)
-      fail($sformatf("%s: NOISE_THR %h after reopening, expected its reset value", what, value));
+    if (value !== (resp === OKAY ? 32'h0ABC : 32'h0))
+      fail($sformatf("%s: NOISE_THR %h after reopening with the write answered %b", what, value,
+                     resp));
     $display("reset case: %s: write taken at A%0d, answered %s at A%0d, readies high %0d edges after release",
              what, after(aw_edge, fall_edge), resp === OKAY ? "OKAY" : "SLVERR",
              after(b_edge, fall_edge), after(readies_high_edge, release_edge));
@@ -1726,6 +1735,7 @@ module stx_tb;
     bit          ok;
     int unsigned answer_edge;
     int unsigned taken;
+    bit          held;
     string       what = $sformatf("%s offered in the first axi_clk cycle after rst_n low one clk period from %0.1f ns after A0",
                                   write ? "write" : "read", fall_ns);
 
@@ -1752,14 +1762,21 @@ module stx_tb;
     wait_readies(what);
     axi_lock = 0;
     read_value(NOISE_THR, value);
-    if (after(taken, fall_edge) != 2 || (write && w_edge != aw_edge))
+    // With the routed netlist's delays a fall just after A0 can reach the
+    // front end before the clock's edge A0 there, so that its readies close
+    // an edge earlier and the access waits for them instead.
+    held = after(taken, fall_edge) == 2;
+    if (!(held || delayed && after(taken, readies_high_edge) == 1) || (write && w_edge != aw_edge))
       fail($sformatf("%s: taken at A%0d", what, after(taken, fall_edge)));
     if (!ok || resp !== OKAY || (!write && data !== id_value))
       fail($sformatf("%s: answered %b %h (ok %0d), expected OKAY%s", what, resp, data, ok,
                      write ? "" : $sformatf(" with %h", id_value)));
-    else if (after(answer_edge, readies_high_edge) != HELD_ANSWER_EDGES)
+    else if (held && after(answer_edge, readies_high_edge) != HELD_ANSWER_EDGES)
       fail($sformatf("%s: answered %0d edges after the readies rose, expected %0d", what,
                      after(answer_edge, readies_high_edge), HELD_ANSWER_EDGES));
+    else if (!held && after(answer_edge, taken) != ANSWER_EDGES)
+      fail($sformatf("%s: answered %0d edges after it was taken, expected %0d", what,
+                     after(answer_edge, taken), ANSWER_EDGES));
     if (value !== (write ? 32'h0ABC : 32'h0))
       fail($sformatf("%s: NOISE_THR %h after it", what, value));
     $display("reset case: %s: taken at A%0d, answered %s at A%0d, readies high %0d edges after release",
