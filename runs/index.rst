@@ -64,16 +64,23 @@ extracted layout (setup at the slow corner, hold at the fast one).
    R37    scan leaves, hold 0.05 ns    routed       +0.010    0           met       973       0      3,158,504       ``r37_area_and_sinks.rst``
    R38    clones by 18, bands, sinks   routed       +0.200    0           met       626       0      3,110,936       ``r37_area_and_sinks.rst``
    R39    R38, SRAM hold margin        routed       +0.015    0           met       682       0      3,116,624       ``r37_area_and_sinks.rst``
+   R40    held transfers (RTL)         routed       -         -           -         725       0      -               ``r40_held_transfers.rst``
+   R41    clones on the global routes  global rt.   -         -           -         -         -      -               ``r40_held_transfers.rst``
+   R42    R41, reset branches, repair  routed       -0.002    -0.002      +0.041    642       0      -               ``r40_held_transfers.rst``
+   R43    R42, buffer upsized by name  routed       +0.006    0           +0.041    642       0      -               ``r40_held_transfers.rst``
+   R44    R43, clock branches          routed       -         -           -         716       0      -               ``r40_held_transfers.rst``
+   R45    R43, far clock leaves buf16  routed       +0.027    0           +0.043    623       0      3,099,295       ``r40_held_transfers.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 From R27 on, overflow is counted against the cuts of 0.30, 0.10, 0.05 and
 0.05 on Metal2 to Metal5 (0.65, 0.45, 0.15 and 0.15 before). R30 is the
 layout of the closure pass of release 1.0, R35 that of release 1.2 (R36
-is its rebuild on a replacement machine, with the same figures), and R38
-that of release 1.3.
+is its rebuild on a replacement machine, with the same figures), R38
+that of release 1.3 and R45 that of release 1.4. R40 and R44 were judged
+by the layout tool's routed timing alone, and R41 at the global routes.
 
 ``signoff.csv`` holds the main figures of the sign-off command's whole runs
-on R38 (rows ``stx_top``) and on R32 (rows ``stx_top_eco1``); the command
+on R45 (rows ``stx_top``) and on R32 (rows ``stx_top_eco1``); the command
 wrote them (``signoff run signoff/stx_top.toml --record``, through ``make
 signoff SIGNOFF_FLAGS=--record``, and the same for
 ``signoff/stx_top_eco1.toml`` at release 1.1) for its record check, which
