@@ -15,11 +15,12 @@ and one supply domain. The flow writes its final DEF, its GDS merged with
 the SRAMs' GDS and its routed netlist, and the hand-off views of section 9
 are written from them.
 
-This datasheet is that of release 1.3, the routed layout R38, made by the
-whole flow from the RTL of release 1.2. Every figure names the run that
+This datasheet is that of release 1.4, the routed layout R45, made by the
+whole flow from the RTL of release 1.4. Every figure names the run that
 made it. Tables marked R30 (pins, supply pins) were read from R30's final
-DEF; R38 is built by the same pin and grid scripts on the same outline, and
-those tables were not read again from it for this release.
+DEF; R45 is built by the same pin and grid scripts on the same outline, and
+those tables were not read again from it. Tables marked R38 (mean clock
+arrival, scan chains) were not measured again on R45.
 
 The block uses the layers below. The SRAMs block Metal1 to Metal4 over
 their whole area.
@@ -130,10 +131,10 @@ below.
 .. table:: Clocks
 
    ==============  ==================  ===========  ===============  ========================
-   Clock           Period              Constraints  Registers (R38)  Tree buffers (R38)
+   Clock           Period              Constraints  Registers (R45)  Tree buffers (R45)
    ==============  ==================  ===========  ===============  ========================
-   ``clk``         6.667 ns (150 MHz)  6.666 ns     27,382           5,298
-   ``axi_clk``     13.333 ns (75 MHz)  13.332 ns    173              40, with the delay chain
+   ``clk``         6.667 ns (150 MHz)  6.666 ns     27,404           5,076
+   ``axi_clk``     13.333 ns (75 MHz)  13.332 ns    170              46, with the delay chain
    both, in shift  40 ns (25 MHz)      40 ns
    ==============  ==================  ===========  ===============  ========================
 
@@ -152,27 +153,27 @@ pins is the worst slack of the paths between the domains, in the direction
 that the offset takes from. A late ``axi_clk`` edge takes from the hold
 slack of ``clk`` to ``axi_clk`` and from the setup slack of ``axi_clk`` to
 ``clk``, and an early one from the other two. The table below gives these
-slacks of R38, with the sign-off extraction at each corner, the 0.2 ns and
+slacks of R45, with the sign-off extraction at each corner, the 0.2 ns and
 0.05 ns of uncertainty already taken, and the offset that they allow. The
 worst hold path from ``clk`` ends at the AXI read data registers
 (``ack_rdata`` into ``s_axi_rdata``), and the worst setup path from
 ``axi_clk`` ends at the registers of ``stx_regs``.
 
-.. table:: Slack between the clocks and the allowed offset (R38, make clock-offset)
+.. table:: Slack between the clocks and the allowed offset (R45, make clock-offset)
 
    ===================  ==============  =============  ==============  =============  =============  ==============
    Corner               ``clk`` to      ``clk`` to     ``axi_clk`` to  ``axi_clk``    ``axi_clk``    ``axi_clk``
                         ``axi_clk``,    ``axi_clk``,   ``clk``,        to ``clk``,    may lag        may lead
                         setup           hold           setup           hold           ``clk`` by     ``clk`` by
    ===================  ==============  =============  ==============  =============  =============  ==============
-   Slow, 1.08 V, 125 C  3.631 ns        0.299 ns       0.684 ns        0.566 ns       0.299 ns       0.566 ns
-   Typical, 1.20 V,     4.679 ns        0.177 ns       2.995 ns        0.295 ns       0.177 ns       0.295 ns
+   Slow, 1.08 V, 125 C  3.035 ns        0.332 ns       0.602 ns        0.535 ns       0.332 ns       0.535 ns
+   Typical, 1.20 V,     4.292 ns        0.194 ns       2.998 ns        0.277 ns       0.194 ns       0.277 ns
    25 C
-   Fast, 1.32 V, -40 C  5.282 ns        0.088 ns       4.247 ns        0.159 ns       0.088 ns       0.159 ns
+   Fast, 1.32 V, -40 C  5.030 ns        0.101 ns       4.280 ns        0.148 ns       0.101 ns       0.148 ns
    ===================  ==============  =============  ==============  =============  =============  ==============
 
 Across all corners the chip may therefore let ``axi_clk`` arrive at most
-0.088 ns after ``clk`` and at most 0.159 ns before it, at the block's pins.
+0.101 ns after ``clk`` and at most 0.148 ns before it, at the block's pins.
 The figures change with every layout.
 
 Both trees are built to the same mean insertion delay, within 150 ps at
@@ -180,19 +181,22 @@ the slow corner, and a chain of buffers at the root of ``axi_clk`` brings
 that tree to the depth of ``clk``. After detailed routing the flow trims
 the SRAM clock taps and the root of an early tree on the extracted wires.
 The insertion delays at the registers' clock pins on the routed, extracted
-layout of R38, from the project's clock report at the slow corner, are
+layout of R45, from the project's clock report at the slow corner, are
 given below.
 
-.. table:: Insertion delay at the registers' clock pins, slow corner (R38)
+.. table:: Insertion delay at the registers' clock pins, slow corner (R45)
 
    ===========  ========  =========  ========  ===========
    Clock        Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
    ===========  ========  =========  ========  ===========
-   ``clk``      2.336     2.556      3.083     0.747
-   ``axi_clk``  2.520     2.525      2.529     0.010
+   ``clk``      1.167     2.443      2.971     1.803
+   ``axi_clk``  2.455     2.459      2.462     0.007
    ===========  ========  =========  ========  ===========
 
-The means are 0.031 ns apart (limit 0.150 ns). The clock report takes the
+The means are 0.015 ns apart (limit 0.150 ns). The earliest ``clk``
+register of R45 is clocked 1.3 ns ahead of the mean, where R38's earliest
+was 0.22 ns ahead; the cause was not traced. Its paths are timed with that
+clock, and the sign-off slack includes them. The clock report takes the
 late arrival, derate included, and so reads higher than the figures below.
 
 The port budgets of section 5 count from the mean clock arrival at the
@@ -217,11 +221,15 @@ corner.
    ``axi_clk``  2.385 ns (R30 2.699)    1.500 ns (R30 1.705)    1.021 ns (R30 1.168)
    ===========  ======================  ======================  ======================
 
-On R38 every register on a port path lies within 0.187 ns of its clock's
-mean at every corner (``clk``: 0.187, 0.155 and 0.136 ns at the slow,
-typical and fast corners; ``axi_clk``: 0.005 ns), by the sign-off command's
+On R45 every register on a port path lies within 0.187 ns of its clock's
+mean at every corner (``clk``: 0.186, 0.126 and 0.129 ns at the slow,
+typical and fast corners; ``axi_clk``: 0.004 ns), by the sign-off command's
 port skew check (limit 0.5 ns), so the means stand for the port registers
-too. The clock pin slew is at most 101.6 ps at the typical corner. The
+too. The mean arrivals above are R38's and were not measured again on R45;
+the sign-off command's port check gives R45's means as 2.298 ns (``clk``)
+and 2.328 ns (``axi_clk``) at the slow corner. The clock pin slew is at
+most 139.9 ps at the typical corner (limit 150 ps), at a clone on a far
+leaf. The
 trees change with every layout, so the balancing must use the figures of
 the release run.
 
@@ -254,7 +262,7 @@ act on the registers straight from the pins (section 7).
 ports and starts the sequence of section 4.2. The sample and result ports
 are closed at most 3.5 ns after ``rst_n`` falls, and every AXI output is
 idle at most 3.0 ns after ``axi_rst_n`` falls (Omegna-STX specification,
-section 5.2). R38 measures 2.549 ns and 2.564 ns at the slow corner.
+section 5.2). R45 measures 2.438 ns and 2.527 ns at the slow corner.
 
 4.2 Reset of one domain
 -----------------------
@@ -313,8 +321,9 @@ The rules below apply once a reset is released.
   ``CTRL.enable`` and ``STATUS.busy`` are both 0. Any other write answers
   SLVERR and changes nothing.
 - ``res_data`` has no reset and is meaningful only with ``res_valid``. The
-  reset check of the synthesized netlist (R35's, which R38 shares) found all 64 bits of
-  ``res_data`` unknown after reset and every control output known.
+  reset check of the synthesized netlist of release 1.2 found all 64 bits
+  of ``res_data`` unknown after reset and every control output known; the
+  reset check of R45's routed netlist passes.
 - The result consumer must drop a first beat that is followed by another
   first beat, as only a ``clk`` reset cuts a result.
 
@@ -391,7 +400,7 @@ tied to ``VDD``.
 ------------------
 
 The power and the static drop of the block are given below, from the
-sign-off of R38. The power was taken on the routed netlist with its
+sign-off of R45. The power was taken on the routed netlist with its
 parasitics, on the workload run at 6.666 ns, with activity from a run
 without cell delays, so glitch power is left out.
 
@@ -400,14 +409,14 @@ without cell delays, so glitch power is left out.
    =============================  ========================  ==============
    Figure                         Value                     Source
    =============================  ========================  ==============
-   Power on the workload          145.35 mW                 R38
-   Static drop in the block       1.56 mV (0.13%)           R38
+   Power on the workload          144.18 mW                 R45
+   Static drop in the block       1.19 mV (0.10%)           R45
    Limit on each supply rail      3.0%                      specification
-   Left to the chip's grid above  2.87%, 34.4 mV at 1.20 V  limit less R38
+   Left to the chip's grid above  2.90%, 34.8 mV at 1.20 V  limit less R45
    =============================  ========================  ==============
 
 The drop was computed with ideal supplies at every TopMetal1 pin shape, 50
-of ``VDD`` and 51 of ``VSS`` in the check of R38.
+of ``VDD`` and 51 of ``VSS`` in the check of R45.
 It therefore holds only where the chip's grid reaches every strap. The
 block has no decap cells, because the kit's decap cells break rule M1.b
 next to some cells.
@@ -455,9 +464,10 @@ listed below.
 
 The lengths and the order of the flops follow each placement, and the flow
 writes them to its chain file. The test program must take both from the
-chain file of the release. The 1,767 flop clones of R38 stay outside the
-chains. The scan check and the shift test pass on the routed netlist of
-R38, the shift test without delays.
+chain file of the release; the lengths above are R38's. The 1,765 flop
+clones of R45's placement and the 22 made on its global routes stay
+outside the chains. The scan check and the shift test pass on the routed
+netlist of R45, the shift test without delays.
 
 7.3 SRAMs
 ---------
@@ -473,7 +483,7 @@ a scan test.
 ==================
 
 The block's GDS holds standard-cell fill (``sg13g2_fill_1`` and
-``sg13g2_fill_2``) in the free sites of its rows, 515,739 cells in R38,
+``sg13g2_fill_2``) in the free sites of its rows, 519,199 cells in R45,
 which bring cells and macros to 96.5% of the core. It holds no decap cells,
 the flow draws no metal, poly or active fill, and the kit's density rules
 were not checked on the block. It is a block, not a filled chip. The chip's
@@ -505,24 +515,24 @@ matters.
 10.1 Sign-off
 -------------
 
-Release 1.3 is R38. Its whole sign-off run, with the lock beside the
+Release 1.4 is R45. Its whole sign-off run, with the lock beside the
 checkout, ended ``SIGNOFF PASS stx_top: 29 passed``, and the project's own
 checks of the same routed database pass with no listed miss. The results
 that matter to the chip are listed below.
 
-.. table:: Sign-off results (R38)
+.. table:: Sign-off results (R45)
 
    ========================================  ==========================================================
    Check                                     Result
    ========================================  ==========================================================
-   Setup and hold, both modes, slow,         met, setup +0.200 ns, hold +0.017 ns (template SRAM
-   typical and fast corners                  data inputs at the fast corner)
+   Setup and hold, both modes, slow,         met, setup +0.027 ns, hold +0.043 ns (template SRAM
+   typical and fast corners                  address inputs at the fast corner)
    Slew, load and fanout                     met, 19 of 19 items
-   Clocks                                    met, 16 of 16 items; SRAM clock leads 0.334 to 0.472 ns,
-                                             trees 0.031 ns apart
-   Utilization, at most 66%                  met, 65.3% without fill
-   Sinks per flop, at most 24                met, largest 24
-   Power and static drop                     pass, 145.35 mW and 1.56 mV (0.13%)
+   Clocks                                    met, 16 of 16 items; SRAM clock leads 0.321 to 0.450 ns,
+                                             trees 0.015 ns apart
+   Utilization, at most 66%                  met, 65.1% without fill
+   Sinks per flop, at most 24                met, largest 22
+   Power and static drop                     pass, 144.18 mW and 1.19 mV (0.10%)
    Antennas, routing                         pass, 0 router markers
    DRC, the kit's main deck                  pass, 3 of 3, no marker
    LVS                                       pass, 12 of 12 items, the SRAMs as black boxes
@@ -530,16 +540,16 @@ that matter to the chip are listed below.
    Netlist runs without delays               reset X check, scan check, shift test and 536 reset
                                              sweep cases pass
    Netlist runs with routed delays           workload passes at both corners with no timing check;
-                                             reset test passes its checks and the sweep misses 0 of
-                                             536 cases at both corners; both report timing checks,
-                                             all while a reset pin is low or just after ``rst_n``
-                                             rose (open)
+                                             reset test passes its checks at both corners; the sweep
+                                             misses 0 of 536 cases at the slow corner and 2 at the
+                                             fast one (open); both report timing checks, all while a
+                                             reset pin is low or just after ``rst_n`` rose (open)
    ========================================  ==========================================================
 
 10.2 Not run
 ------------
 
-The items below were left out of the sign-off, not run on R38 or not run
+The items below were left out of the sign-off, not run on R45 or not run
 at all.
 
 .. table:: Not run
@@ -548,7 +558,7 @@ at all.
    Item                                      Reason
    ========================================  ==========================================================
    The kit's extra DRC rule sets             left out of the whole run, as a release of over 10,000
-                                             cells leaves them out, and not run alone on R38's GDS
+                                             cells leaves them out, and not run alone on R45's GDS
    The release bars                          not run: the open items would not pass them
    Crossing check of the reset-state         the sign-off command's crossing check leaves
    synchronizer                              reset-domain crossings out and matches no entry for it;

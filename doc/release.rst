@@ -1,10 +1,128 @@
 .. ============================================================================
-.. release.rst  Omegna-STX releases 1.3, 1.2, 1.1 and 1.0
+.. release.rst  Omegna-STX releases 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ============================================================================
 
 ==========================
 Omegna-STX releases
 ==========================
+
+Release 1.4
+===========
+
+1 Release
+---------
+
+Release 1.4 of ``stx_top`` is the routed layout R45, made by the whole flow
+from new RTL on the same locked outline, pins, supplies and scan ports. The
+AXI front end now keeps a transfer that it holds when its readies fall for a
+``clk`` reset and issues it once the reset has ended, where release 1.3
+answered it SLVERR. An access offered in the first ``axi_clk`` cycle after
+a one-period ``rst_n`` pulse that ends before A1 is taken at A2, while the
+readies are still open, and is now served normally (Omegna-STX
+specification, sections 5.2 and 5.4). The reset test has a case for it that
+fails on the RTL of release 1.3 and passes on this one.
+
+The new RTL moved every cell of the layout, and the flow needed three
+changes to close it: flops that the repairs take over 22 sinks are cloned
+again on the global routes, a clone's reset takes a new branch of its tree
+and a far clock leaf a stronger driver, and one buffer that the sign-off
+extraction found short is upsized by name on the routed database. The run
+record is ``runs/r40_held_transfers.rst``.
+
+2 Sign-off
+----------
+
+The sign-off command's whole run (version 1.6d) on R45, made by ``make
+signoff SIGNOFF_FLAGS=--record`` in the working checkout at commit 4d01ff5
+with the lock beside it, ended ``SIGNOFF PASS stx_top: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record``
+(``runs/evidence/r45_signoff_whole.txt``), and wrote the rows ``stx_top``
+of ``runs/signoff.csv``. The project's own checks of R45, run by the same
+target, pass with no listed miss. Two checks of the testbench were changed
+after that run, for the timed reset runs alone, and ``make
+signoff-function`` passed the bench, mutant and coverage checks again on
+it. The figures of R45 against R38 are listed below.
+
+.. table:: Main figures of R45 against R38
+
+   ==============================  ==========================  ==========================
+   Figure                          R38 (release 1.3)           R45 (release 1.4)
+   ==============================  ==========================  ==========================
+   Setup slack, func, slow         +0.200 ns                   +0.027 ns
+   Hold slack, fast                +0.017 ns                   +0.043 ns
+   Placed cells without fill       167,893 (3,110,936 um2)     168,893 (3,099,295 um2)
+   Utilization without fill        65.3%                       65.1%
+   Largest sink count              24                          22
+   Densest placement region        68.8%                       67.7%
+   Global route overflow           626 tracks                  623 tracks
+   Power on the workload           145.35 mW                   144.18 mW
+   Static drop                     1.56 mV (0.13%)             1.19 mV (0.10%)
+   Gap between the clock trees     0.031 ns                    0.015 ns
+   ``axi_clk`` late, early         0.088, 0.159 ns             0.101, 0.148 ns
+   ==============================  ==========================  ==========================
+
+The setup margin is small, 27 ps at the slow corner on the
+constant-fraction unit's peak registers, and the layout tool's own routed
+timing read R45 48 ps short of its target, so a rebuild on another machine
+must be judged by its own sign-off run.
+
+3 Open items
+------------
+
+The items below are open in release 1.4, each in ``signoff/pending`` or
+the README with its figures and cause.
+
+- After an ``axi_rst_n`` reset the readies reopen one ``axi_clk`` edge
+  before the front end reports itself busy to the ``clk`` domain, so a
+  ``rst_n`` fall around that edge can reset ``stx_regs`` with the port open
+  (design review, finding H1). The fault is older than this release and
+  was left, as the release mends only the held transfers; the integration
+  notes (section 4.3) give the reset order that avoids it.
+- The timing-annotated reset runs of R45 report timing checks during
+  resets (``sdf_resets``): the reset test passes its checks at both corners and the sweep misses 0 of 536 cases at the slow corner, but both report setup and recovery checks (451 and 706 at the slow corner), every one while a reset pin was low or within 14.1 ns after ``rst_n`` rose, none with both pins high and settled.
+- The timing-annotated reset sweep misses 2 of 536 cases at the fast corner: a read and a write cut by ``rst_n`` 0.5 ns after the port edge are refused whole, and the sweep excuses that only within the earliest clock arrival of any register (496 ps). R45's earliest ``clk`` register, 1.3 ns ahead of its tree's mean, is taken to set that bound below the front end's arrival; this was not checked on the netlist.
+- The sign-off command's crossing check can't see the synchronizer of the
+  core's ready state (``tool:`` row, tried again with version 1.6d on R45);
+  ``make sync-check`` stands in.
+- The global route counts 623 tracks over the cut capacities, with 0
+  router markers.
+- ``make views-check`` was not finished on R45's views when this note was written (the views were built); on R38's views it failed at ``s_axi_awvalid``.
+
+4 Not run
+---------
+
+- The release bars (``signoff run --release``), which an open item fails.
+- The kit's extra DRC rule sets on R45's GDS.
+
+5 Views
+-------
+
+``make views`` built the hand-off views of release 1.4 from R45's routed database, each timing model in a session of its own, and the GDS check and the SDC read-back of both modes passed. The comparison of the timing models with flat routed timing (``make views-check``) had not finished when this note was written, so it is not reported for R45.
+
+6 Changes from release 1.3
+--------------------------
+
+For the integrator, release 1.4 keeps the outline, pins, pin order,
+supplies and scan ports of release 1.3. The changes that an integrator sees
+are listed below.
+
+.. table:: Changes from release 1.3 for the integrator
+
+   ========================================  ==========================================================
+   Item                                      Release 1.4 (R45)
+   ========================================  ==========================================================
+   AXI transfer held when ``rst_n`` falls    kept through the reset and served after it, where release
+                                             1.3 answered SLVERR; a request issued at A1 or A2 is
+                                             still refused
+   Access in the first cycle after a         served normally after any allowed pulse, also one that
+   ``rst_n`` pulse                           ends before A1
+   Ready of a channel holding a transfer     rises at the edge that issues it, one edge after the
+   after ``rst_n``                           others for a single held transfer
+   Layout                                    a new layout, R45; its timing figures, scan chain file and
+                                             the allowed clock offset are new, and the views replace
+                                             those of release 1.3
+   ========================================  ==========================================================
+
 
 Release 1.3
 ===========
