@@ -498,11 +498,11 @@ check must include it.
 models at the slow, typical and fast corners, the routed netlist with and
 without the physical cells, SPEF at three RC corners and a standalone SDC of
 each mode. ``make views-check`` reads them back and compares the models
-with flat routed timing within 20 ps. The views of R38 were built and read
-back, and ``make views-check`` fails on one port: the models give
-``s_axi_awvalid`` a hold requirement 13.4 to 28.4 ps smaller than flat
-timing (slow corner the largest), so hold into that pin must be timed on
-the netlist with its SPEF. Every other sampled port is within 6.2 ps. The SPEF names the antenna cells and their nets, so it must be read
+with flat routed timing within 20 ps. The views of R45 were built and read
+back, and ``make views-check`` fails on two ports at the slow corner: the
+models give ``s_axi_awvalid`` and ``s_axi_arvalid`` a hold requirement 31.6
+and 29.4 ps smaller than flat timing, so hold into these pins must be timed
+on the netlist with its SPEF. The SPEF names the antenna cells and their nets, so it must be read
 with the netlist that holds the physical cells. A model gives each input
 pin one lumped load, so it is pessimistic where a strong driver of the chip
 meets a large pin load, as on ``smp_first`` and ``smp_tag``. Paths into

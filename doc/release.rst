@@ -86,7 +86,9 @@ the README with its figures and cause.
   ``make sync-check`` stands in.
 - The global route counts 623 tracks over the cut capacities, with 0
   router markers.
-- ``make views-check`` was not finished on R45's views when this note was written (the views were built); on R38's views it failed at ``s_axi_awvalid``.
+- ``make views-check`` fails on R45's views at the slow corner: the models give
+  ``s_axi_awvalid`` and ``s_axi_arvalid`` a hold requirement 31.6 and 29.4
+  ps smaller than flat routed timing (limit 20 ps); the cause was not found.
 
 4 Not run
 ---------
@@ -97,7 +99,9 @@ the README with its figures and cause.
 5 Views
 -------
 
-``make views`` built the hand-off views of release 1.4 from R45's routed database, each timing model in a session of its own, and the GDS check and the SDC read-back of both modes passed. The comparison of the timing models with flat routed timing (``make views-check``) had not finished when this note was written, so it is not reported for R45.
+``make views`` built the hand-off views of release 1.4 from R45's routed database, each timing model in a session of its own, and the GDS check and the SDC read-back of both modes passed. The comparison of the timing models with flat routed timing (``make
+views-check``) fails at the slow corner on ``s_axi_awvalid`` (31.6 ps) and
+``s_axi_arvalid`` (29.4 ps), against 20 ps, as R38's failed on the first.
 
 6 Changes from release 1.3
 --------------------------

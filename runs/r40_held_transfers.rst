@@ -149,5 +149,6 @@ of 496 ps), and the 21 kept cases miss none (``evidence/r45_timed_runs.txt``).
 * The earliest ``clk`` register of R45 is clocked 1.3 ns ahead of the mean
   (R38: 0.22 ns); the cause was not traced.
 * The fast timed sweep's 2 misses are open; their cause was reasoned, not
-  traced. ``make views-check`` on R45's views had not finished when this
-  record was written.
+  traced. ``make views-check`` on R45's views fails on the hold of
+  ``s_axi_awvalid`` (31.6 ps) and ``s_axi_arvalid`` (29.4 ps) at the slow
+  corner, limit 20 ps; the cause was not found.

@@ -149,7 +149,7 @@ Open items, in `signoff/pending` and the release note (`doc/release.rst`):
   sign-off found short; in R45 the routed repair had already made it a
   `buf_8`, so the step reports it and leaves it.
 - The timed reset sweep of R45 at the fast corner misses 2 of 536 cases: with `rst_n` falling 0.5 ns after the port edge that hands a read or a write to `stx_regs`, the access is refused whole (SLVERR), and the sweep excuses that only for a fall inside the earliest clock arrival of any register, 496 ps on R45. The cause is taken to be that bound, which R45's earliest `clk` register, 1.3 ns ahead of its tree's mean, sets below the arrival at the front end; this was reasoned from the figures and not checked on the netlist.
-- `make views` built R45's hand-off views; `make views-check` had not finished when this was written, so their read-back on R45 is not reported, and R38's views failed it at `s_axi_awvalid` (hold 13.4 to 28.4 ps under flat timing, limit 20 ps).
+- `make views-check` fails on R45's views at two ports at the slow corner: the timing models give `s_axi_awvalid` and `s_axi_arvalid` a hold requirement 31.6 and 29.4 ps smaller than flat routed timing (limit 20 ps), so they are optimistic there, as at `s_axi_awvalid` on R38; the cause was not found, and hold into these pins should be timed on the netlist with its SPEF.
 
 Run records are in `runs/` (table in `runs/index.rst`): the closure runs
 R27 to R30 in `runs/r27_outline_channels.rst`, ECO 1 (R31, R32) in
