@@ -11,25 +11,47 @@ RESETS_DIR := $(BUILD)/resets
 # ----------------------------------------------------------------------------
 
 # Each line of tests/mutants/resets.txt is one sed edit of a file of rtl/.
-# The reset test of the top-level bench must fail on every mutant.
-RESETS_MUTANTS := tests/mutants/resets.txt
+# The reset test of the top-level bench must fail on every mutant. Each
+# mutant builds the whole bench (about 14 minutes on one core, most of it
+# in the compiler), so the mutants build and run side by side,
+# RESETS_MUTANT_JOBS at a time; each writes one result line, and the target
+# prints them in the list's order and fails on any mutant that survived,
+# did not build, was not changed by its edit or left no result.
+RESETS_MUTANTS     := tests/mutants/resets.txt
+RESETS_MUTANT_JOBS ?= 6
+RESETS_MUTANT_NAMES = $(shell awk '$$1 !~ /^#/ && NF {print $$1}' $(RESETS_MUTANTS))
 
 mutants-resets:
-	@failed=0; count=0; \
-	while read -r name file edit; do \
-	  case "$$name" in ''|'#'*) continue;; esac; count=$$((count + 1)); \
-	  dir=$(RESETS_DIR)/mutants/$$name; rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/ && \
-	  sed -i "$$edit" $$dir/rtl/$$file; \
-	  if cmp -s $$dir/rtl/$$file rtl/$$file; then echo "$$name: the edit changed nothing"; failed=1; continue; fi; \
-	  files="$$dir/rtl/stx_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v '/stx_pkg\.sv$$' | sort) $(BENCH_MODELS) $(BENCH_SOURCES)"; \
-	  $(call sim_verilate,$(BENCH_TOP),$$dir/obj,$$files,$(BENCH_DEFINES)) > $$dir/build.log 2>&1 < /dev/null \
-	    || { tail -20 $$dir/build.log; echo "$$name: no build"; failed=1; continue; }; \
-	  $(call sim_verilated_run,$(BENCH_TOP),$$dir/obj,+test=resets +period_ns=$(BENCH_PERIOD_NS)) > $$dir/run.log 2>&1 < /dev/null; \
-	  last=$$(grep -v '^- ' $$dir/run.log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ]; then echo "$$name: survived the reset test"; failed=1; \
-	  else echo "$$name: caught, $$last: $$(grep -m1 '^ERROR' $$dir/run.log | cut -c1-160)"; fi; \
-	done < $(RESETS_MUTANTS); \
-	echo "mutants-resets: $$count mutants"; [ $$count -gt 0 ] && [ $$failed -eq 0 ]
+	@rm -rf $(RESETS_DIR)/mutants; mkdir -p $(RESETS_DIR)/mutants; \
+	names="$(RESETS_MUTANT_NAMES)"; count=$$(echo $$names | wc -w); \
+	[ $$count -gt 0 ] || { echo "mutants-resets: no mutant in $(RESETS_MUTANTS)"; exit 1; }; \
+	$(MAKE) --no-print-directory -k -j$(RESETS_MUTANT_JOBS) $(addprefix mutant-reset-,$(RESETS_MUTANT_NAMES)); \
+	failed=0; \
+	for name in $$names; do \
+	  result=$(RESETS_DIR)/mutants/$$name/result; \
+	  if [ -s $$result ]; then cat $$result; else echo "$$name: no result"; failed=1; fi; \
+	  grep -q '^[^ ]*: caught, ' $$result 2>/dev/null || failed=1; \
+	done; \
+	echo "mutants-resets: $$count mutants, $(RESETS_MUTANT_JOBS) at a time"; [ $$failed -eq 0 ]
+
+# one mutant: its edited copy of rtl/, the bench built on it, the reset test
+mutant-reset-%: FORCE
+	@name=$*; line=$$(awk -v n=$$name '$$1 == n' $(RESETS_MUTANTS)); \
+	read -r name file edit <<< "$$line"; \
+	dir=$(RESETS_DIR)/mutants/$$name; rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/ && \
+	sed -i "$$edit" $$dir/rtl/$$file; \
+	if cmp -s $$dir/rtl/$$file rtl/$$file; then echo "$$name: the edit changed nothing" > $$dir/result; exit 0; fi; \
+	files="$$dir/rtl/stx_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v '/stx_pkg\.sv$$' | sort) $(BENCH_MODELS) $(BENCH_SOURCES)"; \
+	start=$$(date +%s); \
+	$(call sim_verilate,$(BENCH_TOP),$$dir/obj,$$files,$(BENCH_DEFINES)) > $$dir/build.log 2>&1 < /dev/null \
+	  || { tail -20 $$dir/build.log; echo "$$name: no build" > $$dir/result; exit 0; }; \
+	$(call sim_verilated_run,$(BENCH_TOP),$$dir/obj,+test=resets +period_ns=$(BENCH_PERIOD_NS)) > $$dir/run.log 2>&1 < /dev/null; \
+	last=$$(grep -v '^- ' $$dir/run.log | tail -n 1); seconds=$$(( $$(date +%s) - start )); \
+	if [ "$$last" = "BENCH PASS" ]; then echo "$$name: survived the reset test ($$seconds s)" > $$dir/result; \
+	else echo "$$name: caught, $$last ($$seconds s): $$(grep -m1 '^ERROR' $$dir/run.log | cut -c1-160)" > $$dir/result; fi
+
+.PHONY: FORCE
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Synchronizers of the reset states on the routed netlist
