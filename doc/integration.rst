@@ -19,8 +19,7 @@ This datasheet is that of release 1.4, the routed layout R45, made by the
 whole flow from the RTL of release 1.4. Every figure names the run that
 made it. Tables marked R30 (pins, supply pins) were read from R30's final
 DEF; R45 is built by the same pin and grid scripts on the same outline, and
-those tables were not read again from it. Tables marked R38 (mean clock
-arrival, scan chains) were not measured again on R45.
+those tables were not read again from it.
 
 The block uses the layers below. The SRAMs block Metal1 to Metal4 over
 their whole area.
@@ -207,27 +206,25 @@ pins by this mean. ``make mean-arrival`` reads the constraints with the
 tree built, one timer session a corner on the routed netlist with the
 sign-off parasitics, and gives each clock's arrival at the register nearest
 its mean at that corner, midway between early and late (the derate's
-spread). Its figures for R38 are below, beside those of R30 by the sign-off
-command. The sign-off command names its reference register from all
-corners at once, so it may pick another register than this target at a
-corner.
+spread). Its figures for R45 are below. The sign-off command names its
+reference register from all corners at once, so it may pick another
+register than this target at a corner.
 
-.. table:: Mean clock arrival at the registers (R38 by ``make mean-arrival``; R30 by the sign-off command)
+.. table:: Mean clock arrival at the registers (R45 by ``make mean-arrival``)
 
-   ===========  ======================  ======================  ======================
-   Clock        Slow, 1.08 V, 125 C     Typical, 1.20 V, 25 C   Fast, 1.32 V, -40 C
-   ===========  ======================  ======================  ======================
-   ``clk``      2.384 ns (R30 2.742)    1.582 ns (R30 1.776)    1.092 ns (R30 1.225)
-   ``axi_clk``  2.385 ns (R30 2.699)    1.500 ns (R30 1.705)    1.021 ns (R30 1.168)
-   ===========  ======================  ======================  ======================
+   ===========  ===================  =====================  ===================
+   Clock        Slow, 1.08 V, 125 C  Typical, 1.20 V, 25 C  Fast, 1.32 V, -40 C
+   ===========  ===================  =====================  ===================
+   ``clk``      2.355 ns             1.531 ns               1.112 ns
+   ``axi_clk``  2.328 ns             1.470 ns               1.009 ns
+   ===========  ===================  =====================  ===================
 
 On R45 every register on a port path lies within 0.187 ns of its clock's
 mean at every corner (``clk``: 0.186, 0.126 and 0.129 ns at the slow,
 typical and fast corners; ``axi_clk``: 0.004 ns), by the sign-off command's
 port skew check (limit 0.5 ns), so the means stand for the port registers
-too. The mean arrivals above are R38's and were not measured again on R45;
-the sign-off command's port check gives R45's means as 2.298 ns (``clk``)
-and 2.328 ns (``axi_clk``) at the slow corner. The clock pin slew is at
+too. The sign-off command's port check gives R45's means as 2.298 ns
+(``clk``) and 2.328 ns (``axi_clk``) at the slow corner. The clock pin slew is at
 most 139.9 ps at the typical corner (limit 150 ps), at a clone on a far
 leaf. The
 trees change with every layout, so the balancing must use the figures of
@@ -452,19 +449,19 @@ shifts on the rising edge, so no lockup latch is needed. ``scan_out[k]``
 repeats ``scan_in[k]`` after exactly the length of chain k. The chains are
 listed below.
 
-.. table:: Scan chains (R38)
+.. table:: Scan chains (R45)
 
    =========  ===========  ==============  ======================================
    Chain      Clock        Flops           Ports
    =========  ===========  ==============  ======================================
    0 to 9     ``clk``      1,708 each      ``scan_in[k]``, ``scan_out[k]``
    10 to 14   ``clk``      1,707 each      ``scan_in[k]``, ``scan_out[k]``
-   15         ``axi_clk``  173             ``scan_in[15]``, ``scan_out[15]``
+   15         ``axi_clk``  170             ``scan_in[15]``, ``scan_out[15]``
    =========  ===========  ==============  ======================================
 
 The lengths and the order of the flops follow each placement, and the flow
 writes them to its chain file. The test program must take both from the
-chain file of the release; the lengths above are R38's. The 1,765 flop
+chain file of the release; the lengths above are R45's. The 1,765 flop
 clones of R45's placement and the 22 made on its global routes stay
 outside the chains. The scan check and the shift test pass on the routed
 netlist of R45, the shift test without delays.
