@@ -628,6 +628,15 @@ and in run R44 new clock branches loaded the levels above and cost 0.2 ns
 of setup. The clones' paths are then repaired for setup without rebuilding
 logic, which would add sinks again, and routed.
 
+A clock "leaf" for this rule is any net that the tree builder named as one
+(``clknet_leaf_*``), and in R45 some of those nets also drive tree buffers
+and clock gates: 18 of the 24 clones made on R45's global routes hang on
+such nets, above the leaves of the register tree, and are clocked 0.38 to
+1.28 ns ahead of the registers' mean at the slow corner (``make
+early-registers``, ``runs/evidence/r45_early_registers.txt``). Sign-off
+times them as they stand and passes; a rule that took only nets driving
+flops alone was not tried, since it makes a new layout.
+
 Fill cells are placed ahead of detailed routing (``flow/route_fill.tcl``),
 as they then come out clean. They are fill cells alone, because decap cells
 break rule M1.b next to some cells. The detailed router's rounds end at 24:

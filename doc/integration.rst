@@ -193,9 +193,11 @@ given below.
    ===========  ========  =========  ========  ===========
 
 The means are 0.015 ns apart (limit 0.150 ns). The earliest ``clk``
-register of R45 is clocked 1.3 ns ahead of the mean, where R38's earliest
-was 0.22 ns ahead; the cause was not traced. Its paths are timed with that
-clock, and the sign-off slack includes them. The clock report takes the
+register of R45 is clocked 1.3 ns ahead of the mean: it is one of 18 flop
+clones that the flow's global-route step hung on clock nets that also drive
+tree buffers or clock gates, above the leaves of the register tree, clocked
+0.38 to 1.28 ns ahead of the mean (``make early-registers``). Their paths
+are timed with that clock, and the sign-off slack includes them. The clock report takes the
 late arrival, derate included, and so reads higher than the figures below.
 
 The port budgets of section 5 count from the mean clock arrival at the

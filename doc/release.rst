@@ -80,7 +80,7 @@ the README with its figures and cause.
   notes (section 4.3) give the reset order that avoids it.
 - The timing-annotated reset runs of R45 report timing checks during
   resets (``sdf_resets``): the reset test passes its checks at both corners and the sweep misses 0 of 536 cases at the slow corner, but both report setup and recovery checks (451 and 706 at the slow corner), every one while a reset pin was low or within 14.1 ns after ``rst_n`` rose, none with both pins high and settled.
-- The timing-annotated reset sweep misses 2 of 536 cases at the fast corner: a read and a write cut by ``rst_n`` 0.5 ns after the port edge are refused whole, and the sweep excuses that only within the earliest clock arrival of any register (496 ps). R45's earliest ``clk`` register, 1.3 ns ahead of its tree's mean, is taken to set that bound below the front end's arrival; this was not checked on the netlist.
+- The timing-annotated reset sweep misses 2 of 536 cases at the fast corner: a read and a write cut by ``rst_n`` 0.5 ns after the port edge are refused whole, and the sweep excuses that only within the earliest clock arrival of any register (496 ps). R45's earliest ``clk`` register, 1.3 ns ahead of its tree's mean (a flop clone hung on a clock net above the register tree's leaves), is taken to set that bound below the front end's arrival; this was not checked on the netlist.
 - The sign-off command's crossing check can't see the synchronizer of the
   core's ready state (``tool:`` row, tried again with version 1.6d on R45);
   ``make sync-check`` stands in.

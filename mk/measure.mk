@@ -93,7 +93,7 @@ ROUTED_SPEF_slow    = $(ROUTED_SPEF_DIR)/slow_1p08V_125C.spef
 ROUTED_SPEF_typical = $(ROUTED_SPEF_DIR)/typ_1p20V_25C.spef
 ROUTED_SPEF_fast    = $(ROUTED_SPEF_DIR)/fast_1p32V_m40C.spef
 
-.PHONY: clock-offset reset-timing mean-arrival
+.PHONY: clock-offset reset-timing mean-arrival early-registers
 
 clock-offset:
 	@mkdir -p $(MEASURE_DIR)
@@ -130,3 +130,15 @@ mean-arrival: final-netlist
 	  cat $(MEASURE_DIR)/mean_arrival_$$corner.rpt; \
 	done
 
+
+# The clk registers clocked earliest on the routed layout, each with what its
+# clock net drives besides it, at the slow corner with extracted wires.
+EARLY_COUNT ?= 25
+
+early-registers: route
+	@mkdir -p $(MEASURE_DIR)
+	@PLACED_DEF=$(FINAL_DEF) PLACED_SDC=$(FLOW_SDC) PLACED_EXTRACT=1 EARLY_COUNT=$(EARLY_COUNT) \
+	  EARLY_REPORT=$(MEASURE_DIR)/early_registers.rpt \
+	  $(STA_RUN) scripts/early_registers.tcl > $(MEASURE_DIR)/early_registers.log 2>&1 \
+	  || { tail -20 $(MEASURE_DIR)/early_registers.log; exit 1; }
+	@cat $(MEASURE_DIR)/early_registers.rpt

@@ -147,7 +147,11 @@ of 496 ps), and the 21 kept cases miss none (``evidence/r45_timed_runs.txt``).
 * The review of the held transfers found an older fault (finding H1, after
   an ``axi_rst_n`` reset) that was left open.
 * The earliest ``clk`` register of R45 is clocked 1.3 ns ahead of the mean
-  (R38: 0.22 ns); the cause was not traced.
+  (R38: 0.22 ns). ``make early-registers`` traced it: 18 of the 24 clones
+  made on the global routes hang on nets named as clock leaves that also
+  drive tree buffers or clock gates, 0.38 to 1.28 ns ahead of the mean
+  (``evidence/r45_early_registers.txt``). The flow's leaf rule was left as
+  it is, since changing it makes a new layout.
 * The fast timed sweep's 2 misses are open; their cause was reasoned, not
   traced. ``make views-check`` on R45's views fails on the hold of
   ``s_axi_awvalid`` (31.6 ps) and ``s_axi_arvalid`` (29.4 ps) at the slow

@@ -148,7 +148,7 @@ Open items, in `signoff/pending` and the release note (`doc/release.rst`):
 - `flow/route_last.tcl` holds one named edit, the buffer that R42's
   sign-off found short; in R45 the routed repair had already made it a
   `buf_8`, so the step reports it and leaves it.
-- The timed reset sweep of R45 at the fast corner misses 2 of 536 cases: with `rst_n` falling 0.5 ns after the port edge that hands a read or a write to `stx_regs`, the access is refused whole (SLVERR), and the sweep excuses that only for a fall inside the earliest clock arrival of any register, 496 ps on R45. The cause is taken to be that bound, which R45's earliest `clk` register, 1.3 ns ahead of its tree's mean, sets below the arrival at the front end; this was reasoned from the figures and not checked on the netlist.
+- The timed reset sweep of R45 at the fast corner misses 2 of 536 cases: with `rst_n` falling 0.5 ns after the port edge that hands a read or a write to `stx_regs`, the access is refused whole (SLVERR), and the sweep excuses that only for a fall inside the earliest clock arrival of any register, 496 ps on R45. The cause is taken to be that bound, which R45's earliest `clk` register, 1.3 ns ahead of its tree's mean, sets below the arrival at the front end; this was reasoned from the figures and not checked on the netlist. That register is a flop clone that the global-route step hung on a clock net above the register tree's leaves, one of 18 such clones clocked 0.38 to 1.28 ns ahead of the mean (`make early-registers`).
 - `make views-check` fails on R45's views at two ports at the slow corner: the timing models give `s_axi_awvalid` and `s_axi_arvalid` a hold requirement 31.6 and 29.4 ps smaller than flat routed timing (limit 20 ps), so they are optimistic there, as at `s_axi_awvalid` on R38; the cause was not found, and hold into these pins should be timed on the netlist with its SPEF.
 
 Run records are in `runs/` (table in `runs/index.rst`): the closure runs
@@ -188,7 +188,7 @@ memory runs short when a whole sign-off runs beside it.
 | `make cases-slow`, `-fast`, `make tchk-slow`, `-fast`, `make tchk-broken` | the 21 sweep cases that missed on release 1.0 with its delays; the timed reset runs with a logger of the reset pins, every timing check sorted by the pins' state (a check with both pins high fails, and the broken case must fail) |
 | `make throughput` | the throughput run of the testbench with two and five lanes, each failing over 96/LANES cycles a strip hit |
 | `make mutants-resets`, `make sync-check`, `make sync-check-broken` | the reset test on mutants of the reset logic, and the structure of the core ready synchronizer on the routed netlist (the broken case must fail) |
-| `make clock-offset`, `make reset-timing`, `make mean-arrival` | slack between `clk` and `axi_clk` and the offset it allows, at each corner; reset pins to idle outputs; each clock's mean arrival at the registers, from which the port budgets count |
+| `make clock-offset`, `make reset-timing`, `make mean-arrival`, `make early-registers` | slack between `clk` and `axi_clk` and the offset it allows, at each corner; reset pins to idle outputs; each clock's mean arrival at the registers, from which the port budgets count; the earliest-clocked `clk` registers and what their clock nets drive |
 | `make signoff-drc-extra` | the kit's extra DRC rule sets alone |
 | `make views`, `make views-check` | the hand-off views of the routed layout (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode), and their read-back checks |
 | `make unit-picture`, `make congestion-map`, `make clock-report` | the layout picture by unit, the global route's overflow map, and the clock trees' report |
