@@ -141,7 +141,8 @@ Open items, in `signoff/pending` and the release note (`doc/release.rst`):
   reset pin, and the runs' verdict counts them (`sdf_resets`).
 - The sign-off command's crossing check cannot see the synchronizer of the
   core's ready state (`tool:` row, tried again with version 1.6d on R45
-  with the same result, `runs/evidence/r45_crossing_retry.txt`); `make
+  on 2026-12-24 and 2026-12-25 with the same result,
+  `runs/evidence/r45_crossing_retry_2.txt`); `make
   sync-check` stands in.
 - The global route counts 623 tracks over the cut capacities, with 0
   router markers.
