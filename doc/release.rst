@@ -86,6 +86,10 @@ the README with its figures and cause.
   ``make sync-check`` stands in.
 - The global route counts 623 tracks over the cut capacities, with 0
   router markers.
+- The placed database of R45 has 3 flop outputs over 24 sinks (28, 28 and
+  25), which the global-route step clones; the routed netlist's largest
+  count is 22. ``make sinks-placed`` passes only as the listed miss
+  ``sinks_placed``.
 - ``make views-check`` fails on R45's views at the slow corner: the models give
   ``s_axi_awvalid`` and ``s_axi_arvalid`` a hold requirement 31.6 and 29.4
   ps smaller than flat routed timing (limit 20 ps); the cause was not found.

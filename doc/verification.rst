@@ -411,7 +411,13 @@ only at a ``clk`` edge, ``clk_ready`` set on ``req`` low alone (caught by the
 probe's handshake check), the registers ignoring ``hold_s``, the stream
 ports left open, and ``hold`` cleared after one edge of the register reset.
 The mutant that keeps ``write_turn`` over an ``axi_clk`` reset is caught too
-(a read answered after the write that came after it): 11 of 11.
+(a read answered after the write that came after it), and so is
+``held_lost``, which drops a held read at a reset (no read response): 12
+of 12 in the CI rehearsal of release 1.4's RTL
+(``runs/evidence/r45_ci_rehearsal.txt``). The mutants build and run six at
+a time, each writing one result line; the target fails on a survivor, an
+edit that changes nothing or a missing result, and was seen to fail on a
+list holding both (``runs/evidence/mutants_resets_probe.txt``).
 
 The timing-annotated reset runs (``make tchk-slow``, ``make tchk-fast``)
 run the reset test and the sweep on the routed netlist with a logger of the

@@ -54,6 +54,8 @@ reject. The table gives the input and what the check printed.
                                      eco1-sync-check-broken``)                                     (``evidence/r32_sync_check_broken.txt``)
    ECO 1's reset test                four mutants of the patched RTL (``make                       all four fail the reset test
                                      eco1-mutants-resets``)                                        (``evidence/r32_mutants_resets.txt``)
+   ``make mutants-resets``           a mutant list with an edit that matches nothing and an edit   both reported, target fails
+   (side by side)                    of a comment only                                             (``evidence/mutants_resets_probe.txt``)
    ``scripts/tchk_by_reset.py``      R32's slow reset test report with one check moved to 1 us     1 check with both pins high, exit 1
                                      after the resets' release (``make eco1-tchk-broken``)
    reset sweep's early-refusal rule  R36's timed sweep run without the clock-arrival figure, so    28 misses at the slow corner and 14 at the fast

@@ -67,14 +67,14 @@ derate and 0.2 ns setup and 50 ps hold uncertainty.
 | Region density | at most 70% per floorplan region after placement | at most 67.7% (lane 0), floorplan check 0 misses | R45 | closed |
 | Loop latency | at most 32 cycles | 28 cycles in both lanes of the routed netlist | R45 | closed |
 | Stage balance | every loop stage within 1.5 ns of the worst | 0 misses, routed and extracted; worst stage 6.210 ns | R45 | closed |
-| Sinks per flop | at most 24 after repair | largest 22 on the routed netlist (1,765 clones at placement, 22 flops cloned again on the global routes; the routed sink ECO found no flop over) | R45 | closed |
+| Sinks per flop | at most 24 after repair | largest 22 on the routed netlist (1,765 clones at placement, 22 flops cloned again on the global routes; the routed sink ECO found no flop over); the placed database has 3 flops over 24 (28, 28, 25), listed (`sinks_placed`) | R45 | closed on the layout |
 | Scan | 16 chains, each in one clock domain | chain check and shift test of all 16 chains pass on the routed netlist | R45 | closed |
 | Routing | no violation | 0 router markers, 0 antenna violations | R45 | closed |
 | Global routing | no overflow before detailed routing | 623 tracks over the cut capacities | R45 | open |
 | Equivalence | netlists equal to the RTL | sign-off equiv 6 of 6 and rtl 7 of 7 (918 of 27,735 registers rest on 64 random runs of 20,000 cycles); synthesized and routed netlists proved by the equivalence checker in CI | R45 | closed |
 | Reset rule | no port accepts a transfer while the logic behind it is in reset | met: sample and result ports closed within 3.5 ns of `rst_n`, AXI readies low after A2 and `stx_regs` reset only once the port is closed and idle; 0 of 24 accesses of the reset test's sweep accepted in reset; but a `rst_n` fall around the reopening after an `axi_rst_n` reset can reset `stx_regs` with the port open (design review, finding H1) | reset test; R45 for the 3.5 ns; review | open: H1 |
 | Reset | no control output unknown after reset; sweep; first access after reset | reset X check and 536 sweep cases pass on the routed netlist without delays; with its delays, at the slow and the fast corner, the reset test passes its checks, and the sweep misses 0 of 536 cases at the slow corner and 2 of 536 at the fast one (listed below), but both runs report timing checks, every one while a reset pin is low or just after `rst_n` rose; an access in the first cycle after a one-period `rst_n` pulse is served (reset test) | R45 | open: timing checks during resets (`signoff/pending`) |
-| Mutants | 85% of 30 and 70% of 20 caught | pass: 27 of 30 and 17 of 20; the reset test catches the new mutant `held_lost` of `tests/mutants/resets.txt`, and the other eleven, caught on release 1.3's RTL, were not run again on this RTL outside CI | R45 sign-off | closed |
+| Mutants | 85% of 30 and 70% of 20 caught | pass: 27 of 30 and 17 of 20; the reset test catches all 12 mutants of the reset logic (`tests/mutants/resets.txt`, CI rehearsal on this RTL) | R45 sign-off; CI rehearsal | closed |
 | Coverage | 90% of lines and branches | pass: 99.78% of lines, 98.75% of branches | R45 sign-off | closed |
 | DRC, LVS, IR drop, power | sign-off | pass: DRC 3 of 3 on the kit's main deck, LVS 12 of 12, IR drop 1.19 mV (0.10%), 144.18 mW | R45 | closed |
 
@@ -129,6 +129,12 @@ in the runs without.
 
 Open items, in `signoff/pending` and the release note (`doc/release.rst`):
 
+- The placed database of R45 has 3 flop outputs over the 24-sink limit
+  (28, 28 and 25), taken over it by the placement repairs after the
+  cloning step; the global-route step clones them, and the routed netlist's
+  largest count is 22. `make sinks-placed` fails on it and passes only as
+  the listed miss `sinks_placed`.
+
 - After an `axi_rst_n` reset the readies reopen one `axi_clk` edge before
   the front end reports itself busy, so a `rst_n` fall around that edge can
   reset `stx_regs` with the port open and a transfer can be accepted into
@@ -176,9 +182,15 @@ the routed netlist, its sinks, scan and synchronizer checks. A failure
 passes only where `signoff/pending` lists it. Release 1.3's flow passed a
 rehearsal on a clean clone of commit 384a3d8 with an empty home folder, all
 27 stages in 4,804 s (`runs/evidence/r38_ci_rehearsal.txt`). Release 1.4's
-flow was not rehearsed on a clean clone; its layout R45 was built stage by
-stage in the working checkout from the same committed files, at eight
-threads. The reset test on the mutants takes about an hour of the run. CI
+flow was rehearsed on a clean clone of commit 25f10d8 with an empty home
+folder in 5,981 s, beside other runs on the machine
+(`runs/evidence/r45_ci_rehearsal.txt`): its DEFs after placement, tree,
+global route and route came out byte for byte as R45's, and 27 of 28
+stages passed; `sinks-placed` failed on the placed database's 3 flops
+over 24 sinks, which is now a listed miss (`sinks_placed`). The reset test
+on the twelve mutants builds the whole bench for each, six at a time
+(`RESETS_MUTANT_JOBS`), and took 2,789 s, the longest lane of its phase;
+in a row they outlasted CI's three hours. CI
 needs about 15 GB of free disk for its build folder, and the machine's
 memory runs short when a whole sign-off runs beside it.
 
