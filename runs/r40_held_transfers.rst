@@ -116,7 +116,12 @@ count 22, stage balance 0 misses, clock trees 0.015 ns apart, SRAM leads
 0.321 to 0.450 ns. ``make flow``'s floorplan check gives the lane regions
 67.7% and 67.4%. R45 was built in a second working tree from the clock
 tree's database of R40's checkout, which the main checkout's stage hashes
-then matched unchanged; it was not rebuilt from the floorplan on.
+then matched unchanged. The CI rehearsal on a clean clone of commit
+25f10d8 rebuilt it from the RTL: its DEFs after placement, tree, global
+route and route have the same sha256 as R45's
+(``evidence/r45_ci_rehearsal.txt``). That run's ``sinks-placed`` check
+found 3 flops over 24 sinks on the placed database (28, 28 and 25), which
+the global-route step clones; it is listed as ``sinks_placed``.
 
 The first timed reset run of R45 at the slow corner failed six checks of
 the reset test, in two one-period pulse cases that expected a single
