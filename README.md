@@ -187,10 +187,14 @@ folder in 5,981 s, beside other runs on the machine
 (`runs/evidence/r45_ci_rehearsal.txt`): its DEFs after placement, tree,
 global route and route came out byte for byte as R45's, and 27 of 28
 stages passed; `sinks-placed` failed on the placed database's 3 flops
-over 24 sinks, which is now a listed miss (`sinks_placed`). The reset test
-on the twelve mutants builds the whole bench for each, six at a time
-(`RESETS_MUTANT_JOBS`), and took 2,789 s, the longest lane of its phase;
-in a row they outlasted CI's three hours. CI
+over 24 sinks, which is now a listed miss (`sinks_placed`). A second
+rehearsal on a clean clone of commit 1de5a58, with the machine otherwise
+idle, passed all 28 stages (that one as its listed miss) in 5,428 s, with
+the same final DEF (`runs/evidence/r45_ci_rehearsal_2.txt`). The reset
+test on the twelve mutants builds the whole bench for each, six at a time
+(`RESETS_MUTANT_JOBS`), and took 2,126 s there; in a row they outlasted
+CI's three hours. The routed sign-off checks are the longest stage (2,886
+s). CI
 needs about 15 GB of free disk for its build folder, and the machine's
 memory runs short when a whole sign-off runs beside it.
 
