@@ -7,6 +7,7 @@ module stx_axi_slave (
   input  logic                                      axi_rst_n,
   input  logic                                      clk_ready_sync,
   input  logic                                      core_hold,
+  input  logic                                      busy_s,
   output logic                                      core_ready,
   output logic                                      axi_busy,
 
@@ -98,9 +99,7 @@ module stx_axi_slave (
     .data_out (core_run)
   );
 
-  assign link = core_run & core_ready;
-
-  // The registers are not reset while this is high: the port is open or a
+  // The registers are not reset while this is high: the port may open or a
   // request is with them.
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -109,6 +108,28 @@ module stx_axi_slave (
       axi_busy <= core_run | req;
     end
   end
+
+  // busy_s is axi_busy as the clk domain sees it, a clk register of
+  // u_core_reset, which resets the registers only while it is low. The
+  // readies open only once it is high, so that a rst_n fall at any time
+  // finds the front end busy there and the registers wait until the port
+  // has closed and no request is with them. clk and axi_clk come from one
+  // source with aligned edges, so this is a timed path, like the hand-off.
+  // busy_s falls only after core_run has fallen, and core_run rises again
+  // only after the register reset that busy_s low lets through has been
+  // requested on four clk edges, so busy_seen is low whenever core_run
+  // rises.
+  logic busy_seen;
+
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      busy_seen <= 1'b0;
+    end else begin
+      busy_seen <= busy_s;
+    end
+  end
+
+  assign link = core_run & core_ready & busy_seen;
 
   // ==========================================================================
   // Channel readies

@@ -7,6 +7,7 @@ module stx_core_reset (
   input  logic rst_n,
   input  logic test_mode,
   input  logic axi_busy,
+  output logic busy_s,
   output logic rst_dp_n,
   output logic rst_regs_n,
   output logic core_hold,
@@ -21,13 +22,13 @@ module stx_core_reset (
   // been reset, because a pulse shorter than a clk period could otherwise
   // end before the front end has closed.
   logic       hold;
-  logic       busy_s;
   logic       regs_reset;
-  logic [1:0] regs_reset_delay;
+  logic [2:0] regs_reset_delay;
 
-  // hold clears only after the register reset has been requested on three
+  // hold clears only after the register reset has been requested on four
   // clk edges. That leaves one axi_clk period between core_ready falling
-  // and core_run rising in the front end.
+  // and core_run rising in the front end, whether the request starts at an
+  // axi_clk edge or between two.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b1;
@@ -53,14 +54,16 @@ module stx_core_reset (
     .data_out (busy_s)
   );
 
-  // The registers are reset once the front end is closed and idle.
+  // The registers are reset once the front end is closed and idle. The front
+  // end opens its readies only after it has seen busy_s high, so busy_s is
+  // high whenever the port is open or a request is with the registers.
   always_ff @(posedge clk) begin
     regs_reset <= hold_s & !busy_s;
   end
 
   // register reset age
   always_ff @(posedge clk) begin
-    regs_reset_delay <= {regs_reset_delay[0], regs_reset};
+    regs_reset_delay <= {regs_reset_delay[1:0], regs_reset};
   end
 
   // ==========================================================================

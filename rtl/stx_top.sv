@@ -61,6 +61,7 @@ module stx_top
   logic core_hold;
   logic hold_s;
   logic axi_busy;
+  logic busy_s;
   logic clk_ready;
   logic clk_ready_sync;
   logic core_ready;
@@ -73,6 +74,7 @@ module stx_top
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .axi_busy   (axi_busy),
+    .busy_s     (busy_s),
     .rst_dp_n   (rst_dp_n),
     .rst_regs_n (rst_regs_n),
     .core_hold  (core_hold),
@@ -120,6 +122,7 @@ module stx_top
     .axi_rst_n      (rst_axi_n),
     .clk_ready_sync (clk_ready_sync),
     .core_hold      (core_hold),
+    .busy_s         (busy_s),
     .core_ready     (core_ready),
     .axi_busy       (axi_busy),
     .s_axi_awvalid  (s_axi_awvalid),

@@ -455,6 +455,8 @@ module stx_tb;
   logic probe_core_ready  = 1;
   logic probe_clk_ready   = 1;
   logic probe_write_waits = 0;
+  logic probe_req         = 0;
+  logic probe_front_rst_n = 1;
   int unsigned core_fell_cycle = 0;
   bit          regs_closed = 0;
   bit          regs_low_seen = 0;
@@ -1149,7 +1151,7 @@ module stx_tb;
   localparam int ANSWER_EDGES     = 3;
   localparam int READY_FALL_EDGES = 2;
   localparam int CORE_READY_EDGES = 7;
-  localparam int AXI_READY_EDGES  = 4;
+  localparam int AXI_READY_EDGES  = 7;
 
   int unsigned fall_edge    = 0;
   int unsigned release_edge = 0;
@@ -2018,6 +2020,25 @@ module stx_tb;
     end
   end
 
+  // Specification 5.2: stx_regs is reset only once the front end has closed
+  // its readies and no request is with stx_regs, or while the front end is
+  // itself in reset. Judged 1 ns after the register reset falls, when the
+  // front end has settled from the edge that made it.
+  int unsigned open_resets = 0;
+
+  always @(negedge probe_regs_rst_n) begin
+    if (judge && !test_mode && probe_present) begin
+      #1.0;
+      if (probe_front_rst_n === 1'b1
+          && (probe_req !== 1'b0 || {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)) begin
+        open_resets++;
+        fail($sformatf("stx_regs reset with readies %b and req %b, %0d clk edges after rst_n fell",
+                       {s_axi_awready, s_axi_wready, s_axi_arready}, probe_req,
+                       int'(cycle) - int'(core_fell_cycle)));
+      end
+    end
+  end
+
   // Clock edges from the fall of rst_n to the register reset, or -1
   function automatic int regs_reset_delay();
     return regs_fell_cycle >= core_fell_cycle ? int'(regs_fell_cycle - core_fell_cycle) : -1;
@@ -2132,6 +2153,117 @@ module stx_tb;
              resp === OKAY ? "OKAY" : resp === SLVERR ? "SLVERR" : "none",
              after(write ? b_edge : r_edge, fall_edge), closed ? ", ACCEPTED IN RESET" : "");
     axi_lock = 0;
+  endtask
+
+  // axi_rst_n is low for two axi_clk periods and rises 3.8 ns after an
+  // axi_clk edge, so that B1 is the next edge. A read of CHI_FLAGS (`kind`
+  // 0), a write of CHI_THR (1) or a write of the counter CHI_FLAGS (2) is
+  // offered at the drive point after B1 and held until it is taken. rst_n
+  // falls one clk period and 1.2 ns after edge B`fall_after`, in the clk
+  // period before the next axi_clk edge, which is A1, and stays low
+  // `width` clk periods. The answer must be as section 5.4 of the
+  // specification gives for the edge that took the access, and the register
+  // reset must wait for the port to close (checked at its fall).
+  localparam int REOPEN_FALLS = 12;
+
+  task automatic fall_at_reopen(int kind, int fall_after, int width, output int taken_at);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok = 0;
+    int unsigned answers;
+    int unsigned taken;
+    int unsigned answered;
+    int unsigned opens_before = open_resets;
+    int unsigned closed_before = closed_takes;
+    bit          after_release;
+    int unsigned axi_release;
+    int unsigned axi_ready = 0;
+    string       what = $sformatf("%s, axi_rst_n released, rst_n falls before B%0d for %0d clk periods",
+                                  kind == 0 ? "read of CHI_FLAGS"
+                                  : kind == 1 ? "write of CHI_THR" : "write of counter CHI_FLAGS",
+                                  fall_after + 1, width);
+
+    claim_axi();
+    answers = kind == 0 ? r_answers : b_answers;
+    axi_rst_n = 0;
+    repeat (2) @(posedge axi_clk);
+    #3.8;
+    readies_high_edge = 0;
+    axi_rst_n = 1;
+    axi_release = axi.edges;
+    fork
+      begin
+        repeat (fall_after) @(posedge axi_clk);
+        #(period_ns + 1.2);
+        core_fall();
+        #(width * period_ns);
+        axi_ready = readies_high_edge;
+        readies_high_edge = 0;
+        rst_n = 1;
+        release_edge = axi.edges;
+      end
+      begin
+        @(posedge axi_clk);
+        @(negedge clk);
+        if (kind == 0)      axi.read(COUNTERS + 16'(4 * CHI_FLAGS), data, resp, ok);
+        else if (kind == 1) axi.write(CHI_THR, 32'h0000_0123, 4'hF, resp, ok);
+        else                axi.write(COUNTERS + 16'(4 * CHI_FLAGS), 32'h0000_0456, 4'hF, resp, ok);
+      end
+    join
+    wait_readies(what);
+    repeat (4) axi.sync();
+
+    taken         = kind == 0 ? ar_edge : aw_edge;
+    answered      = kind == 0 ? r_edge : b_edge;
+    taken_at      = after(taken, fall_edge);
+    after_release = after(taken, release_edge) > 0;
+    if (!ok)
+      fail($sformatf("%s: no answer", what));
+    else if ((kind == 0 ? r_answers : b_answers) != answers + 1)
+      fail($sformatf("%s: %0d answers", what, (kind == 0 ? r_answers : b_answers) - answers));
+    else if (kind != 0 && w_edge != aw_edge)
+      fail($sformatf("%s: AW and W taken apart", what));
+    else if (taken_at == 0 || taken_at == 1) begin
+      // issued at A1 or A2: refused, answered two edges after the issue
+      if (resp !== SLVERR || (kind == 0 && data !== 32'h0))
+        fail($sformatf("%s: taken at A%0d, answered %b %h, expected SLVERR and 0", what,
+                       taken_at, resp, data));
+      if (after(answered, fall_edge) != taken_at + 3)
+        fail($sformatf("%s: taken at A%0d, answered at A%0d, expected A%0d", what, taken_at,
+                       after(answered, fall_edge), taken_at + 3));
+    end else if (taken_at < 0 || taken_at == 2 || after_release) begin
+      // issued before A1, held after A2, or taken after the reset: served
+      if (resp !== OKAY)
+        fail($sformatf("%s: taken at A%0d, answered %b, expected OKAY", what, taken_at, resp));
+    end else begin
+      fail($sformatf("%s: taken at A%0d, before the reset ended", what, taken_at));
+    end
+    $display("reopen case: %s: readies high after %s, taken at A%0d (B%0d), answered %s at A%0d%s%s",
+             what, axi_ready != 0 ? $sformatf("B%0d", after(axi_ready, axi_release))
+                                  : "the rst_n reset", taken_at, after(taken, axi_release),
+             resp === OKAY ? "OKAY" : resp === SLVERR ? "SLVERR" : "none",
+             after(answered, fall_edge),
+             open_resets != opens_before ? ", REGISTERS RESET WITH THE PORT OPEN" : "",
+             closed_takes != closed_before ? ", ACCEPTED IN RESET" : "");
+    axi_lock = 0;
+  endtask
+
+  task automatic reopen_reset_part();
+    int taken_at;
+    int at_a1 = 0;
+
+    axi.random_ready = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int width = 1; width <= 3; width += 2)
+        for (int fall_after = 1; fall_after <= REOPEN_FALLS; fall_after++) begin
+          fall_at_reopen(kind, fall_after, width, taken_at);
+          if (taken_at == 1) at_a1++;
+        end
+    // The sweep must reach the case of the fault: an access taken at A1.
+    if (at_a1 == 0) fail("reopen sweep: no access was taken at A1");
+    $display("reopen sweep: %0d cases, %0d taken at A1", 3 * 2 * REOPEN_FALLS, at_a1);
+    axi.random_ready = 1;
+    write_ok(COUNTERS + 16'(4 * CHI_FLAGS), 32'h0);
   endtask
 
   task automatic regs_reset_part();
@@ -2255,6 +2387,7 @@ module stx_tb;
     core_reset_part();
     edge_reset_part();
     regs_reset_part();
+    reopen_reset_part();
     test_mode_pulses();
   endtask
 

@@ -71,6 +71,7 @@ module stx_regs_tb;
   logic             core_hold;
   logic             hold_s;
   logic             axi_busy;
+  logic             busy_s;
   logic             rst_axi_n;
   logic             clk_ready;
   logic             clk_ready_sync;
@@ -138,6 +139,7 @@ module stx_regs_tb;
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .axi_busy   (axi_busy),
+    .busy_s     (busy_s),
     .rst_dp_n   (rst_dp_n),
     .rst_regs_n (rst_clk_n),
     .core_hold  (core_hold),
@@ -170,6 +172,7 @@ module stx_regs_tb;
     .axi_rst_n      (rst_axi_n),
     .clk_ready_sync (clk_ready_sync),
     .core_hold      (core_hold),
+    .busy_s         (busy_s),
     .core_ready     (core_ready),
     .axi_busy       (axi_busy),
     .s_axi_awvalid  (s_axi_awvalid),
