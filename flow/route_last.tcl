@@ -2,16 +2,19 @@
 # route_last.tcl  Last setup misses mended by name on the routed database
 # ============================================================================
 
-# The sign-off extraction of R42 missed setup by 1.7 ps at one end of 55,923
-# (u_ingress.port_cell[0] to u_ingress.s1_offset[12], slow corner), where
-# the routed repair's own extraction left it met. The buffer before the
-# flop drives 276 fF of wire at a slew of 0.45 ns, which costs the flop
-# 0.47 ns of setup time, so it is upsized. Each edit names the cell, the
-# master that this layout gives it and the new master; a cell that is
-# missing or has another master is reported and left, and the sign-off run
-# then shows the miss.
+# The sign-off extraction of R46 missed setup by 35.6 ps at one end of
+# 55,909 (u_ingress.port_cell[2] to u_ingress.win_offset[11], slow
+# corner). On that path an inverter of the repair drives 271 fF at a slew of
+# 0.85 ns into a two-input NAND of the smallest size, which takes 1.18 ns to
+# drive 81 fF; both are upsized. With the sign-off's extracted wires and
+# constraints, replacing the two cells gives that end +0.38 ns and leaves
+# the worst setup end of the slow corner at +0.08 ns. Each edit names the
+# cell, the master that this layout gives it and the new master; a cell
+# that is missing or has another master is reported and left, and the
+# sign-off run then shows the miss.
 set edits {
-  load_slew203876 sg13g2_buf_4 sg13g2_buf_8
+  rebuffer215242    sg13g2_inv_2   sg13g2_inv_4
+  u_ingress._03094_ sg13g2_nand2_1 sg13g2_nand2_2
 }
 
 if {![info exists ::env(LAYOUT_EDITS_TCL)]} {

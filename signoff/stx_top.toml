@@ -64,10 +64,7 @@ reason = "the scan chains are stitched by the flow after the first global placem
 
 [[retimed]]
 registers = [
-  "gen_lane[0].u_lane.issue_slot[0]",
-  "gen_lane[0].u_lane.s05_sfd[17]",
-  "gen_lane[0].u_lane.s20_keep",
-  "gen_lane[1].u_lane.s09_numb_negative",
+  "gen_lane[1].u_lane.issue_slot[0]",
   "gen_lane[*].u_lane.bus_even",
   "gen_lane[*].u_lane.bus_odd",
   "gen_lane[*].u_lane.done_valid",
@@ -80,6 +77,7 @@ registers = [
   "gen_lane[*].u_lane.s03_sample[13]",
   "gen_lane[*].u_lane.s04_first",
   "gen_lane[*].u_lane.s05_last",
+  "gen_lane[*].u_lane.s05_sfd[17]",
   "gen_lane[*].u_lane.s06_det_low[34]",
   "gen_lane[*].u_lane.s06_det_upper",
   "gen_lane[*].u_lane.s06_numa_low[34]",
@@ -90,12 +88,15 @@ registers = [
   "gen_lane[*].u_lane.s07_numa[42]",
   "gen_lane[*].u_lane.s07_numb[42]",
   "gen_lane[*].u_lane.s08_last",
+  "gen_lane[*].u_lane.s09_numb_negative",
   "gen_lane[*].u_lane.s09_only_zero",
   "gen_lane[*].u_lane.s19_last",
+  "gen_lane[*].u_lane.s20_keep",
   "gen_lane[*].u_lane.s20_slot[0]",
   "gen_lane[*].u_lane.square_first",
   "gen_lane[*].u_lane.square_valid",
   "gen_lane[*].u_lane.u_chi.one_done",
+  "u_cfd.div_negative",
   "u_cfd.mux_chan[0]",
   "u_cfd.peak_q",
   "u_cfd.pls_amp_only",
@@ -120,9 +121,9 @@ registers = [
   "u_cfd.threshold_q[11]",
   "u_cfd.threshold_q[12]",
   "u_cfd.threshold_q[13]",
-  "u_cfd.u_divider.busy",
   "u_ingress.cal_chan_q[0]",
   "u_ingress.drain_bank",
+  "u_ingress.s2_offset[3]",
   "u_ingress.s2_offset[5]",
   "u_ingress.s2_offset[7]",
   "u_ingress.s2_offset[9]",
@@ -131,7 +132,9 @@ registers = [
   "u_ingress.s3_sum_load",
   "u_pairing.report_data",
   "u_pairing.report_end",
-  "u_pairing.report_entry",
+  "u_pairing.report_entry[0]",
+  "u_pairing.report_entry[1]",
+  "u_pairing.report_entry[2]",
   "u_pairing.sum_diff",
   "u_queue.rsv_valid_q",
 ]
@@ -139,35 +142,23 @@ reason = "After scan stitching the layout clones each flop that drives over 22 s
 
 [[retimed]]
 registers = [
-  "gen_lane[0].lane_chi_thr[0]",
-  "gen_lane[0].u_lane.s05_sdd[21]",
-  "gen_lane[0].u_lane.s05_sfd[26]",
-  "gen_lane[0].u_lane.s09_divide_b.divisor3[2]",
-  "gen_lane[1].u_lane.s05_sff[21]",
-  "gen_lane[1].u_lane.s05_syd[12]",
-  "gen_lane[1].u_lane.s06_ndd[12]",
-  "gen_lane[1].u_lane.s08_numa_remainder[26]",
-  "gen_lane[1].u_lane.s28_t0[0][11]",
-  "u_cfd.pls_time[162]",
-  "u_ingress.cal_data_q[8]",
-  "u_queue.write_even[0]",
-  "u_queue.write_even[1]",
+  "gen_lane[0].u_lane.issue_index[0]",
+  "gen_lane[0].u_lane.s09_divide_only.shift[0]",
+  "gen_lane[0].u_lane.u_chi.two_b_bits[15]",
+  "gen_lane[1].u_lane.s05_sdd[1]",
+  "gen_lane[1].u_lane.s08_det[9]",
+  "gen_lane[1].u_lane.u_chi.two_u[38]",
+  "u_cfd.equal_q[7]",
+  "u_cfd.pls_time[5]",
+  "u_ingress.cal_data_q[31]",
+  "u_queue.write_even[29]",
 ]
 reason = "The clones of a flop load the scan output of the flop before it in the chain, which takes that flop over 22 sinks in a later round. These registers follow the chain order of this layout."
 
 [[retimed]]
 registers = [
-  "gen_lane[0].u_lane.s05_sfd[18]",
-  "gen_lane[0].u_lane.s05_sfd[20]",
-  "gen_lane[0].u_lane.s06_nfd[12]",
-  "gen_lane[0].u_lane.s06_nfd[13]",
-  "gen_lane[0].u_lane.s20_b_negative",
-  "gen_lane[1].u_lane.s05_sdd[17]",
-  "gen_lane[1].u_lane.s05_sfd[16]",
-  "gen_lane[1].u_lane.s05_sfd[17]",
-  "gen_lane[1].u_lane.s20_keep",
-  "gen_lane[*].u_lane.s05_sfd[19]",
-  "gen_lane[*].u_lane.s05_sfd[21]",
+  "gen_lane[0].u_lane.s05_sfd[21]",
+  "gen_lane[1].u_lane.s06_nfd[12]",
 ]
 reason = "The repairs of placement, clock tree and global routes rebuild logic behind some flops, and the step on the global routes clones each flop that they took over 22 sinks. These registers follow the global route log of this layout."
 
