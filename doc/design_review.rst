@@ -314,7 +314,7 @@ RTL differs from the plan by the fixes listed.
                    reset shorter than three ``clk`` periods left its      periods with both clocks running
                    loop unknown in four-state simulation
    S6    minor     ``core_run`` rising and ``core_ready`` falling could   ``hold`` clears only once the register reset has      ``test=resets``
-                   meet at one edge, and a slow clear chain opened the    been asserted for three ``clk`` edges
+                   meet at one edge, and a slow clear chain opened the    been requested on four ``clk`` edges
                    port while ``stx_regs`` was still in reset
    S7    minor     ``write_turn`` had no reset, and an ``axi_clk``        ``write_turn`` is cleared by the ``axi_clk`` reset    AXI unit bench
                    reset left it set with no write held, so no read was   and counts only with a complete write held
@@ -345,13 +345,13 @@ through simulation, and found the faults below.
    ====  ========  =====================================================  ====================================================  ================================================
    No.   Severity  Failing case                                           Fix                                                   Test or run
    ====  ========  =====================================================  ====================================================  ================================================
-   H1    serious   After an ``axi_rst_n`` reset the readies reopen one    None in this release: the fault is older than the     Open (README, open items); seen in the
-                   edge before ``axi_busy`` rises, and ``busy_s`` needs   change and out of its scope. A fix that keeps the     reviewer's random soak, 1 to 4 times in 6 of
-                   two ``clk`` edges more, so a ``rst_n`` fall in that    readies closed until ``core_run`` has been high for   12 seeds of 400 resets
-                   gap can reset ``stx_regs`` while the port is open.     four edges closed both cases in a copy of the RTL,
-                   An AR was accepted with ``stx_regs`` in reset, and     and moves the readies after ``axi_rst_n`` from 4 to
-                   ``stx_regs`` was reset 3 ``clk`` edges after the fall  8 edges
-                   instead of 9
+   H1    serious   After an ``axi_rst_n`` reset the readies reopen one    The front end registers ``busy_s`` as ``busy_seen``   ``test=resets``: sweep of ``rst_n`` falls around
+                   edge before ``axi_busy`` rises, and ``busy_s`` needs   and opens its readies only with it high (7 edges      the reopening after ``axi_rst_n``, and the probe
+                   two ``clk`` edges more, so a ``rst_n`` fall in that    after ``axi_rst_n``); ``hold`` clears                 check that ``stx_regs`` is reset only with the
+                   gap can reset ``stx_regs`` while the port is open. An  after four ``clk`` edges of the register reset, so    port closed and no request with it; both fail on
+                   AR was accepted with ``stx_regs`` in reset, and        ``core_run`` still rises two edges after              release 1.4's RTL
+                   ``stx_regs`` was reset 3 ``clk`` edges after the fall  ``core_ready`` falls when that reset starts at an
+                   instead of 9                                           ``axi_clk`` edge
    H2    minor     The answers table said that an AR or a write held in   Section 5.4 sorts transfers by the state after A2:    ``test=resets``, cut-by-phase cases
                    the front end when ``rst_n`` falls is issued after     a request issued at A1 or A2 is refused, one still
                    the reset, but one whose way clears by A2 is issued    held is served after the reset

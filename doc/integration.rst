@@ -296,22 +296,18 @@ port accepts a transfer while the logic behind it is in reset.
 The rules below apply once a reset is released.
 
 - The AXI ready outputs stay low until the registers are out of reset and
-  the front end has seen it. They rise on the seventh or eighth ``axi_clk``
-  edge after ``rst_n`` is released, by the phase of the release (up to the
-  fifteenth after a pulse shorter than the reset sequence), and on the
-  fourth after ``axi_rst_n``. A master needs only to wait for the readies.
-  A transfer that the readies took before they fell is held over the
-  reset and answered once it has ended; the ready of its channel rises
-  when it is issued.
-- Known fault, open: after an ``axi_rst_n`` reset the readies reopen one
-  ``axi_clk`` edge before the front end reports itself busy to the ``clk``
-  domain, which sees that two ``clk`` edges later. A ``rst_n`` fall in that
-  gap, or up to two ``axi_clk`` edges before the readies reopen, can reset
-  the registers while the port is open, so that a transfer is accepted
-  with the registers in reset or a request is refused SLVERR (design
-  review, finding H1). The chip should not assert ``rst_n`` from the
-  release of ``axi_rst_n`` until three ``axi_clk`` periods after the AXI
-  readies have risen.
+  the front end has seen it, and until the ``clk`` domain has seen the
+  front end busy. They rise on the seventh or eighth ``axi_clk`` edge after
+  ``rst_n`` is released, by the phase of the release (up to the fifteenth
+  after a pulse shorter than the reset sequence), and on the seventh after
+  ``axi_rst_n``. A master needs only to wait for the readies. A transfer
+  that the readies took before they fell is held over the reset and
+  answered once it has ended; the ready of its channel rises when it is
+  issued.
+- ``rst_n`` may fall at any time after either release: the registers are
+  reset only once the readies have closed and no request is with them, and
+  each access is answered as the specification's table of answers to a
+  ``clk`` reset gives (section 5.4).
 - After ``rst_n``, ``CTRL.enable`` is 0 and ``smp_ready`` stays low until
   software sets it.
 - After ``rst_n``, software must write all 2,048 calibration words and all

@@ -390,7 +390,7 @@ every request. The AXI front end closes its readies after the second
 the readies could reopen (section 5.4). Once the front end
 is closed and no request is with ``stx_regs``, or the front end is itself in
 reset, ``stx_regs`` and the memory write path are reset. ``hold`` clears only
-after that reset has been asserted for three ``clk`` edges and ``rst_n`` is
+after that reset has been requested on four ``clk`` edges and ``rst_n`` is
 high, and the datapath and then ``stx_regs`` leave reset two ``clk`` edges
 later each. The calibration and template memories hold undefined data after
 a ``clk`` reset. A reset can fall inside an SRAM's address hold window during
@@ -410,12 +410,19 @@ idle within the time given in the table below. A request already passed to
 configuration are not disturbed.
 
 After ``rst_n`` rises, the AXI readies rise once ``core_run`` (``hold``
-cleared, two ``axi_clk`` stages) and ``core_ready`` (``clk_ready`` set by
-``stx_regs`` out of reset, two plus two ``axi_clk`` stages) are both high.
+cleared, two ``axi_clk`` stages), ``core_ready`` (``clk_ready`` set by
+``stx_regs`` out of reset, two plus two ``axi_clk`` stages) and
+``busy_seen`` (the front end seen busy in the ``clk`` domain, section 10.7)
+are all high.
 The ready of a channel that holds a transfer over the reset rises only at
 the edge that issues the transfer (section 5.4).
 After ``axi_rst_n`` rises, the release passes the front end's reset
-synchronizer and ``u_axi.u_core_sync``. An access offered in the first cycle
+synchronizer and ``u_axi.u_core_sync``, and the readies then wait until
+``busy_seen`` is high: ``axi_busy`` rises one ``axi_clk`` edge after
+``core_run``, ``busy_s`` two ``clk`` edges later, and ``busy_seen`` at the
+next ``axi_clk`` edge. A fall of ``rst_n`` at any time after either reset
+therefore finds the front end busy in the ``clk`` domain, and ``stx_regs``
+waits for the port to close. An access offered in the first cycle
 after either reset ends waits for the readies and is then served normally.
 
 The figures below are those that verification checks for the resets. The
@@ -438,7 +445,7 @@ edge counts are those of the top-level testbench with its inputs changed
                                                                for three ``clk`` edges; up to 15 after a
                                                                pulse shorter than the sequence; later on a
                                                                channel that holds a transfer (section 5.4)
-   ``axi_rst_n`` rises to the AXI readies high                 4 ``axi_clk`` edges
+   ``axi_rst_n`` rises to the AXI readies high                 7 ``axi_clk`` edges
    Shortest low pulse on ``rst_n`` or ``axi_rst_n``             one ``clk`` period, 6.667 ns
    ==========================================================  ===========================================
 
@@ -483,8 +490,8 @@ The edges here are counted from the fall of ``rst_n``. A1 is the first rising
 edge of ``axi_clk`` after it, A2 the next, and so on. ``hold`` passes the two
 ``axi_clk`` stages of ``u_axi.u_run_sync`` to ``core_run``, which falls at A2.
 The readies ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
-gated by ``core_run`` and ``core_ready`` and fall just after A2, synchronously
-with ``axi_clk``, so the master and the front end always agree on a
+gated by ``core_run``, ``core_ready`` and ``busy_seen`` and fall just after
+A2, synchronously with ``axi_clk``, so the master and the front end always agree on a
 transfer. A transfer offered at A1 or A2 can still be accepted, while
 ``stx_regs`` is out of reset, and from A3 no transfer is accepted until the
 reset has ended and the readies rise again. ``stx_regs`` refuses every
@@ -493,7 +500,7 @@ A1 or A2 is refused, whether it was accepted at A1 by an idle front end or
 waited there until its way cleared. A transfer that the front end still
 holds after A2, accepted at A2 or waiting behind another request, is kept
 through the reset and served after it in the normal order. Let L be the
-edge after which ``core_run`` and ``core_ready`` are both high again. A
+edge after which ``core_run``, ``core_ready`` and ``busy_seen`` are all high again. A
 single held transfer with no answer waiting is issued at L+1, the ready of
 its channel rises then instead of after L, and it is answered at L+3. This
 serves an access offered in the first ``axi_clk`` cycle after a ``rst_n``
@@ -744,6 +751,12 @@ front end takes through the two stages of ``u_axi.u_run_sync`` to
 ``core_run``. The front end returns ``axi_busy``, a register that is high
 while ``core_run`` is high or a request is with ``stx_regs`` and is cleared
 asynchronously by the ``axi_clk`` reset. ``u_core_reset`` takes it through
-two ``clk`` stages, and resets ``stx_regs`` when ``hold_s`` is high and the
-synchronized ``axi_busy`` is low. ``stx_regs`` receives ``hold_s`` and
-refuses every request while it is high.
+two ``clk`` stages to ``busy_s``, and resets ``stx_regs`` when ``hold_s`` is
+high and ``busy_s`` is low. The front end registers ``busy_s`` as
+``busy_seen``, a timed ``clk`` to ``axi_clk`` path, and opens its readies only
+while ``busy_seen`` is high, so ``busy_s`` is high whenever the port is open
+or a request is with ``stx_regs``. ``busy_s`` falls only after ``core_run``
+has fallen, and ``core_run`` rises again only after the register reset has
+been requested on four ``clk`` edges, so ``busy_seen`` is low whenever
+``core_run`` rises. ``stx_regs`` receives ``hold_s`` and refuses every
+request while it is high.

@@ -354,7 +354,7 @@ and 5.4): ``smp_ready`` and ``res_valid`` low 3.5 ns after ``rst_n`` falls,
 every AXI output idle 3.0 ns after ``axi_rst_n`` falls, the readies low
 after A2 and rising 7 ``axi_clk`` edges after a release 0.5 ns after an
 ``axi_clk`` edge once the registers have been in reset for three ``clk``
-edges (up to 4 more otherwise), and 4 edges after ``axi_rst_n`` ends. It
+edges (up to 4 more otherwise), and 7 edges after ``axi_rst_n`` ends. It
 counts, edge by edge, the answers of the table "Answers to a ``clk`` reset"
 for a read and a write cut at each phase, a lone AW and a lone W, reads and
 writes offered after A0 and after A1 with ``rst_n`` low for one to ten
@@ -373,14 +373,26 @@ first cycle after each reset ends. It also runs a stream of reads with two
 outstanding and a write offered beside it, which must be answered within 10
 ``axi_clk`` edges of its handshake while the reads go on, and a write that
 waits with its turn across an ``axi_clk`` reset, after which every read
-must be answered.
+must be answered. Last, it sweeps a ``rst_n`` fall around the reopening of
+the readies after an ``axi_rst_n`` reset: ``axi_rst_n`` rises 3.8 ns after
+an ``axi_clk`` edge, a read of the counter ``CHI_FLAGS``, a write of
+``CHI_THR`` or a write of ``CHI_FLAGS`` is offered from B1, the first edge
+after the release, and ``rst_n`` falls 1.2 ns after the ``clk`` edge that
+follows each of B1 to B12, low for one or three ``clk`` periods (72 cases).
+Each answer must be as the table gives for the edge that took the access:
+SLVERR with read data 0 three edges after a take at A0 or A1 (two after the
+issue), OKAY for an access issued before A1, held after A2 or taken after
+the reset. The sweep fails unless some access is taken at A1.
 
 The bench sees the design at its ports alone. ``tb/stx_tb_probe.sv`` binds
 a probe into ``stx_top`` that gives the bench the register and datapath
-resets, ``core_run``, ``core_ready``, ``clk_ready`` and the front end's
-write turn. The project's runs (``make bench``, ``make bench-sim``, ``make
-mutants-resets``) compile it in, and then also check that no AXI transfer
-is accepted while ``stx_regs`` is in reset, that ``core_run`` rises at least
+resets, ``core_run``, ``core_ready``, ``clk_ready``, ``req``, the front
+end's reset and its write turn. The project's runs (``make bench``, ``make
+bench-sim``, ``make mutants-resets``) compile it in, and then also check
+that no AXI transfer is accepted while ``stx_regs`` is in reset, that
+``stx_regs`` is reset only with the readies low and no request with it
+(1 ns after the register reset falls, unless the front end is itself in
+reset or ``test_mode`` is high), that ``core_run`` rises at least
 two ``axi_clk`` edges after ``core_ready`` falls, and that every fall of
 ``clk_ready`` is seen as ``core_ready`` low before ``clk_ready`` rises. The
 sign-off command's bench leaves the probe out and keeps the port checks.
@@ -411,10 +423,14 @@ only at a ``clk`` edge, ``clk_ready`` set on ``req`` low alone (caught by the
 probe's handshake check), the registers ignoring ``hold_s``, the stream
 ports left open, and ``hold`` cleared after one edge of the register reset.
 The mutant that keeps ``write_turn`` over an ``axi_clk`` reset is caught too
-(a read answered after the write that came after it), and so is
-``held_lost``, which drops a held read at a reset (no read response): 12
-of 12 in the CI rehearsal of release 1.4's RTL
-(``runs/evidence/r45_ci_rehearsal.txt``). The mutants build and run six at
+(a read answered after the write that came after it), and so are
+``held_lost``, which drops a held read at a reset (no read response),
+``busy_unseen`` and ``busy_early``, which open the readies without waiting
+for ``busy_seen`` (readies 4 edges after ``axi_rst_n`` instead of 7, and
+the reopening sweep), and ``hold_three``, which clears ``hold`` after three
+edges of the register reset (``core_run`` rising one edge after
+``core_ready`` falls): 15 of 15 on the RTL of release 1.5
+(``runs/evidence/r46_mutants_resets.txt``). The mutants build and run six at
 a time, each writing one result line; the target fails on a survivor, an
 edit that changes nothing or a missing result, and was seen to fail on a
 list holding both (``runs/evidence/mutants_resets_probe.txt``).
