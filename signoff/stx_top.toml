@@ -56,11 +56,12 @@ reason = "the scan chains are stitched by the flow after the first global placem
 # The flop cloning step of the placement copies every flop that drives over
 # 22 sinks after scan stitching, the step on the global routes any flop that
 # the repairs took over 22 since, and the routed database's sink ECO any flop
-# that the routed repair took over 24. The entries before slot_busy's are
+# that the routed repair took over 24. The entries before the scheduler's are
 # written by scripts/retimed_registers.py by that rule, from the
 # synthesized netlist, the scan chain order of the placement and the global
 # route and route logs. 'make retimed-check' fails when a layout clones a register that they
-# leave out. The equivalence checker proves the clones (equiv-final).
+# leave out. The equivalence checker proves the clones (equiv-final). The
+# last entry, the lanes' slot scheduler, is written by hand.
 
 [[retimed]]
 registers = [
@@ -163,8 +164,17 @@ registers = [
 reason = "The repairs of placement, clock tree and global routes rebuild logic behind some flops, and the step on the global routes clones each flop that they took over 22 sinks. These registers follow the global route log of this layout."
 
 [[retimed]]
-registers = ["gen_lane[*].u_lane.slot_busy"]
-reason = "The three slot_busy flags are indexed by the cloned issue_slot. With issue_slot listed, the check reports slot_busy as different instead of leaving it to the random runs. The layout neither copies nor moves them; their next state in the routed netlist is proved against the synthesized netlist by the equivalence checker (make equiv-final, in CI as equiv-final-listed), which pairs the clones of issue_slot with their register."
+registers = [
+  "gen_lane[*].u_lane.issue_index",
+  "gen_lane[*].u_lane.issue_slot",
+  "gen_lane[*].u_lane.issue_store_select",
+  "gen_lane[*].u_lane.s01_slot",
+  "gen_lane[*].u_lane.slot_busy",
+  "gen_lane[*].u_lane.slot_round",
+  "gen_lane[*].u_lane.slot_store",
+  "gen_lane[*].u_lane.spare_state",
+]
+reason = "The lane's slot scheduler starts from constants and counts freely: issue_index and issue_slot, and the slot state that they index (slot_busy, slot_round, slot_store, spare_state, issue_store_select, s01_slot). The layout clones some of its registers, which the entries above list; the check then finds no partner for the rest of the scheduler and reports what they feed as different instead of leaving it to the random runs, so the whole scheduler is listed in both lanes. The layout neither copies nor moves the others; their next state in the routed netlist is proved against the synthesized netlist by the equivalence checker (make equiv-final, in CI as equiv-final-listed), which pairs the clones with their registers, and the synthesized netlist against the RTL (make equiv-synth)."
 
 # ----------------------------------------------------------------------------
 # Crossings
