@@ -629,11 +629,13 @@ of setup. The clones' paths are then repaired for setup without rebuilding
 logic, which would add sinks again, and routed.
 
 A clock "leaf" for this rule is any net that the tree builder named as one
-(``clknet_leaf_*``), and in R45 some of those nets also drive tree buffers
-and clock gates: 18 of the 24 clones made on R45's global routes hang on
-such nets, above the leaves of the register tree, and are clocked 0.38 to
-1.28 ns ahead of the registers' mean at the slow corner (``make
-early-registers``, ``runs/evidence/r45_early_registers.txt``). Sign-off
+(``clknet_leaf_*``), and some of those nets also drive tree buffers and
+clock gates: in R45, 18 of the 24 clones made on the global routes hung on
+such nets, above the leaves of the register tree, clocked 0.38 to 1.28 ns
+ahead of the registers' mean at the slow corner
+(``runs/evidence/r45_early_registers.txt``); in R46 two clones do, 0.68
+and 0.66 ns ahead (``make early-registers``,
+``runs/evidence/r46_measures.txt``). Sign-off
 times them as they stand and passes; a rule that took only nets driving
 flops alone was not tried, since it makes a new layout.
 
@@ -691,9 +693,11 @@ Runs R38, R39, R42 and R43 had none.
 Last, ``flow/route_last.tcl`` applies edits by name that the sign-off
 extraction asked for on the layout of the release, each given with the
 master that the layout has and the new one, and the layout tool places and
-routes them alone. In run R43 it upsizes the buffer before
-``u_ingress.s1_offset[12]`` to ``buf_8``: that buffer drove 276 fF at a slew
-of 0.45 ns, and the end missed setup by 1.7 ps at sign-off in run R42. A
+routes them alone. In run R46 it upsizes a repair inverter to ``inv_4``
+and a ``nand2_1`` to ``nand2_2`` on the path from ``u_ingress.port_cell[2]``
+to ``u_ingress.win_offset[11]``: the inverter drove 271 fF at a slew of
+0.85 ns into the NAND, which took 1.18 ns, and the end missed setup by
+35.6 ps at sign-off before the edits; after them the worst setup end is +0.076 ns. A
 cell that is missing or has another master is reported and left.
 
 ``scripts/congestion_map.py`` draws the overflow of the global routes from

@@ -15,10 +15,10 @@ and one supply domain. The flow writes its final DEF, its GDS merged with
 the SRAMs' GDS and its routed netlist, and the hand-off views of section 9
 are written from them.
 
-This datasheet is that of release 1.4, the routed layout R45, made by the
-whole flow from the RTL of release 1.4. Every figure names the run that
+This datasheet is that of release 1.5, the routed layout R46, made by the
+whole flow from the RTL of release 1.5. Every figure names the run that
 made it. Tables marked R30 (pins, supply pins) were read from R30's final
-DEF; R45 is built by the same pin and grid scripts on the same outline, and
+DEF; R46 is built by the same pin and grid scripts on the same outline, and
 those tables were not read again from it.
 
 The block uses the layers below. The SRAMs block Metal1 to Metal4 over
@@ -130,10 +130,10 @@ below.
 .. table:: Clocks
 
    ==============  ==================  ===========  ===============  ========================
-   Clock           Period              Constraints  Registers (R45)  Tree buffers (R45)
+   Clock           Period              Constraints  Registers (R46)  Tree buffers (R46)
    ==============  ==================  ===========  ===============  ========================
-   ``clk``         6.667 ns (150 MHz)  6.666 ns     27,404           5,076
-   ``axi_clk``     13.333 ns (75 MHz)  13.332 ns    170              46, with the delay chain
+   ``clk``         6.667 ns (150 MHz)  6.666 ns     27,396           5,587
+   ``axi_clk``     13.333 ns (75 MHz)  13.332 ns    171              40, with the delay chain
    both, in shift  40 ns (25 MHz)      40 ns
    ==============  ==================  ===========  ===============  ========================
 
@@ -152,27 +152,27 @@ pins is the worst slack of the paths between the domains, in the direction
 that the offset takes from. A late ``axi_clk`` edge takes from the hold
 slack of ``clk`` to ``axi_clk`` and from the setup slack of ``axi_clk`` to
 ``clk``, and an early one from the other two. The table below gives these
-slacks of R45, with the sign-off extraction at each corner, the 0.2 ns and
+slacks of R46, with the sign-off extraction at each corner, the 0.2 ns and
 0.05 ns of uncertainty already taken, and the offset that they allow. The
-worst hold path from ``clk`` ends at the AXI read data registers
-(``ack_rdata`` into ``s_axi_rdata``), and the worst setup path from
-``axi_clk`` ends at the registers of ``stx_regs``.
+worst hold path from ``clk`` ends at the front end's ``busy_seen`` (from
+``busy_s``), and the worst setup path from ``axi_clk`` ends at the
+registers of ``stx_regs``.
 
-.. table:: Slack between the clocks and the allowed offset (R45, make clock-offset)
+.. table:: Slack between the clocks and the allowed offset (R46, make clock-offset)
 
    ===================  ==============  =============  ==============  =============  =============  ==============
    Corner               ``clk`` to      ``clk`` to     ``axi_clk`` to  ``axi_clk``    ``axi_clk``    ``axi_clk``
                         ``axi_clk``,    ``axi_clk``,   ``clk``,        to ``clk``,    may lag        may lead
                         setup           hold           setup           hold           ``clk`` by     ``clk`` by
    ===================  ==============  =============  ==============  =============  =============  ==============
-   Slow, 1.08 V, 125 C  3.035 ns        0.332 ns       0.602 ns        0.535 ns       0.332 ns       0.535 ns
-   Typical, 1.20 V,     4.292 ns        0.194 ns       2.998 ns        0.277 ns       0.194 ns       0.277 ns
+   Slow, 1.08 V, 125 C  3.160 ns        0.353 ns       0.697 ns        0.536 ns       0.353 ns       0.536 ns
+   Typical, 1.20 V,     4.420 ns        0.229 ns       3.014 ns        0.258 ns       0.229 ns       0.258 ns
    25 C
-   Fast, 1.32 V, -40 C  5.030 ns        0.101 ns       4.280 ns        0.148 ns       0.101 ns       0.148 ns
+   Fast, 1.32 V, -40 C  5.114 ns        0.125 ns       4.257 ns        0.134 ns       0.125 ns       0.134 ns
    ===================  ==============  =============  ==============  =============  =============  ==============
 
 Across all corners the chip may therefore let ``axi_clk`` arrive at most
-0.101 ns after ``clk`` and at most 0.148 ns before it, at the block's pins.
+0.125 ns after ``clk`` and at most 0.134 ns before it, at the block's pins.
 The figures change with every layout.
 
 Both trees are built to the same mean insertion delay, within 150 ps at
@@ -180,23 +180,24 @@ the slow corner, and a chain of buffers at the root of ``axi_clk`` brings
 that tree to the depth of ``clk``. After detailed routing the flow trims
 the SRAM clock taps and the root of an early tree on the extracted wires.
 The insertion delays at the registers' clock pins on the routed, extracted
-layout of R45, from the project's clock report at the slow corner, are
+layout of R46, from the project's clock report at the slow corner, are
 given below.
 
-.. table:: Insertion delay at the registers' clock pins, slow corner (R45)
+.. table:: Insertion delay at the registers' clock pins, slow corner (R46)
 
    ===========  ========  =========  ========  ===========
    Clock        Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
    ===========  ========  =========  ========  ===========
-   ``clk``      1.167     2.443      2.971     1.803
-   ``axi_clk``  2.455     2.459      2.462     0.007
+   ``clk``      1.805     2.488      2.778     0.972
+   ``axi_clk``  2.465     2.467      2.472     0.007
    ===========  ========  =========  ========  ===========
 
-The means are 0.015 ns apart (limit 0.150 ns). The earliest ``clk``
-register of R45 is clocked 1.3 ns ahead of the mean: it is one of 18 flop
-clones that the flow's global-route step hung on clock nets that also drive
-tree buffers or clock gates, above the leaves of the register tree, clocked
-0.38 to 1.28 ns ahead of the mean (``make early-registers``). Their paths
+The means are 0.021 ns apart (limit 0.150 ns). The two earliest ``clk``
+registers of R46 are clocked 0.68 and 0.66 ns ahead of the mean: both are
+flop clones that the flow's global-route step hung on clock nets that also
+drive tree buffers or clock gates, above the leaves of the register tree
+(``make early-registers``); every other register is within 0.11 ns of the
+mean on the early side. Their paths
 are timed with that clock, and the sign-off slack includes them. The clock report takes the
 late arrival, derate included, and so reads higher than the figures below.
 
@@ -208,27 +209,24 @@ pins by this mean. ``make mean-arrival`` reads the constraints with the
 tree built, one timer session a corner on the routed netlist with the
 sign-off parasitics, and gives each clock's arrival at the register nearest
 its mean at that corner, midway between early and late (the derate's
-spread). Its figures for R45 are below. The sign-off command names its
+spread). Its figures for R46 are below. The sign-off command names its
 reference register from all corners at once, so it may pick another
 register than this target at a corner.
 
-.. table:: Mean clock arrival at the registers (R45 by ``make mean-arrival``)
+.. table:: Mean clock arrival at the registers (R46 by ``make mean-arrival``)
 
    ===========  ===================  =====================  ===================
    Clock        Slow, 1.08 V, 125 C  Typical, 1.20 V, 25 C  Fast, 1.32 V, -40 C
    ===========  ===================  =====================  ===================
-   ``clk``      2.355 ns             1.531 ns               1.112 ns
-   ``axi_clk``  2.328 ns             1.470 ns               1.009 ns
+   ``clk``      2.337 ns             1.515 ns               1.075 ns
+   ``axi_clk``  2.333 ns             1.470 ns               1.005 ns
    ===========  ===================  =====================  ===================
 
-On R45 every register on a port path lies within 0.187 ns of its clock's
-mean at every corner (``clk``: 0.186, 0.126 and 0.129 ns at the slow,
-typical and fast corners; ``axi_clk``: 0.004 ns), by the sign-off command's
-port skew check (limit 0.5 ns), so the means stand for the port registers
-too. The sign-off command's port check gives R45's means as 2.298 ns
-(``clk``) and 2.328 ns (``axi_clk``) at the slow corner. The clock pin slew is at
-most 139.9 ps at the typical corner (limit 150 ps), at a clone on a far
-leaf. The
+On R46 every register on a port path lies within 0.168 ns of its clock's
+mean, by the sign-off command's port skew check (limit 0.5 ns), so the
+means stand for the port registers too. The sign-off command's port check
+gives R46's means as 2.340 ns (``clk``) and 2.335 ns (``axi_clk``) at the
+slow corner. The clock pin slew is at most 89.5 ps (limit 150 ps). The
 trees change with every layout, so the balancing must use the figures of
 the release run.
 
@@ -261,7 +259,7 @@ act on the registers straight from the pins (section 7).
 ports and starts the sequence of section 4.2. The sample and result ports
 are closed at most 3.5 ns after ``rst_n`` falls, and every AXI output is
 idle at most 3.0 ns after ``axi_rst_n`` falls (Omegna-STX specification,
-section 5.2). R45 measures 2.438 ns and 2.527 ns at the slow corner.
+section 5.2). R46 measures 2.236 ns and 2.162 ns at the slow corner.
 
 4.2 Reset of one domain
 -----------------------
@@ -318,7 +316,7 @@ The rules below apply once a reset is released.
 - ``res_data`` has no reset and is meaningful only with ``res_valid``. The
   reset check of the synthesized netlist of release 1.2 found all 64 bits
   of ``res_data`` unknown after reset and every control output known; the
-  reset check of R45's routed netlist passes.
+  reset check of R46's routed netlist passes.
 - The result consumer must drop a first beat that is followed by another
   first beat, as only a ``clk`` reset cuts a result.
 
@@ -395,7 +393,7 @@ tied to ``VDD``.
 ------------------
 
 The power and the static drop of the block are given below, from the
-sign-off of R45. The power was taken on the routed netlist with its
+sign-off of R46. The power was taken on the routed netlist with its
 parasitics, on the workload run at 6.666 ns, with activity from a run
 without cell delays, so glitch power is left out.
 
@@ -404,14 +402,14 @@ without cell delays, so glitch power is left out.
    =============================  ========================  ==============
    Figure                         Value                     Source
    =============================  ========================  ==============
-   Power on the workload          144.18 mW                 R45
-   Static drop in the block       1.19 mV (0.10%)           R45
+   Power on the workload          147.60 mW                 R46
+   Static drop in the block       1.08 mV (0.09%)           R46
    Limit on each supply rail      3.0%                      specification
-   Left to the chip's grid above  2.90%, 34.8 mV at 1.20 V  limit less R45
+   Left to the chip's grid above  2.91%, 34.9 mV at 1.20 V  limit less R46
    =============================  ========================  ==============
 
 The drop was computed with ideal supplies at every TopMetal1 pin shape, 50
-of ``VDD`` and 51 of ``VSS`` in the check of R45.
+of ``VDD`` and 51 of ``VSS`` in the check of R46.
 It therefore holds only where the chip's grid reaches every strap. The
 block has no decap cells, because the kit's decap cells break rule M1.b
 next to some cells.
@@ -447,22 +445,22 @@ shifts on the rising edge, so no lockup latch is needed. ``scan_out[k]``
 repeats ``scan_in[k]`` after exactly the length of chain k. The chains are
 listed below.
 
-.. table:: Scan chains (R45)
+.. table:: Scan chains (R46)
 
    =========  ===========  ==============  ======================================
    Chain      Clock        Flops           Ports
    =========  ===========  ==============  ======================================
-   0 to 9     ``clk``      1,708 each      ``scan_in[k]``, ``scan_out[k]``
-   10 to 14   ``clk``      1,707 each      ``scan_in[k]``, ``scan_out[k]``
-   15         ``axi_clk``  170             ``scan_in[15]``, ``scan_out[15]``
+   0 to 10    ``clk``      1,708 each      ``scan_in[k]``, ``scan_out[k]``
+   11 to 14   ``clk``      1,707 each      ``scan_in[k]``, ``scan_out[k]``
+   15         ``axi_clk``  171             ``scan_in[15]``, ``scan_out[15]``
    =========  ===========  ==============  ======================================
 
 The lengths and the order of the flops follow each placement, and the flow
 writes them to its chain file. The test program must take both from the
-chain file of the release; the lengths above are R45's. The 1,765 flop
-clones of R45's placement and the 22 made on its global routes stay
-outside the chains. The scan check and the shift test pass on the routed
-netlist of R45, the shift test without delays.
+chain file of the release; the lengths above are R46's. The 1,780 flop
+clones of R46, made at placement and on its global routes, stay outside
+the chains. The scan check and the shift test pass on the routed netlist
+of R46, the shift test without delays.
 
 7.3 SRAMs
 ---------
@@ -478,7 +476,7 @@ a scan test.
 ==================
 
 The block's GDS holds standard-cell fill (``sg13g2_fill_1`` and
-``sg13g2_fill_2``) in the free sites of its rows, 519,199 cells in R45,
+``sg13g2_fill_2``) in the free sites of its rows, 518,102 cells in R46,
 which bring cells and macros to 96.5% of the core. It holds no decap cells,
 the flow draws no metal, poly or active fill, and the kit's density rules
 were not checked on the block. It is a block, not a filled chip. The chip's
@@ -493,10 +491,10 @@ check must include it.
 models at the slow, typical and fast corners, the routed netlist with and
 without the physical cells, SPEF at three RC corners and a standalone SDC of
 each mode. ``make views-check`` reads them back and compares the models
-with flat routed timing within 20 ps. The views of R45 were built and read
+with flat routed timing within 20 ps. The views of R46 were built and read
 back, and ``make views-check`` fails on two ports at the slow corner: the
-models give ``s_axi_awvalid`` and ``s_axi_arvalid`` a hold requirement 31.6
-and 29.4 ps smaller than flat timing, so hold into these pins must be timed
+models give ``s_axi_awvalid`` and ``s_axi_wvalid`` a hold requirement 32.5
+and 32.8 ps smaller than flat timing, so hold into these pins must be timed
 on the netlist with its SPEF. The SPEF names the antenna cells and their nets, so it must be read
 with the netlist that holds the physical cells. A model gives each input
 pin one lumped load, so it is pessimistic where a strong driver of the chip
@@ -510,24 +508,24 @@ matters.
 10.1 Sign-off
 -------------
 
-Release 1.4 is R45. Its whole sign-off run, with the lock beside the
-checkout, ended ``SIGNOFF PASS stx_top: 29 passed``, and the project's own
-checks of the same routed database pass with no listed miss. The results
-that matter to the chip are listed below.
+Release 1.5 is R46. Its whole sign-off run, with the lock beside the
+checkout, ended ``SIGNOFF PASS stx_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and the project's own checks of the same
+routed database pass with no listed miss. The results that matter to the
+chip are listed below.
 
-.. table:: Sign-off results (R45)
+.. table:: Sign-off results (R46)
 
    ========================================  ==========================================================
    Check                                     Result
    ========================================  ==========================================================
-   Setup and hold, both modes, slow,         met, setup +0.027 ns, hold +0.043 ns (template SRAM
-   typical and fast corners                  address inputs at the fast corner)
+   Setup and hold, both modes, slow,         met, setup +0.076 ns, hold +0.059 ns (``clk_ready`` into
+   typical and fast corners                  ``u_ready_sync`` at the fast corner)
    Slew, load and fanout                     met, 19 of 19 items
-   Clocks                                    met, 16 of 16 items; SRAM clock leads 0.321 to 0.450 ns,
-                                             trees 0.015 ns apart
-   Utilization, at most 66%                  met, 65.1% without fill
+   Clocks                                    met, 16 of 16 items; SRAM clock leads 0.350 to 0.440 ns,
+                                             trees 0.021 ns apart
+   Utilization, at most 66%                  met, 65.2% without fill
    Sinks per flop, at most 24                met, largest 22
-   Power and static drop                     pass, 144.18 mW and 1.19 mV (0.10%)
+   Power and static drop                     pass, 147.60 mW and 1.08 mV (0.09%)
    Antennas, routing                         pass, 0 router markers
    DRC, the kit's main deck                  pass, 3 of 3, no marker
    LVS                                       pass, 12 of 12 items, the SRAMs as black boxes
@@ -536,15 +534,15 @@ that matter to the chip are listed below.
                                              sweep cases pass
    Netlist runs with routed delays           workload passes at both corners with no timing check;
                                              reset test passes its checks at both corners; the sweep
-                                             misses 0 of 536 cases at the slow corner and 2 at the
-                                             fast one (open); both report timing checks, all while a
-                                             reset pin is low or just after ``rst_n`` rose (open)
+                                             misses 0 of 536 cases at both corners; both report
+                                             timing checks, all while a reset pin is low or just after
+                                             ``rst_n`` rose (open)
    ========================================  ==========================================================
 
 10.2 Not run
 ------------
 
-The items below were left out of the sign-off, not run on R45 or not run
+The items below were left out of the sign-off, not run on R46 or not run
 at all.
 
 .. table:: Not run
@@ -553,7 +551,7 @@ at all.
    Item                                      Reason
    ========================================  ==========================================================
    The kit's extra DRC rule sets             left out of the whole run, as a release of over 10,000
-                                             cells leaves them out, and not run alone on R45's GDS
+                                             cells leaves them out, and not run alone on R46's GDS
    The release bars                          not run: the open items would not pass them
    Crossing check of the reset-state         the sign-off command's crossing check leaves
    synchronizer                              reset-domain crossings out and matches no entry for it;

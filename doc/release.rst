@@ -1,10 +1,150 @@
 .. ============================================================================
-.. release.rst  Omegna-STX releases 1.4, 1.3, 1.2, 1.1 and 1.0
+.. release.rst  Omegna-STX releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ============================================================================
 
 ==========================
 Omegna-STX releases
 ==========================
+
+Release 1.5
+===========
+
+1 Release
+---------
+
+Release 1.5 of ``stx_top`` is the routed layout R46, made by the whole flow
+from new RTL on the same locked outline, pins, supplies and scan ports. The
+AXI front end now opens its readies after a reset only once the ``clk``
+domain sees it busy (``busy_seen``), so ``stx_regs`` is never reset while
+the port is open or a request is with it, whatever the phase of a ``rst_n``
+fall after an ``axi_rst_n`` reset (Omegna-STX specification, sections 5.2,
+5.4 and 10.7; design review, finding H1). The readies rise on the seventh
+``axi_clk`` edge after ``axi_rst_n`` instead of the fourth. ``hold`` clears
+after four requested edges of the register reset instead of three, which
+leaves the readies after ``rst_n`` as they were. The reset test sweeps
+``rst_n`` falls around the reopening after ``axi_rst_n`` and checks that
+``stx_regs`` is reset only with the port closed and no request with it; it
+fails on the RTL of release 1.4 and passes on this one, with two and with
+five lanes.
+
+The flow is release 1.4's, with two named edits on the routed database for
+the one setup end that the sign-off extraction found short
+(``flow/route_last.tcl``), and the configuration's ``[[retimed]]`` entries
+written for this layout. The run record is ``runs/r46_reopen_reset.rst``.
+
+2 Sign-off
+----------
+
+The sign-off command's whole run (version 1.6d) on R46, made by ``make
+signoff SIGNOFF_FLAGS=--record`` in the working checkout at commit d03ea58
+with the lock beside it, ended ``SIGNOFF PASS stx_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
+(``runs/evidence/r46_signoff_whole.txt``), and wrote the rows ``stx_top``
+of ``runs/signoff.csv``. A first whole run had failed the rtl check alone:
+with the clones of the lanes' slot scheduler listed under ``[[retimed]]``,
+the check found no partner for the rest of that scheduler, which the
+configuration now lists in both lanes; its registers are proved by the
+equivalence checker. The project's own checks of R46, run by the same
+target, pass with no listed miss; the floorplan check of ``make flow``
+misses on the lane regions (below). The figures of R46 against R45 are
+listed below.
+
+.. table:: Main figures of R46 against R45
+
+   ==============================  ==========================  ==========================
+   Figure                          R45 (release 1.4)           R46 (release 1.5)
+   ==============================  ==========================  ==========================
+   Setup slack, func, slow         +0.027 ns                   +0.076 ns
+   Hold slack, fast                +0.043 ns                   +0.059 ns
+   Synthesized cells               131,759                     136,209
+   Placed cells without fill       168,893 (3,099,295 um2)     168,492 (3,103,466 um2)
+   Utilization without fill        65.1%                       65.2%
+   Largest sink count              22                          22
+   Densest placement region        67.7%                       70.3%
+   Global route overflow           623 tracks                  524 tracks
+   Power on the workload           144.18 mW                   147.60 mW
+   Static drop                     1.19 mV (0.10%)             1.08 mV (0.09%)
+   Gap between the clock trees     0.015 ns                    0.021 ns
+   Earliest ``clk`` register       1.3 ns ahead of the mean    0.68 ns ahead of the mean
+   ``axi_clk`` late, early         0.101, 0.148 ns             0.125, 0.134 ns
+   ==============================  ==========================  ==========================
+
+The setup margin of 76 ps rests on two cells that the routed database's
+named edits upsize; without them the sign-off extraction missed one end by
+35.6 ps, where the layout tool's own routed timing had read the worst end
+68 ps short of its margin. A rebuild on another machine must be judged by
+its own sign-off run.
+
+3 Open items
+------------
+
+The items below are open in release 1.5, each in ``signoff/pending`` or
+the README with its figures and cause.
+
+- Both lane regions of the placement are at 70.3% cell density, against
+  the architecture's 70% (``region_density``): the synthesis of the new RTL
+  gives the lanes about 4,000 more cells than release 1.4's from the same
+  lane RTL, and the flow's placement settings were left as they were.
+- The timing-annotated reset runs of R46 report timing checks during
+  resets (``sdf_resets``): the reset test passes its checks at both corners
+  and the sweep misses 0 of 536 cases at both corners, but both report
+  setup and recovery checks (725 and 680 at the slow corner, 119 and 27 at
+  the fast one), every one while a reset pin was low or within 14.1 ns
+  after ``rst_n`` rose, none with both pins high and settled.
+- The sign-off command's crossing check can't see the synchronizer of the
+  core's ready state (``tool:`` row, tried again with version 1.6d on R46);
+  ``make sync-check`` stands in.
+- The global route counts 524 tracks over the cut capacities, with 0
+  router markers.
+- The placed database of R46 has 2 flop outputs over 24 sinks (26 and 25),
+  which the global-route step clones; the routed netlist's largest count is
+  22. ``make sinks-placed`` passes only as the listed miss
+  ``sinks_placed``.
+- ``make views-check`` fails on R46's views at the slow corner: the models
+  give ``s_axi_awvalid`` and ``s_axi_wvalid`` a hold requirement 32.5 and
+  32.8 ps smaller than flat routed timing (limit 20 ps); the cause was not
+  found.
+
+4 Not run
+---------
+
+- The release bars (``signoff run --release``), which an open item fails.
+- The kit's extra DRC rule sets on R46's GDS.
+
+5 Views
+-------
+
+``make views`` built the hand-off views of release 1.5 from R46's routed
+database, each timing model in a session of its own, and the GDS check and
+the SDC read-back of both modes passed. The comparison of the timing models
+with flat routed timing (``make views-check``) fails at the slow corner on
+``s_axi_awvalid`` (32.5 ps) and ``s_axi_wvalid`` (32.8 ps), against 20 ps,
+as R45's failed on ``s_axi_awvalid`` and ``s_axi_arvalid``
+(``runs/evidence/r46_views_check.txt``).
+
+6 Changes from release 1.4
+--------------------------
+
+For the integrator, release 1.5 keeps the outline, pins, pin order,
+supplies and scan ports of release 1.4. The changes that an integrator sees
+are listed below.
+
+.. table:: Changes from release 1.4 for the integrator
+
+   ========================================  ==========================================================
+   Item                                      Release 1.5 (R46)
+   ========================================  ==========================================================
+   ``axi_rst_n`` rises to the AXI readies    7 ``axi_clk`` edges (release 1.4: 4)
+   high
+   ``rst_n`` falling after an ``axi_rst_n``  supported at any time: ``stx_regs`` is reset only once the
+   reset                                     readies have closed and no request is with it, and every
+                                             access is answered as specification 5.4 gives (release
+                                             1.4: a fall as the readies reopened could reset
+                                             ``stx_regs`` with the port open)
+   Layout                                    a new layout, R46; its timing figures, scan chain file and
+                                             the allowed clock offset are new, and the views replace
+                                             those of release 1.4
+   ========================================  ==========================================================
+
 
 Release 1.4
 ===========
@@ -76,8 +216,8 @@ the README with its figures and cause.
   before the front end reports itself busy to the ``clk`` domain, so a
   ``rst_n`` fall around that edge can reset ``stx_regs`` with the port open
   (design review, finding H1). The fault is older than this release and
-  was left, as the release mends only the held transfers; the integration
-  notes (section 4.3) give the reset order that avoids it.
+  was left, as the release mends only the held transfers; release 1.5
+  mends it.
 - The timing-annotated reset runs of R45 report timing checks during
   resets (``sdf_resets``): the reset test passes its checks at both corners and the sweep misses 0 of 536 cases at the slow corner, but both report setup and recovery checks (451 and 706 at the slow corner), every one while a reset pin was low or within 14.1 ns after ``rst_n`` rose, none with both pins high and settled.
 - The timing-annotated reset sweep misses 2 of 536 cases at the fast corner: a read and a write cut by ``rst_n`` 0.5 ns after the port edge are refused whole, and the sweep excuses that only within the earliest clock arrival of any register (496 ps). R45's earliest ``clk`` register, 1.3 ns ahead of its tree's mean (a flop clone hung on a clock net above the register tree's leaves), is taken to set that bound below the front end's arrival; this was not checked on the netlist.

@@ -453,8 +453,8 @@ Both times to idle were derived from the routed layout R35 at the slow
 corner (``make reset-timing``), where ``rst_n`` reached ``smp_ready`` and
 ``res_valid`` after 2.553 ns and ``axi_rst_n`` reached the AXI outputs
 after 2.399 ns, with the pins driven and loaded as the port budgets give,
-by adding 20% and rounding up to the next 0.5 ns. The layout of release 1.4
-(R45) takes 2.438 ns and 2.527 ns, within both figures. A
+by adding 20% and rounding up to the next 0.5 ns. The layout of release 1.5
+(R46) takes 2.236 ns and 2.162 ns, within both figures. A
 shorter reset pulse can reach some flops of the reset trees under their
 minimum pulse width (0.15 ns at the slow corner) or not at all, which leaves
 the state undefined.

@@ -340,8 +340,8 @@ less than the clock's arrival after the port edge that hands a request to
 ``stx_regs`` is, inside the block, before that edge: the reset sequence may
 then close the registers to the request first, and they refuse it whole.
 The SDF step measures the earliest arrival of ``clk`` and ``axi_clk`` at
-the corner (``scripts/clock_arrival.tcl``; 1,048 ps at the slow corner and
-496 ps at the fast one on R45) and passes it to the sweep, which counts a
+the corner (``scripts/clock_arrival.tcl``; 1,619 ps at the slow corner and
+731 ps at the fast one on R46) and passes it to the sweep, which counts a
 cut access answered SLVERR (a read with data 0) with the fall inside that
 arrival apart, and misses it otherwise. Without the figure every cut
 access must be answered OKAY, as in the runs without delays.
@@ -445,15 +445,14 @@ A0 can reach the front end before that clock edge, so in these runs the
 one-period pulse cases take either outcome that section 5.4 of the
 specification allows: a write taken at A1 refused, or held and served, and
 an access offered after A1 taken at A2 and held, or taken once the readies
-rise. On R45 the reset test passes its checks at both corners (``BENCH PASS``; at the
-fast corner on the testbench before that change), and the sweep misses 0
-of 536 cases at the slow corner and 2 at the fast one, where two accesses
-cut 0.5 ns after the port edge were refused whole just outside the
-earliest clock arrival of 496 ps that excuses a refusal.
+rise. On R46 the reset test passes its checks at both corners (``BENCH
+PASS``), and the sweep misses 0 of 536 cases at both corners
+(``runs/evidence/r46_timed_runs.txt``).
 
-Both runs report timing checks, so their verdict is a failure: 451 (reset test) and 706 (sweep) at the slow corner, 130 and 39 at
-the fast corner. The sort puts every one while ``rst_n`` or ``axi_rst_n``
-was low, or within 14.1 ns (slow) and 2.1 ns (fast) after ``rst_n`` rose,
+Both runs report timing checks, so their verdict is a failure: 725 (reset
+test) and 680 (sweep) at the slow corner, 119 and 27 at the fast corner.
+The sort puts every one while ``rst_n`` or ``axi_rst_n`` was low, or within
+14.1 ns (slow) and 2.0 ns (fast) after ``rst_n`` rose,
 and none with both pins high and settled: setup checks on registers whose reset
 is asserting, and recovery checks where test-mode pulses release the
 registers' reset straight from the pin at arbitrary times. The kit's cell

@@ -64,4 +64,8 @@ reject. The table gives the input and what the check printed.
    ``scripts/clock_arrival.tcl``     a first version that captured the timer's report in a         stopped with "no latency of clk in the timer's
                                      scope without the clock's name, so the report came back       report", and the SDF step failed
                                      empty
+   the reset test's register reset   release 1.4's RTL (commit 5afc6c0) with the bench of          fails: 5 register resets with ``req`` high, 3
+   check and reopening sweep         commit 80d17a7 (``make bench-sim BENCH_RUNS=test=resets``)    ``clk`` edges after the fall, and answers at A5
+                                                                                                   instead of A4; BENCH FAIL 35 errors
+                                                                                                   (``evidence/r46_reopen_test.txt``)
    ================================  ============================================================  =================================================

@@ -70,17 +70,18 @@ extracted layout (setup at the slow corner, hold at the fast one).
    R43    R42, buffer upsized by name  routed       +0.006    0           +0.041    642       0      -               ``r40_held_transfers.rst``
    R44    R43, clock branches          routed       -         -           -         716       0      -               ``r40_held_transfers.rst``
    R45    R43, far clock leaves buf16  routed       +0.027    0           +0.043    623       0      3,099,295       ``r40_held_transfers.rst``
+   R46    busy_seen (RTL), edits       routed       +0.076    0           +0.059    524       0      3,103,466       ``r46_reopen_reset.rst``
    =====  ===========================  ===========  ========  ==========  ========  ========  =====  ==============  ==========================================
 
 From R27 on, overflow is counted against the cuts of 0.30, 0.10, 0.05 and
 0.05 on Metal2 to Metal5 (0.65, 0.45, 0.15 and 0.15 before). R30 is the
 layout of the closure pass of release 1.0, R35 that of release 1.2 (R36
 is its rebuild on a replacement machine, with the same figures), R38
-that of release 1.3 and R45 that of release 1.4. R40 and R44 were judged
+that of release 1.3, R45 that of release 1.4 and R46 that of release 1.5. R40 and R44 were judged
 by the layout tool's routed timing alone, and R41 at the global routes.
 
 ``signoff.csv`` holds the main figures of the sign-off command's whole runs
-on R45 (rows ``stx_top``) and on R32 (rows ``stx_top_eco1``); the command
+on R46 (rows ``stx_top``) and on R32 (rows ``stx_top_eco1``); the command
 wrote them (``signoff run signoff/stx_top.toml --record``, through ``make
 signoff SIGNOFF_FLAGS=--record``, and the same for
 ``signoff/stx_top_eco1.toml`` at release 1.1) for its record check, which
